@@ -2,7 +2,7 @@
 package tr_pkg;
 
   // stream size
-  localparam int LANES = 4;
+  localparam int LANES = 5;
   localparam int SAMPLE_W = 7;
 
   // window around a cycle's own samples
@@ -16,6 +16,9 @@ package tr_pkg;
   localparam int COEF_W = 8;
   localparam int TARGET_W = 6;
   localparam int TAPS = 8;
+  localparam int BOOTH_DIGITS = COEF_W / 2;
+  localparam int TARGET_DIGITS = TARGET_W / 2;
+  localparam int D_W = TARGET_W + 3;
   localparam int PHASES = 64;
 
   // timing loop
@@ -25,6 +28,7 @@ package tr_pkg;
   localparam int ERR_W = 16;
   localparam int STEP_MAX = 4096;
   localparam int LOOP_HOLD = 11;
+  localparam int DU_W = $clog2(STEP_MAX) + 2;
 
   // link
   localparam int BEAT_W = 112;
@@ -43,5 +47,9 @@ package tr_pkg;
   localparam int ENTRY_BITS = 128;
   localparam int ZONE_W = 7;
   localparam int STREAMS = 4;
+
+  // parameter set after reset (entry bits 107:0): c_e[0] = 64, g0 = 16, kp_shift = 2, ki_shift = 6
+  localparam int PRM_USED = 108;
+  localparam logic [PRM_USED-1:0] PRM_DEFAULT = 108'h000_0188_0010_0000_0000_0000_0040;
 
 endpackage
