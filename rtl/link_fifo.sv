@@ -1,0 +1,142 @@
+// Link FIFO of ten beats with the head register on dl_data
+//
+// A pushed beat is stored at the write pointer and copied into the head register
+// one cycle later, so dl_data and dl_valid come from flops. The head's beat keeps
+// its place in the store until it is taken, and a beat pushed while all ten
+// places are held is dropped whole and counted. dl_ready comes straight from the
+// pin and only steers the head register, the read pointer and the count.
+module link_fifo
+  import tr_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              push,
+  input  logic [BEAT_W-1:0] push_beat,
+  output logic [BEAT_W-1:0] dl_data,
+  output logic              dl_valid,
+  input  logic              dl_ready,
+  input  logic              st_clear,
+  output logic              st_overflow,
+  output logic [7:0]        st_drops
+);
+
+  localparam int PTR_W = $clog2(FIFO_DEPTH);
+  localparam int COUNT_W = $clog2(FIFO_DEPTH + 1);
+  localparam logic [PTR_W-1:0] LAST_PLACE = PTR_W'(FIFO_DEPTH - 1);
+  localparam logic [COUNT_W-1:0] FULL_COUNT = COUNT_W'(FIFO_DEPTH);
+
+  logic [BEAT_W-1:0]  store [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0] store_gclk;
+  logic [FIFO_DEPTH-1:0] store_enable;
+  logic [PTR_W-1:0]   write_ptr_q;
+  logic [PTR_W-1:0]   read_ptr_q;
+  logic [COUNT_W-1:0] count_q;
+  logic [BEAT_W-1:0]  head_data_q;
+  logic               head_valid_q;
+  logic               overflow_q;
+  logic [7:0]         drops_q;
+
+  logic               full;
+  logic               write;
+  logic               drop;
+  logic               pop;
+  logic               waiting;
+  logic               load;
+  logic [7:0]         drops_base;
+  logic [BEAT_W-1:0]  head_next;
+  logic               head_take;
+  logic               head_gclk;
+
+  // write side
+  assign full = (count_q == FULL_COUNT);
+  assign write = push & ~full;
+  assign drop = push & full;
+
+  // read side
+  assign pop = head_valid_q & dl_ready;
+  assign waiting = (count_q != COUNT_W'(head_valid_q));
+  assign load = waiting & (~head_valid_q | dl_ready);
+
+  // storage, one clock gate per place
+  for (genvar place = 0; place < FIFO_DEPTH; place++) begin : g_place
+    logic [BEAT_W-1:0] beat_q;
+
+    assign store_enable[place] = write & (write_ptr_q == PTR_W'(place));
+
+    clock_gate u_store_gate (
+      .clk         (clk),
+      .enable      (store_enable[place]),
+      .test_enable (scan_en),
+      .gclk        (store_gclk[place])
+    );
+
+    always_ff @(posedge store_gclk[place]) begin
+      beat_q <= push_beat;
+    end
+
+    assign store[place] = beat_q;
+  end
+
+  // pointers and count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr_q <= '0;
+      read_ptr_q <= '0;
+      count_q <= '0;
+    end else begin
+      if (write) begin
+        write_ptr_q <= (write_ptr_q == LAST_PLACE) ? '0 : write_ptr_q + 1'b1;
+      end
+      if (load) begin
+        read_ptr_q <= (read_ptr_q == LAST_PLACE) ? '0 : read_ptr_q + 1'b1;
+      end
+      count_q <= count_q + COUNT_W'(write) - COUNT_W'(pop);
+    end
+  end
+
+  // Head register. Its next value comes from flops alone and dl_ready only opens
+  // its clock gate, so the pin does not fan out to all 112 data selects.
+  assign head_next = !rst_n ? '0 : waiting ? store[read_ptr_q] : head_data_q;
+  assign head_take = !rst_n | ~head_valid_q | dl_ready;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_take),
+    .test_enable (scan_en),
+    .gclk        (head_gclk)
+  );
+
+  always_ff @(posedge head_gclk) begin
+    head_data_q <= head_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+    end else begin
+      head_valid_q <= load | (head_valid_q & ~dl_ready);
+    end
+  end
+
+  assign dl_data = head_data_q;
+  assign dl_valid = head_valid_q;
+
+  // drop status
+  // A drop in the cycle of st_clear is counted after the clear.
+  assign drops_base = st_clear ? 8'd0 : drops_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overflow_q <= 1'b0;
+      drops_q <= '0;
+    end else begin
+      overflow_q <= (overflow_q & ~st_clear) | drop;
+      drops_q <= drops_base + 8'(drop & (drops_base != 8'hFF));
+    end
+  end
+
+  assign st_overflow = overflow_q;
+  assign st_drops = drops_q;
+
+endmodule
