@@ -1,0 +1,226 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements alone,
+for faults that a concrete case could show: ordinary operation, limits, errors
+and mode changes, and the budgets. DR1 to DR14 are the findings of that review.
+The plan was then fixed, and the changed plan was reviewed in the same way,
+which gave DR15 to DR19. Each row names the bench run or the flow run that
+covers the case. Bench run names are provisional.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR1
+     - The first replayed window can span words w and w + 1. With the banks
+       on addr[8:7] both words lie in one single-port bank, so the second
+       is read a cycle late and the first sample reaches the interpolator in
+       cycle 6 with no contention at all. At LANES = 5 that happens for
+       start offsets 12 to 15, a quarter of all sectors, and at LANES = 3
+       for offsets 14 and 15.
+     - serious
+     - The banks are interleaved on addr[1:0], so words w and w + 1 always
+       lie in different banks. Both are read in the same cycle and go
+       through two 4:1 bank selects into a 256-bit read register.
+     - bench run replay_offsets (every start offset 0 to 15, latency checked
+       each cycle against the model), the model at LANES 2 to 5
+   * - DR2
+     - A loop step that pulls the phase back puts two bit instants into one
+       sample interval, and a bit is lost in the next cycle. At 0% offset a
+       step of 2/64 sample does it, and at 1% offset any step beyond
+       2.56/64 just after a wrap.
+     - serious
+     - Each slot has its own whole-sample index, from -2 to LANES, over a
+       window with two spare history samples. Only the last slot of a cycle
+       can be dropped, and the proportional step is at most 1/16 sample per
+       cycle.
+     - bench runs offset_low and offset_high (0% and 1%) with the loop at
+       its largest step, no bit lost or repeated against the model
+   * - DR3
+     - The per-lane equalizer and the error detector run across a dropped
+       lane. At 1% offset and LANES = 4 a drop comes every 25 cycles or so
+       and corrupts the next seven equalized samples and one error term.
+     - serious
+     - The drop flag travels with the sample. Every equalizer tap and the
+       error detector's predecessor select over the sequence of valid
+       outputs.
+     - bench run offset_high, equalized samples and beats compared with the
+       model each cycle
+   * - DR4
+     - With a four-beat FIFO and no backpressure on the front end,
+       ``dl_ready`` low for about 20 cycles (16 at LANES = 5) drops or
+       alters a beat without notice.
+     - serious
+     - The integration notes bound ``dl_ready`` low at 24 consecutive
+       cycles. Past that, whole beats are dropped at the FIFO's input, with
+       a sticky overflow bit and a drop count, and a waiting beat holds
+       while ``dl_valid`` is high. The depth is now ten beats (DR17).
+     - bench runs link_stall_24 (no loss) and link_stall_40 (overflow
+       flagged, whole beats lost, no beat changed while valid)
+   * - DR5
+     - clk_cfg is clk_core divided by two, and the core can not tell which
+       of its edges is aligned. A one-cycle core pulse falls between two
+       clk_cfg edges, so a table read delayed by a zone load never raises
+       RVALID. A one-cycle cfg strobe is seen twice and starts a zone load
+       twice.
+     - serious
+     - Every transfer between the two domains is a level or a toggle held
+       until it is returned. No one-cycle strobe crosses.
+     - bench run axi_table_vs_zone, started at both clk_core phases of
+       clk_cfg, and an assertion that every crossing request holds until
+       returned
+   * - DR6
+     - Shadow parameters applied at the port's rising ``fe_gate`` change the
+       equalizer in the middle of a replayed sector, because the loop runs
+       tens of words behind the port during a replay.
+     - serious
+     - The active set is loaded at the rising gate flag of the stream behind
+       the live or replay select.
+     - bench run replay_late_zone, coefficients checked per sample against
+       the model
+   * - DR7
+     - The partitions start at about 72% of their outline with macros, above
+       63%, and scan, hold buffers, the clock tree and repair add more.
+     - serious as reported
+     - Not adopted as stated. The 63% is the die's starting utilization,
+       counted flat over every cell and macro. A die sized for 63% in each
+       partition would break it. The top's strips, columns and channels are
+       kept small, so the partitions are at about 64% beside their macros.
+     - first placement: utilization of both levels, global-route overflow
+       and cell growth in the run records. The floorplan is redone inside
+       the die if a partition does not route.
+   * - DR8
+     - The two filters' adder trees (16 vectors in six full-adder levels,
+       500 to 650 ps in LVT at the slow corner, then the carry-propagate
+       add) do not fit one stage of about 525 ps.
+     - serious
+     - Three stages per filter with the reduction spread evenly,
+       Booth-recoded coefficients in the table, and the coefficient read in
+       parallel with the window select. The loop takes 14 of its 15 cycles,
+       and the spare cycle goes to whichever filter still misses after a
+       slow-corner synthesis of one lane.
+     - placed timing at the slow corner within 5% of the period, with scan,
+       clock gates, OCV and uncertainty, and bench run loop_latency
+   * - DR9
+     - A top fed at single points every 40 um drops about 1.9 to 2.0% at the
+       expected power density (the SRAMs alone give 0.74 W/mm²), above a
+       1.5% share, while a partition's own drop is small.
+     - moderate
+     - The 2.5% are split 0.7% to the partitions and 1.8% to the top, and
+       the feeds are modelled as groups of points along 16 um of M9 strap,
+       one group every 40 um.
+     - the sign-off IR check at both levels, and the top's drop read on the
+       first placed database
+   * - DR10
+     - A north strip of 20 um can not hold a table macro, which is 21.6 um
+       tall, or its hold buffers.
+     - moderate
+     - The strip is 26 um, and the four table macros stand in two facing
+       pairs (R0 and MY) around the table controller.
+     - floorplan check script (macro position and orientation) and the
+       sign-off macro check
+   * - DR11
+     - The stage budget of 525 ps holds only with LVT flops. RVT flops leave
+       about 490 ps.
+     - minor
+     - Flops and clock buffers are LVT, and they are counted in the Vt
+       budget.
+     - Vt count script, SLVT at most 28% of cells
+   * - DR12
+     - A partition that synchronizes ``rst_core_n`` itself can leave reset a
+       cycle apart from the top and from the other partitions.
+     - moderate
+     - One synchronizer per domain, in the top. Partitions take a
+       synchronous ``rst_n`` through pipeline registers of equal depth.
+     - bench run reset_core_alone in mid-traffic, with the first access
+       after it in the same cycle at all four streams
+   * - DR13
+     - A ``dl_replay`` right after reset finds no recorded sector start and
+       would replay stale words. A 112-bit beat of 16 entries leaves no bit
+       to mark a sector start, replayed data or a partial beat.
+     - moderate
+     - Such a request is refused and flagged in the status. A beat holds 15
+       entries, a count and three flags within its 112 bits.
+     - bench run replay_after_reset, and the beat flags checked against the
+       model in every run
+   * - DR14
+     - clk_cfg and clk_core are rooted on opposite edges of the die with no
+       target for balancing them.
+     - minor
+     - The top's clock tree brings the clk_cfg sinks to the mean latency of
+       the clk_core sinks.
+     - flat timing script and the clock report of the first full pass
+   * - DR15
+     - A sector is read live with zone A's parameters, and firmware then
+       loads zone B for the next sector. When the sector is replayed, the
+       rising gate flag at its own start in the replay stream activates B,
+       so the whole replayed sector is equalized and detected with the wrong
+       set.
+     - serious
+     - The rising flag at the start of the sector being replayed does not
+       activate (``sel_activate`` is 0 for it), so a replayed sector keeps
+       the set it was first read with. A further zone load does not wait,
+       and the latest complete load wins (see below).
+     - bench run replay_keeps_params, coefficients checked per sample
+       against the model
+   * - DR16
+     - The sector start is recorded at the port's rising ``fe_gate``. A
+       live sector that starts during a replay moves it, so a second
+       request replays the new live sector instead of restarting the one
+       being replayed, and the overwrite check watches the wrong address.
+     - serious
+     - The start is recorded at the rising gate flag of the stream behind
+       the select, and the overwrite check applies to that address. A
+       second request restarts the same sector.
+     - bench run replay_twice, the second request made during the replay
+       after a live gate has risen
+   * - DR17
+     - With beats of 15 entries and flags, a stall of 24 cycles at
+       LANES = 5 that contains a sector end needs ten places, and the
+       eight-beat FIFO loses two beats within the rules. The rules also
+       allowed 24 cycles low, one high and 24 low again, which no depth
+       covers.
+     - serious
+     - The FIFO is ten beats deep (the derivation is in the specification,
+       section Link packer and FIFO), and after a stall ``dl_ready`` must
+       stay high until ``dl_valid`` falls.
+     - bench run link_stall_24 at LANES = 5 with a sector end inside the
+       stall (no loss), and bench run link_stall_repeat (24 low, one high,
+       24 low: overflow flagged)
+   * - DR18
+     - A reset of one clock domain alone, while a command is pending,
+       returns that side's toggle to 0 and leaves the other side's at 1.
+       The core then sees a request that was never made, or carries out the
+       last command a second time.
+     - serious
+     - Each domain's reset state goes to the other as a level. While either
+       side is in reset and in the cycle it leaves it, both sides hold their
+       toggles equal at 0 and nothing is carried out. Pending requests end
+       with SLVERR.
+     - bench runs reset_core_alone, reset_cfg_alone and reset_buf_alone in
+       mid-traffic with a command pending, each followed by an access in
+       the first cycle after the reset
+   * - DR19
+     - A gate flag that rises while a zone load is half sent activates a set
+       made of the new entry's first beats and the old entry's last ones.
+     - serious
+     - A beat with index 0 clears a shadow-complete flag and beat 3 sets it.
+       Activation needs the flag, so an incomplete load is never activated
+       and waits for the next rising gate flag.
+     - bench run zone_load_gate, with the gate rising at each beat of a load
+
+For DR15 the design differs from one obvious fix, which is to hold a further
+zone load until the pending set has been activated. A held load would need a
+path back from every partition to the AXI slave, and it would keep the write
+channel busy until the next sector start, which may be a whole sector away or
+never come while the gate is low. It would also not be needed. The replayed
+sector is already protected by the missing activation at its own start, and
+the complete flag of DR19 rules out a mix. So a further load replaces a
+pending one, and only a set that firmware itself has replaced is never used.

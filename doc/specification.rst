@@ -1,0 +1,1111 @@
+===========================
+Granadilla-TR specification
+===========================
+
+Granadilla-TR is the timing recovery and tentative detector of the read channel
+in our dual-actuator hard-drive SoC. Each of the two heads has two readers, and
+every reader stream runs in its own hardened partition, ``tr_reader``, which is
+placed four times in the top level, ``tr_top``. A partition takes LANES samples
+of 7 bits in every clk_core cycle from the front end, resamples them with
+per-lane interpolators whose phase comes from a shared timing loop, equalizes
+them and makes a tentative decision for every lane in every cycle. The
+equalized samples and decisions leave over a valid/ready link to the downstream
+detector. A replay buffer keeps the recent raw samples, so that a sector whose
+sync mark was missed can be run through the loop a second time. The top holds
+the per-head, per-zone parameter table, the AXI4-Lite registers and the buffer
+manager's 288-bit pass-through.
+
+The block is built in ASAP7 for 1.45 GHz at the slow corner (SS, 0.63 V,
+100 C). The memory release that we build on has withdrawn the 256x128
+single-port shape of the first architecture, so every memory is now the
+128x64 shape, and every latency that the old shape gave is kept. Ports,
+registers, the order of colliding requests and the effect of each reset are
+given in the interface specification.
+
+Names
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Name
+   * - Levels (sign-off name and top module)
+     - ``tr_top``, ``tr_reader``
+   * - Partition instances
+     - ``u_reader0`` and ``u_reader1`` (head 0), ``u_reader2`` and
+       ``u_reader3`` (head 1). Stream n is reader n, and its head is n / 2.
+   * - Clocks
+     - ``clk_core``, ``clk_cfg``, ``clk_buf``
+   * - Resets (active low)
+     - ``rst_core_n``, ``rst_cfg_n``, ``rst_buf_n`` at the top, and the
+       partition's synchronous ``rst_n``
+   * - Modes
+     - ``func``, ``shift``
+   * - Top port prefixes
+     - ``fe_`` front end, ``dl_`` detector links, ``s_axi_`` AXI4-Lite,
+       ``bm_`` pass-through, ``scan_`` test
+   * - Memory
+     - ``fakeram7_128x64`` behind the wrapper ``sram_128x64``
+
+Sizes and number formats
+========================
+
+The package ``tr_pkg`` holds every size. LANES is the only one meant to
+change, every unit works for 2 to 5, and the top instantiates the partition
+without overrides. The plan had 4 lanes. The first synthesis of the partition
+at 4 lanes, without its replay buffer, gave about 16,000 cells against the
+70,000 estimated, so LANES is 5, the value in the accepted range nearest the
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Name
+     - Value
+     - Meaning
+   * - LANES
+     - 5
+     - samples per cycle per stream (2 to 5)
+   * - HIST, LOOK
+     - 5, 5
+     - window samples before and after the cycle's own samples
+   * - WIN
+     - LANES + 10
+     - window length
+   * - STEP_MAX
+     - 4096
+     - largest proportional step per cycle, in 2\ :sup:`-16` sample
+       (1/16 sample)
+   * - BEAT_ENTRIES
+     - 15
+     - entries per link beat
+   * - FIFO_DEPTH
+     - 10
+     - link FIFO, in beats
+   * - WORDS, WORD_SAMPLES
+     - 512, 16
+     - replay buffer words and samples per word
+   * - REPLAY_MIN_LAG
+     - 64
+     - least distance, in samples, from the oldest sample that a replay
+       needs to the writer
+   * - PRM_BEATS
+     - 4
+     - 32-bit beats per parameter entry
+   * - LOOP_HOLD
+     - 11
+     - cycles without loop updates after a restart
+
+All arithmetic is exact integer arithmetic. ``>>>`` is an arithmetic shift to
+the right, which rounds towards minus infinity, and ``clamp(x, lo, hi)``
+saturates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Quantity
+     - Bits
+     - Format
+   * - raw sample
+     - 7
+     - two's complement
+   * - interpolator coefficient
+     - 8
+     - two's complement, 64 stands for 1.0
+   * - interpolator output ``y``
+     - 8
+     - two's complement
+   * - equalizer coefficient ``c_e[m]``
+     - 8
+     - two's complement (64 maps ``y`` to ``y / 2``)
+   * - equalized sample ``z``
+     - 6
+     - two's complement
+   * - detector targets ``g0``, ``g1``, ``g2``
+     - 6
+     - two's complement, in units of ``z``
+   * - threshold ``t(s)``, ideal sample ``d``
+     - 8
+     - two's complement
+   * - error sum ``err_q``
+     - 16
+     - two's complement
+   * - NCO position ``nco_u_q``
+     - 20
+     - two's complement, 16 fractional bits, in samples
+   * - loop frequency ``f_q``
+     - 18
+     - unsigned, in 2\ :sup:`-24` sample per slot
+   * - lane phase
+     - 6
+     - unsigned, in 1/64 sample
+   * - lane sample index ``n``
+     - 4
+     - two's complement, -2 to LANES
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Clock
+     - Period
+     - Source and use
+   * - clk_core
+     - 689.65 ps
+     - From the front end at the south edge. Partitions, parameter table,
+       table controller and status.
+   * - clk_cfg
+     - 1379.3 ps
+     - Own port on the north edge, divided by two from clk_core by the SoC's
+       clock controller, with rising edges aligned at our pins. AXI4-Lite
+       slave and its registers.
+   * - clk_buf
+     - 1000 ps
+     - Own port on the west edge, asynchronous to the others. The two
+       pass-through stages only.
+
+clk_cfg is timed as a clock generated from clk_core, so the paths between the
+two domains are ordinary timed paths without synchronizers. The core can not
+tell which of its edges lines up with a clk_cfg edge, however. A pulse of one
+clk_core cycle can fall between two clk_cfg edges, and a clk_cfg strobe is seen
+by two clk_core edges. Every transfer between the two domains is therefore a
+level, or a toggle that its sender holds until the other side has returned it.
+No one-cycle strobe crosses. clk_buf shares no path with the other clocks.
+
+The top's clock tree brings the clk_cfg sinks to the mean latency of the
+clk_core sinks, and the top's clk_core latency is balanced to the latency that
+the partitions' timing views give, so that the top's port registers and the
+partitions' registers agree.
+
+In ``func`` the three clocks run at their own periods. In ``shift`` the tester
+drives all three clock ports at 5 ns (200 MHz) with ``scan_en`` = 1.
+
+Resets
+======
+
+Each top reset pin is asynchronous and active low, and it is synchronized once,
+in the top, by a two-flop synchronizer behind the ``reset_sync`` wrapper. The
+pin feeds only the first flop. Every other flop has a synchronous reset or
+none, because the ASAP7 scan flops have no asynchronous reset.
+
+The core reset has a pipeline of equal depth to every user, so the four
+partitions and the top's own core logic leave reset in the same cycle. The
+synchronizer output drives one register in the top, placed in the south strip,
+whose output is every partition's ``rst_n``. Each partition registers ``rst_n``
+once more (``rst_q_n``) and uses that everywhere. The top's own core logic
+takes a second register after the first one. The clk_cfg and clk_buf logic
+uses its synchronizer output directly.
+
+The table counts edges from a pin's release. Edge 1 is the first rising edge of
+the domain's clock after the pin rises, and cycle k begins at edge k. A release
+close to an edge can add one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Domain
+     - First cycle out of reset
+     - First transfer taken
+   * - clk_core, top pin ``rst_core_n``
+     - cycle 4
+     - the sample set and link signals at the pins in cycle 4
+   * - clk_core, partition port ``rst_n``
+     - one cycle after ``rst_n`` is first high
+     - the sample set at the pins in that cycle
+   * - clk_cfg, ``rst_cfg_n``
+     - cycle 2
+     - AXI ready signals rise at edge 3
+   * - clk_buf, ``rst_buf_n``
+     - cycle 2
+     - ``bm_in_valid`` of cycle 2
+
+What a reset of one domain alone does, and how every port behaves while the
+logic behind it is in reset, is given in the interface specification, section
+Resets.
+
+Partition tr_reader
+===================
+
+Data flows north through a partition. Samples enter at the south edge, pass
+the input register and the live or replay select, and fill a window that every
+lane's interpolator reads. The equalizer, the detector and the timing error
+detector follow, and the loop filter and NCO close the loop back to the lanes'
+phase registers. The link packer at the north edge turns the decisions into
+beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Unit
+     - Lanes
+     - Function
+   * - input stage and window
+     - shared
+     - port registers for ``fe_sample`` and ``fe_gate``, live or replay
+       select, window of WIN samples
+   * - interpolator
+     - per lane
+     - 8 taps, fixed table of 64 phases x 8 coefficients
+   * - equalizer
+     - per lane
+     - 8 taps over the sequence of valid interpolator outputs, per-zone
+       coefficients
+   * - detector
+     - shared
+     - four-state reduced-state detector with look-ahead and one 4:1 select
+       per lane
+   * - timing error detector
+     - shared
+     - Mueller and Mueller error against ideal samples, summed over the lanes
+   * - loop filter and NCO
+     - shared
+     - second order, phase accumulator, per-lane phase and drop flag
+   * - replay buffer
+     - shared
+     - 512 words of 16 samples and 16 gate flags, write packer, four banks,
+       read unpacker, replay control
+   * - link packer
+     - shared
+     - 7-bit entries into 112-bit beats, ten-beat FIFO, ``dl_valid`` and
+       ``dl_ready``
+   * - parameter registers
+     - shared
+     - shadow set loaded from the top, active set switched at a sector start
+
+Every stage advances in every cycle and nothing stalls. Edge E\ *k* is the
+*k*-th rising clk_core edge after a sample set is at the ``fe_sample`` pins in
+cycle 0. The register names below are the ones that the RTL and the reference
+model use.
+
+Input stage and window
+----------------------
+
+At E1 the input register takes the samples and the gate (``in_sample_q``,
+``in_gate_q``). Sample i of a cycle (i = 0 oldest) is ``fe_sample[7i+6:7i]``,
+and ``fe_gate`` applies to all LANES samples of the cycle.
+
+The stream behind the select carries, in every cycle, LANES samples, a gate
+flag for each sample and one replay bit for the cycle. In live mode the samples
+are ``in_sample_q``, every flag is ``in_gate_q`` and the replay bit is 0. In
+replay mode samples and flags come from the replay unpacker and the replay bit
+is 1.
+
+The window ``win_q`` is a shift register of the last WIN samples of that
+stream, with their flags, ``win_q[0]`` being the oldest. At E2 the LANES new
+samples enter at the top (``win_q[WIN-LANES+i]``) and the rest move down by
+LANES. The cycle's own samples are then ``win_q[HIST]`` to
+``win_q[HIST+LANES-1]``, so window index w holds the sample at relative
+position w - HIST. ``win_r_q`` takes the replay bit. Reset clears samples and
+flags.
+
+The window's length follows from the taps. A slot at whole sample n reads
+samples n - 3 to n + 4, and n runs from -2 to LANES (see Loop filter and NCO),
+so the window must reach from 5 samples before the cycle's own samples to 4
+after its last one plus one more, which is HIST = 5, LOOK = 5 and
+WIN = LANES + 10. Two of the five history samples are spare, for the loop
+pulling the phase back.
+
+In the same cycle each lane reads its coefficients from the fixed table with
+the phase in its phase register, so the window and the coefficients that
+belong to it are registered at the same edge::
+
+   coef_q[j][m]   <= ROM[ph_phase_q[j]][m]
+   slot_n_q[j]    <= ph_n_q[j]
+   slot_valid_q[j] <= ph_valid_q[j]
+
+Interpolator
+------------
+
+The table is fixed, 64 phases by 8 taps. For phase p and tap m, with
+t = (m - 3) - p/64, the coefficient is a windowed sinc::
+
+   h(t)      = sinc(t) * (0.5 + 0.5 * cos(pi * t / 4))
+   ROM[p][m] = clamp(round(64 * h(t)), -128, 127)
+
+where sinc(0) = 1 and ``round`` takes halves away from zero. A few rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Phase
+     - Taps 0 to 7
+   * - 0
+     - 0, 0, 0, 64, 0, 0, 0, 0
+   * - 16
+     - 0, 3, -9, 57, 18, -5, 1, 0
+   * - 32
+     - 0, 3, -9, 39, 39, -9, 3, 0
+   * - 63
+     - 0, 0, 0, 1, 64, -1, 0, 0
+
+The table is generated into the RTL by a script, and the model computes it
+from the same formula. For lane j, with n = ``slot_n_q[j]`` and taps
+x[m] = ``win_q[n + HIST - 3 + m]``::
+
+   acc = sum over m of coef_q[j][m] * x[m]
+   y   = clamp((acc + 32) >>> 6, -128, 127)
+
+``y_q[j]`` is registered at E5 with the slot's valid flag ``yv_q[j]``, its gate
+flag ``yg_q[j]`` (the flag of ``win_q[n + HIST]``, the sample at the instant's
+whole part) and the replay bit ``yr_q``. How the three stages split the work is
+free (Booth-recoded products at E3, reduction at E4, carry-propagate add at
+E5). Invalid slots are computed like any other and ignored downstream.
+
+Equalizer
+---------
+
+The equalizer runs over the sequence of valid interpolator outputs, in order
+of time and of lane, so a dropped slot is skipped rather than filtered. For a
+valid slot j, Y(0) is ``y_q[j]``, Y(1) the valid output before it, and so on to
+Y(7)::
+
+   v = sum over m = 0..7 of c_e[m] * Y(m)
+   z = clamp((v + 64) >>> 7, -32, 31)
+
+The earlier outputs come from the lower valid lanes of the same cycle and from
+``eq_hist_q``, which holds the last 7 valid outputs of earlier cycles (entry 0
+newest) and takes LANES or LANES - 1 values each cycle. Each tap is therefore
+a 2:1 select between two neighbours in the sequence. ``z_q[j]`` is registered
+at E8 with ``zv_q``, ``zg_q`` and ``zr_q``. Reset clears ``eq_hist_q``.
+
+Detector
+--------
+
+A decision b is 0 or 1 and its symbol is a = 2b - 1. The state
+s = (b1, b2) holds the two previous decisions of the sequence of valid slots,
+b1 the newer, and sets the threshold::
+
+   t(s) = g1 * a1 + g2 * a2
+
+At E9 the look-ahead compares every lane's sample with the threshold of every
+state::
+
+   la_b_q[j][s] <= (z_q[j] >= t(s))      for s = 00, 01, 10, 11
+
+At E10 the state runs through the lanes from the state register
+``det_state_q``. A valid lane j picks b\ :sub:`j` = ``la_b_q[j][s_j]`` and
+passes s\ :sub:`j+1` = (b\ :sub:`j`, b1 of s\ :sub:`j`). An invalid lane
+passes its state unchanged, because its table is the identity. The last
+lane's state is registered back into ``det_state_q``, and each lane's decision
+into ``dec_b_q[j]`` with ``dec_z_q``, ``dec_v_q``, ``dec_g_q`` and
+``dec_r_q``. The only logic from ``det_state_q`` back to itself is one 4:1
+select per lane. Reset sets the state to 00.
+
+Timing error detector
+---------------------
+
+The error detector is the Mueller and Mueller form against ideal samples. The
+ideal sample of valid slot j is::
+
+   d_j = g0 * a_j + g1 * a_j,1 + g2 * a_j,2
+
+where a\ :sub:`j,1` and a\ :sub:`j,2` are the two previous valid decisions.
+With p the previous valid slot (possibly the last valid one of an earlier
+cycle, held in ``ted_prev_*``)::
+
+   e_j   = z_j * d_p - z_p * d_j
+   err_q <= sum of e_j over the valid slots whose gate flag is 1
+
+``err_q`` is registered at E11. The sum can not overflow 16 bits, because
+\|z\| <= 32 and \|d\| <= 96 give \|e\| <= 6144 and at most 30,720 for five
+lanes. The predecessor registers follow every valid slot, gated or not. Reset
+sets the predecessor's z and d to 0 and its decisions to 0 (a = -1).
+
+Loop filter and NCO
+-------------------
+
+The loop filter is second order, with a proportional step and an integral
+frequency::
+
+   du      = clamp(err_q >>> kp_shift, -STEP_MAX, STEP_MAX)
+   di      = err_q >>> ki_shift
+   lf_du_q <= (hold == 0) ? du : 0
+   f_q     <= clamp(f_q + ((hold == 0) ? di : 0), 0, 2^18 - 1)
+
+The NCO works in units of 2\ :sup:`-16` sample. ``nco_u_q`` is the position
+of lane 0's instant relative to the cycle's first own sample, and ``nco_f_q``
+is the frequency that belongs to that position. Slot instants are spaced
+T = 2\ :sup:`16` + (``nco_f_q`` >> 8), so the frequency covers a sample clock
+from 0 to 1.56% faster than the bit rate, and the drive's range of 0 to 1%
+lies inside it::
+
+   T       = 2^16 + (nco_f_q >> 8)
+   p_last  = nco_u_q + (LANES - 1) * T
+   last_ok = p_last < LANES * 2^16
+   adv     = last_ok ? LANES * T - LANES * 2^16
+                     : (LANES - 1) * T - LANES * 2^16
+   nco_u_q <= max(nco_u_q + adv + lf_du_q, -2 * 2^16)
+   nco_f_q <= f_q
+
+This is the drop rule. When the last instant of a cycle falls at or beyond the
+next cycle's first sample, the last slot is marked invalid and the instant is
+taken again as the first slot of the next cycle. Because the advance and the
+phase registers below use the same position and spacing, the advance always
+agrees with the last lane's valid flag. Only the last slot can be dropped. Because T is at least one sample and ``nco_u_q`` stays below
+T + 1/16 sample (about 1.08 samples), the second-to-last instant is always
+inside the cycle, and a dropped last instant lies below LANES + 1, so n never
+exceeds LANES. The clamp keeps the first instant at most two samples back,
+which the two spare history samples cover. At 1% offset a slot is dropped about
+every 100/LANES cycles, every 20 cycles at LANES = 5.
+
+The largest step per cycle is STEP_MAX, 1/16 sample, on the proportional path.
+The bound enters the range of ``nco_u_q`` above, so the window length depends
+on it. The bench runs both ends of the frequency range with the loop at this
+step.
+
+At E14 each lane's phase register takes its instant::
+
+   p_j           = nco_u_q + j * (2^16 + (nco_f_q >> 8))
+   ph_n_q[j]     <= p_j >>> 16
+   ph_phase_q[j] <= p_j[15:10]
+   ph_valid_q[j] <= (j < LANES - 1) ? 1 : (p_j < LANES * 2^16)
+
+Reset is a restart (below) with ``nco_u_q`` = 0, ``f_q`` = ``nco_f_q`` = f0
+of the active set, ``lf_du_q`` = 0 and every phase register at n = j, phase 0,
+valid.
+
+Loop latency
+------------
+
+A sample set at the pins in cycle 0 can change a phase at E14, the first edge
+at which a change of that set reaches a phase register. The requirement allows
+15 cycles, so one cycle is spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Edge
+     - Stage
+     - Registers
+   * - E1
+     - input register
+     - ``in_sample_q``, ``in_gate_q``
+   * - E2
+     - live or replay select, window, coefficient read
+     - ``win_q``, ``coef_q``, ``slot_*``
+   * - E3
+     - interpolator products
+     -
+   * - E4
+     - interpolator sum of the taps
+     -
+   * - E5
+     - interpolator rounding and saturation
+     - ``y_q``
+   * - E6
+     - equalizer products
+     -
+   * - E7
+     - equalizer sum of the taps
+     -
+   * - E8
+     - equalizer rounding and saturation
+     - ``z_q``
+   * - E9
+     - detector look-ahead
+     - ``la_b_q``
+   * - E10
+     - detector select chain
+     - ``det_state_q``, ``dec_*``
+   * - E11
+     - error per lane, sum over lanes
+     - ``err_q``
+   * - E12
+     - loop filter
+     - ``lf_du_q``, ``f_q``
+   * - E13
+     - NCO
+     - ``nco_u_q``, ``nco_f_q``
+   * - E14
+     - lane instants into the phase registers
+     - ``ph_n_q``, ``ph_phase_q``, ``ph_valid_q``
+
+The phase registered at edge t is paired with the window loaded at edge t + 1.
+
+The first change at E14 comes through the look-ahead taps, because the set
+enters the window at its newest end. An instant needs four samples after it,
+so a sample becomes the whole-sample position of an instant only LOOK samples
+later. At LANES = 5 that is the window loaded at E3, and the phases of the
+instants at the set's own samples are registered at E15 (at LANES = 4, E15 or
+E16). Both figures are checked by the bench against the model.
+
+A restart (reset, or the start of a replay) sets at one edge R ``nco_u_q`` to
+0, ``f_q`` and ``nco_f_q`` to f0 of the active set, ``lf_du_q`` to 0 and
+``hold`` to LOOP_HOLD (11). ``hold`` counts down by one per cycle, and the loop
+filter adds nothing while it is not 0. The first loop filter update after a
+restart is at R + 12, from the error of the window loaded at R + 2, which is
+the first window paired with phases from the restarted NCO. Errors of the old
+stream that are still in the pipeline are dropped that way.
+
+Parameters and activation
+-------------------------
+
+A parameter entry has 128 bits. The partition keeps a shadow set (``shd_*``),
+loaded over the parameter port, and an active set (``act_*``) that the units
+read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Bits
+     - Field
+     - After reset
+   * - [63:0]
+     - ``c_e[m]`` at [8m+7:8m], m = 0 to 7, signed
+     - ``c_e[0]`` = 64, others 0
+   * - [69:64]
+     - ``g0``, signed
+     - 16
+   * - [75:70]
+     - ``g1``, signed
+     - 0
+   * - [81:76]
+     - ``g2``, signed
+     - 0
+   * - [85:82]
+     - ``kp_shift``
+     - 2
+   * - [89:86]
+     - ``ki_shift``
+     - 6
+   * - [107:90]
+     - ``f0``, unsigned
+     - 0
+   * - [127:108]
+     - reserved, kept in the table, ignored by the partition
+     - 0
+
+Beat k of a load carries entry bits [32k+31:32k]. A beat with index 0 clears
+``shd_complete``, every beat writes its 32 bits, and beat 3 sets
+``shd_complete`` and ``shd_new``. A new load overwrites a pending one, so the
+latest complete load wins. A beat at the partition's pins in cycle k is in the
+shadow from cycle k + 2.
+
+The active set loads from the shadow at the edge at which a rising gate flag
+(a flag of 0 followed by a flag of 1 between consecutive samples of the stream
+behind the select) enters the window, provided ``shd_complete`` and
+``shd_new`` are both 1 in the cycle before that edge. The load clears
+``shd_new`` and also sets ``f_q`` to the new f0, leaving ``nco_u_q`` as it is.
+The rising flag at the start of the sector being replayed does not activate
+(``sel_activate`` is 0 for the sample at ``sel_start`` while replaying), so a
+replayed sector keeps the set it was first read with.
+
+Each unit reads the active set at its own stage, the equalizer at E6, the
+look-ahead at E9, the error detector at E11 and the loop filter at E12. The
+set therefore changes for all of them at one edge, and gap samples that are
+still in the pipeline at that edge use the new set. They carry gate flag 0 and
+never reach the link or the error sum.
+
+For a live sector the activation edge is E2 of the first gated sample set. Its
+last parameter beat must be at the partition's pins by cycle -1.
+
+Replay buffer
+-------------
+
+The buffer records every live sample, during a replay too, and keeps the start
+of the latest sector. On a request from the downstream detector it feeds the
+window from that start instead of the live input, and restarts the loop.
+
+Storage
+^^^^^^^
+
+The buffer has 512 words of 128 bits. A word holds 16 samples (sample k at
+[7k+6:7k], k = 0 oldest) and their 16 gate flags (flag k at bit 112 + k). The
+words lie in four banks on the low address bits, bank = addr[1:0] and
+row = addr[8:2], and each bank is two macros side by side that share address
+and enable. The bank map gives the bits and instance names.
+
+Writing
+^^^^^^^
+
+Every live sample has a 13-bit index S, counted from reset and wrapping at
+8192, which is exactly the buffer's size. Sample S lies in word S[12:4] at
+offset S[3:0]. The write packer collects the LANES samples of ``in_sample_q``
+in each cycle and writes a word when it is complete, at most one write per
+cycle. A word completes at most every 16 / LANES cycles (3.2 at LANES = 5).
+
+Sector start
+^^^^^^^^^^^^
+
+``sel_start`` is the index of the first gated sample of the latest sector in
+the stream behind the select. It is recorded at the rising gate flag of that
+stream, not at ``fe_gate``, and the replay stream carries every sample's index
+for that purpose. A live ``fe_gate`` that rises during a replay therefore
+does not replace the start of the sector being replayed, and a second request
+restarts the same sector. ``sel_start_ok`` is cleared by reset and when the
+writer overwrites the word that holds sample ``sel_start - WIN``, the oldest
+sample that a replay of it needs. At LANES = 5 that is about 1,630 cycles
+(1.1 us) after the sector start.
+
+Requests
+^^^^^^^^
+
+``dl_replay`` is registered at E1. The request is accepted when
+``sel_start_ok`` is 1 and the lag::
+
+   lag = (S_next - (sel_start - WIN)) mod 8192
+
+is at least REPLAY_MIN_LAG (64 samples), where S_next is the index of the
+next live sample to reach the write packer. Otherwise it is refused:
+the sticky ``st_refused`` is set and nothing else changes. A request during a
+replay is treated the same way, so an accepted one restarts from
+``sel_start``. The lag of 64 samples keeps the words of the first read and of
+the prefetch that follows written before they are read.
+
+An accepted request replays from ``rp = sel_start - WIN``, so the window's
+history comes first, with its own gate flags, and the first gated sample meets
+a full window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Replay read path
+   * - E1
+     - ``dl_replay`` port register
+   * - E2
+     - words w = rp[12:4] and w + 1, which always lie in different banks;
+       bank decode, address and enable registers beside the macros
+   * - E3
+     - both macros of both banks read
+   * - E4
+     - two 4:1 bank selects into the 256-bit read register
+   * - E5
+     - unpacker delivers samples rp to rp + LANES - 1 into ``win_q``
+
+The window at E5 holds the first replayed samples, which meets the
+requirement's bound of 5 cycles. The first window can span two words at any
+LANES (at LANES = 5 a start at offset 12 to 15 of a word always does), which
+is why both words are read at once. The loop restart is at R = E3, two edges
+before that window, as the loop section requires.
+
+A write has priority over the start read in the same cycle when it goes to
+one of the two banks that the start read uses. The start read then goes one
+cycle later, the window is loaded at E6 and the restart at E4. This is the only
+case in which 5 cycles are exceeded. For the prefetch reads of a running
+replay the order is the other way round: the read goes first, and a completed
+word waits in a one-word write holding register for at most two cycles. Since
+words complete at most every 3.2 cycles, one holding register is enough and
+nothing is lost.
+
+At every switch of the select, live to replay or back, the gate flags of the
+samples already in the window are cleared, so no window ever mixes the two
+streams. A live sector cut by a replay ends there, and its partial beat is
+flushed with sector end.
+
+Running replay
+^^^^^^^^^^^^^^
+
+The replay stream runs at LANES samples per cycle without a stall, with the
+next word prefetched into the read register. After the replayed sector, words
+whose 16 gate flags are all 0 are skipped faster than LANES samples per cycle,
+still delivering gate-0 samples, so the reader gains on the writer in the gap
+after each sector, and it replays any later sectors in order. When the reader
+has caught up with the writer inside a gap (the next word to read is not yet
+written) and the live gate is low, the select returns to live in the next
+cycle. The replay bit is 1 in every cycle whose samples come from the replay
+stream, and ``st_replaying`` shows it as a level.
+
+Model check
+^^^^^^^^^^^
+
+The order of writes and reads in the buffer is model-checked with Murphi
+(``make model``, outside CI). The model follows one reader cycle by cycle: the
+write packer and its holding register, the bank arbitration, the start,
+prefetch and skip reads, the select, the sector start record, gap skipping and
+the return to live. In every cycle the live gate and the request may take
+either value. It checks in every reachable state that:
+
+* every sample behind the select comes from the right word and position, and
+  no sample is needed before its word is in the read register,
+* no bank is read and written in one cycle, no word is read before it was
+  written, and no word that a replay still needs is overwritten,
+* a word never completes while another waits in the holding register, and a
+  write waits at most one cycle,
+* the first replayed samples reach the window within 5 cycles, or 6 after a
+  collision with a write,
+* neither a skip nor the return to live passes a gated sample,
+* a refused request leaves the state exactly as no request would,
+* every replay ends in live mode (a liveness property).
+
+The model is cut down so that its states stay few. A word has 6 samples and
+the buffer 8 words in 4 banks of 2 rows, with 2 lanes, so a word completes
+every 3 cycles as at LANES = 5. The history is 3 samples, and the lag limits
+scale down to 16 and 32 samples. Indices carry one extra lap, so that a stale
+word can be told from a fresh one, and the whole state is shifted back each
+time the writer completes one turn of the banks.
+
+The model leaves out the sample values (it carries word tags and gate flags
+only), the window, the loop, parameter activation and the link packer, any
+reset after the first, the other sizes of LANES and of a word, and live gate
+pulses shorter than two cycles high or two cycles low.
+
+Its writer had to fix points that the rules above leave open:
+
+* S_next is the index of ``in_sample_q[0]`` in the cycle in which the
+  registered request is examined.
+* From the cycle after acceptance until the replay stream reaches the select,
+  the live gate flags behind the select are forced to 0.
+* The replayed history, ``sel_start - WIN`` to ``sel_start - 1``, carries gate
+  flag 0.
+* A rising flag records a start only once a word has been written since reset.
+* A skip read takes words w + 2 and w + 3 together when the current and next
+  words are gap words, no read is in flight and the writer is at least 5 words
+  ahead. The select returns to live when the writer is at most 3 words ahead
+  (exactly 2 unless the last completed word is a gap word), with no gated
+  sample in the word being packed and the live gate low.
+
+The model also replaces the overwrite test by a fixed bound. It accepts a
+request only while the lag is below 8192 - 64 and clears ``sel_start_ok`` when
+the lag reaches that, which is always before the word is overwritten.
+
+Link packer and FIFO
+--------------------
+
+Every valid slot with gate flag 1 gives an entry of 7 bits, the equalized
+sample and its decision (entry[6:1] = z, entry[0] = b). Entries accumulate in
+order, and a beat leaves the packer when 15 are held, or when the stream's gate
+falls (a valid slot with flag 0 after gated entries), which flushes the partial
+beat with sector end set. If no entry is pending at that moment, an empty beat
+with count 0 and sector end set is sent. A change of the replay bit with
+entries pending also flushes with sector end. The packer takes one cycle's
+slots in one step, so a full beat closed in the same cycle as the gate's fall
+holds the sector's last entry and carries sector end itself. At most one beat
+per cycle leaves the packer. When one cycle closes two beats, a full one and
+the sector's partial last beat, the second follows a cycle later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Beat bits
+     - Field
+   * - [7e+6:7e]
+     - entry e, e = 0 to 14, entry 0 first in time, unused entries 0
+   * - [108:105]
+     - count of valid entries, 0 to 15
+   * - [109]
+     - sector start: the beat holds the sector's first entry
+   * - [110]
+     - replayed: the entries come from the replay stream
+   * - [111]
+     - sector end: the beat holds the sector's last entry
+
+A sector of 40 entries, for example, gives beats of 15 (sector start), 15 and
+10 (sector end) entries. A sector of 45 entries whose gate falls a cycle after
+its last entry gives three full beats and then an empty beat with sector end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Link path
+   * - E10
+     - decision registers ``dec_*``
+   * - E11
+     - packer appends the entries
+   * - E12
+     - a completed beat is written into the FIFO
+   * - E13
+     - the beat is on ``dl_data`` with ``dl_valid`` if the FIFO was empty
+
+The FIFO holds 10 beats and its head register drives ``dl_data`` and
+``dl_valid``. ``dl_ready`` goes straight from the pin to the FIFO's pop logic,
+so a beat leaves exactly in a cycle with ``dl_valid`` and ``dl_ready`` high at
+the pins. A beat that arrives while the FIFO holds 10 beats is dropped whole,
+even if a beat leaves in the same cycle. ``st_overflow`` is then set and
+``st_drops`` counts up, saturating at 255.
+
+The depth follows from the stall bound that the downstream detector keeps:
+``dl_ready`` low for at most 24 consecutive cycles, and after a stall high
+until ``dl_valid`` falls. A beat written into the FIFO at edge X is on the pins
+from X + 1 and leaves at X + 2 at the earliest. When ``dl_ready`` goes low,
+the FIFO can therefore still hold the beats written at the edge that begins
+the first low cycle and at the edge before it, and nothing leaves until the
+first high cycle. So the FIFO must hold every beat written at 26 consecutive
+edges. Their entries were appended in 26 cycles, at most LANES per cycle, on
+top of up to 14 that the packer may hold already. Full beats take 15 entries
+each, and a sector end inside the stall can add one partial beat, so N entries
+give at most floor(N/15) beats, or floor((N-1)/15) + 1 with a sector end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 11 11
+
+   * - LANES
+     - Entries, N = 14 + 26 x LANES
+     - Beats without a sector end
+     - Beats with one sector end
+     - FIFO
+     - Spare
+   * - 2
+     - 66
+     - 4
+     - 5
+     - 10
+     - 5
+   * - 3
+     - 92
+     - 6
+     - 7
+     - 10
+     - 3
+   * - 4
+     - 118
+     - 7
+     - 8
+     - 10
+     - 2
+   * - 5
+     - 144
+     - 9
+     - 10
+     - 10
+     - 0
+
+The count assumes sectors and gaps longer than 26 cycles, so that one stall
+holds at most one sector end. At LANES = 5 the ten beats drain in about 15
+cycles after a stall, since one leaves in every cycle and at most one arrives
+in every third. The second part of the rule matters: a pattern of 24 cycles
+low, one high and 24 low lets only one beat out between the stalls and
+overflows.
+
+Top tr_top
+==========
+
+AXI4-Lite slave and registers
+-----------------------------
+
+The slave runs on clk_cfg with a 12-bit address and 32-bit data. Through it
+firmware writes and reads the parameter table indirectly (four 32-bit words per
+128-bit entry), sets each head's zone, which loads that entry into both readers
+of the head, and reads the status of the four streams. Commands that need the
+core cross to clk_core as toggles and are answered only after the core has
+returned them. The register map is in the interface specification.
+
+Parameter table and zone loads
+------------------------------
+
+The table holds 256 entries of 128 bits, indexed by {head, zone[6:0]}. It is
+four 128x64 macros, one bank per head, each bank two macros wide (bits [63:0]
+and [127:64]). The table controller on clk_core serves zone loads, table
+writes and table reads, starting at most one per cycle in the fixed priority
+zone load of head 0, zone load of head 1, table write, table read. A zone load
+reads the entry (one cycle of macro read) and then sends beats 0 to 3 in four
+consecutive cycles to both readers of the head at once, over the partitions'
+``prm_*`` ports. A table read or write of the entry of a zone load that starts
+in the same cycle comes after it, so the load sees the old contents. The table
+contents survive every reset.
+
+Status
+------
+
+Each partition drives its status as levels from flops (``st_overflow``,
+``st_drops``, ``st_refused``, ``st_replaying`` and ``st_freq``), and the slave
+samples them directly, because clk_cfg is a related, timed clock. Clearing the
+sticky fields is a core command that sends a one-cycle ``st_clear`` to the
+partitions selected.
+
+Pass-through
+------------
+
+The buffer manager's 288 data bits and valid cross the block west to east on
+clk_buf through exactly two register stages, stage 1 (``bm_s1_*``) in the west
+column and stage 2 (``bm_s2_*``) in the east column. Only the valid bits have a
+reset, from the synchronized ``rst_buf_n``. Data at ``bm_in_*`` in clk_buf cycle
+c is at ``bm_out_*`` in cycle c + 2.
+
+Memories
+========
+
+The set of SRAM macros is derived at build time by a script that lists the
+memory views of the installed kit and removes the withdrawn 256x128 shape. A
+check searches the RTL, the constraints and the flow for the withdrawn
+macro's name, and any reference to it fails the build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Store
+     - Macros
+     - Arrangement
+     - Address
+   * - replay buffer, each partition
+     - 8
+     - four banks, two macros wide
+     - bank = addr[1:0], row = addr[8:2]
+   * - parameter table, top
+     - 4
+     - two banks, two macros wide
+     - bank = head, row = zone
+
+That is 36 macros in all. Each macro is single-port with a registered read of
+one cycle: the data of a cycle with ``ce`` = 1 and ``we`` = 0 is on ``rdata``
+after the next edge and stays there until the next read. After a write
+``rdata`` is not specified (our model keeps it). The macro is 16.72 um wide
+and 21.6 um tall, with all its pins on M4 along its west edge, and it needs
+50 ps of hold on its inputs. Its read access is 218 ps in the kit's typical
+view, taken as 240 ps with a 10% derate because the kit gives only the typical
+view, so every figure that rests on it is an estimate.
+
+Timing budgets
+==============
+
+One clk_core stage, with an LVT scan flop (78 ps clock to output, 27 ps setup),
+20 ps of setup uncertainty and 5% OCV on the clock-to-output and the logic,
+leaves L of logic where::
+
+   1.05 * (78 + L) + 27 <= 689.65 - 20,   so L <= 534 ps
+
+We plan with about 525 ps and keep the rest for OCV on the clock paths below
+their common point. RVT flops would leave about 490 ps, so flops and clock
+buffers are LVT.
+
+In the SRAM read stage the macro's 240 ps take the place of the flop's clock to
+output, which leaves about 366 ps for the bank select and the wires to the read
+register (372 ps by the same sum).
+
+A filter's adder tree reduces 16 partial-product vectors in six full-adder
+levels (16, 11, 8, 6, 4, 3, 2), about 500 to 650 ps at the slow corner in LVT,
+before the carry-propagate add. Neither fits one stage, so each filter has
+three stages with the reduction spread evenly, and the coefficient read runs
+in parallel with the window select. That gives the 14 cycles of the loop and
+keeps one spare.
+
+The port budgets are in the integration notes.
+
+Floorplan
+=========
+
+The figures in this section are the plan's first cut. They are recomputed from
+the first synthesized areas, with outlines on the 0.27 um row and the
+0.054 um site grid.
+
+The requirement's starting utilization of 63% is counted flat, over every
+standard cell of both levels and every macro against the die's core area. At
+about 0.11 um\ :sup:`2` per cell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 12 18
+
+   * - Level
+     - Cells
+     - Cell area (um²)
+     - Macros
+     - Macro area (um²)
+   * - partition, each
+     - 70,000
+     - 7,700
+     - 8
+     - 2,890
+   * - top
+     - 20,000
+     - 2,200
+     - 4
+     - 1,445
+   * - block
+     - 300,000
+     - 33,000
+     - 36
+     - 13,005
+
+The block needs 46,005 um\ :sup:`2`, so at 63% the die is about
+73,000 um\ :sup:`2`, or 320 x 229 um at 1.4:1 with the long side east-west.
+The 36 macros at 1.5 mW each come to 54 mW, 0.74 W/mm\ :sup:`2` over the die.
+
+::
+
+    north    dl_s0     dl_s1   s_axi   dl_s2     dl_s3
+    +-----------------------------------------------------+
+    | top strip 26 um: AXI, table (4 macros), parameter   |
+    | and status logic, link port buffers                 |
+    |W|reader0  |c|reader1  |c|reader2  |c|reader3  |E|
+    |W|74x200 um|c|         |c|         |c|         |E|
+    |W|         |c|         |c|         |c|         |E|
+    | south strip 3 um: port buffers, clock root          |
+    +-----------------------------------------------------+
+    south    fe_s0     fe_s1  clk_core fe_s2     fe_s3
+    west: clk_buf, bm_in_*                 east: bm_out_*
+
+The four partitions stand in one row from the south strip to the north strip,
+so samples enter at their south edges and links leave at their north edges.
+W and E are top columns of 4 um for the two pass-through stages, and c are
+channels of 5 um (12 um at most) for the bus's repeaters and the clock trunks.
+Across, 4 x 74 + 3 x 5 + 2 x 4 = 319 um, and up, 3 + 200 + 26 = 229 um.
+
+A partition's outline of 74 x 200 um holds its 10,590 um\ :sup:`2` at about
+71%, or 64% of the area beside the macros. The partitions start denser than
+the die because the top's strips, columns and channels hold little.
+
+The north strip is 26 um because a table macro is 21.6 um tall. The four table
+macros stand in two facing pairs (R0 and MY) around the table controller, with
+room at their pin edges for the hold buffers. Rows in the channels and columns
+are too narrow for the stock tap insertion, so the floorplan script places
+their taps itself.
+
+Inside a partition the eight macros stand in two columns of four along the
+west and east edges of its southern half, flush with the edges and with pins
+facing inward (the west column mirrored), bank b in row b. A column is
+4 x 21.6 = 86.4 um tall, and the two leave about 40 um between them for the
+input stage, write packer, bank select and unpacker. Above them are the lanes'
+interpolators and equalizers side by side, then the detector, error detector,
+loop filter and NCO, and at the north edge the link packer and the parameter
+and status registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Partition edge
+     - Pins
+     - Count at LANES = 5
+   * - south
+     - ``clk_core``, ``rst_n``, ``fe_sample``, ``fe_gate``, ``scan_en``,
+       ``scan_in``
+     - 47
+   * - north
+     - ``dl_*``, ``prm_*``, ``st_*``, ``scan_out``
+     - 188
+
+The bus enters on M6 and M4 over a band of the west edge, crosses the
+partitions on M6 and is buffered in each channel. At every second M6 track
+(0.128 um) its 288 bits take a band of about 37 um of the partitions' 200 um.
+
+Power
+-----
+
+Partitions have M1 and M2 rails and M3 and M5 straps, with M5 as their supply
+pins. The top has the same below M5 where it has its own cells, M6 and M7
+straps that reach the partitions' M5 straps, and an M8 and M9 mesh. The top is
+fed at groups of points, a group every 40 um in each direction spread along
+16 um of an M9 strap, standing for the via arrays of the SoC's grid. Of the
+2.5% static IR drop, 0.7% is the partitions' and 1.8% the top's, because the
+top carries the whole block's current through M9 and M8 to the partitions'
+pins.
+
+Test
+====
+
+The design has full scan. Flops are swapped to scan flops after the floorplan
+and stitched by location after global placement. ASAP7's scan flops have only
+an inverted output, so chains invert. Each partition has 8 chains on clk_core.
+The top has 4, so that no chain mixes clocks: chains 32 and 33 on clk_core,
+34 on clk_cfg and 35 on clk_buf. Top scan bits 8n to 8n + 7 are partition n's
+chains. Clock gates are ICG cells behind the ``clock_gate`` wrapper, with their
+test enable on ``scan_en``, and ``scan_en`` has a buffer tree.
