@@ -1,0 +1,225 @@
+#!/usr/bin/env python3
+"""Targets of the requirements that sign-off does not measure, on the latest layout of both levels."""
+
+import argparse
+import json
+import re
+import sys
+import tomllib
+from collections import Counter, defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
+import floorplan_size  # noqa: E402
+
+PARTITION = "tr_reader"
+TOP = "tr_top"
+ASPECT = (1.39, 1.41)
+UTILIZATION = (0.62, 0.64)
+MAX_CHANNEL_UM = 12.0
+MAX_SLVT = 0.28
+MAX_CHAINS = {PARTITION: 8, TOP: 4}
+# Port registers are held across the hierarchy to the bar that sign-off sets within
+# one level: 5% of the period or 30 ps from the mean, whichever is larger.
+SKEW_SHARE = 0.05
+SKEW_FLOOR_PS = 30.0
+RELATED = ("clk_core", "clk_cfg")
+PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def row(self, target, limit, measured, ok):
+        self.failed += not ok
+        print(f"{target:48s} {limit:24s} {measured:52s} {'PASS' if ok else 'FAIL'}")
+
+    def missing(self, target, what):
+        self.row(target, "", f"missing {what}", False)
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    box = [int(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    components = {}
+    body = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", body, re.M | re.S):
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \) (\S+)", match.group(3))
+        location = (int(place.group(1)) / units, int(place.group(2)) / units, place.group(3)) if place else None
+        components[match.group(1)] = (match.group(2), location)
+    return {"width": box[2] - box[0], "height": box[3] - box[1], "components": components}
+
+
+def latest_def(build, level):
+    for name in ("final.def", "placed.def"):
+        if (build / level / name).exists():
+            return build / level / name
+    return None
+
+
+def vt_counts(placed):
+    counts = Counter()
+    for master, _ in placed["components"].values():
+        match = re.search(r"_ASAP7_75t_(SL|L|R)$", master)
+        if match and not PHYSICAL_ONLY.match(master):
+            counts[match.group(1)] += 1
+    return counts
+
+
+def clock_periods(limits):
+    periods = {}
+    for clock in tomllib.loads(Path(limits).read_text())["timing"]["clock"]:
+        if "func" in clock.get("modes", ["func"]):
+            periods[clock["name"]] = clock["period_ns"] * 1000
+    return periods
+
+
+# Floorplan
+def check_outline(report, build, placed):
+    top = placed[TOP]
+    aspect = top["width"] / top["height"]
+    report.row("die aspect, long side east-west", f"{ASPECT[0]:.2f} to {ASPECT[1]:.2f}",
+               f"{aspect:.3f} ({top['width']:.3f} x {top['height']:.3f} um)",
+               ASPECT[0] <= aspect <= ASPECT[1] and top["width"] > top["height"])
+
+    netlists = {level: build / level / "synth.v" for level in (PARTITION, TOP)}
+    if not all(path.exists() for path in netlists.values()):
+        report.missing("flat starting utilization", " and ".join(str(p) for p in netlists.values()))
+    else:
+        sizes = floorplan_size.macro_sizes(floorplan_size.kit_lefs())
+        partition = floorplan_size.level(netlists[PARTITION], sizes)
+        own = floorplan_size.level(netlists[TOP], sizes, blocks=(PARTITION,))
+        flat = own["blocks"] * (partition["cells"] + partition["macros"]) + own["cells"] + own["macros"]
+        utilization = flat / (top["width"] * top["height"])
+        report.row("flat starting utilization, synthesized", f"{100 * UTILIZATION[0]:.0f} to {100 * UTILIZATION[1]:.0f}%",
+                   f"{100 * utilization:.2f}% ({flat:.0f} um2, {own['blocks']} partitions)",
+                   UTILIZATION[0] <= utilization <= UTILIZATION[1])
+
+    copies = sorted((location[0], name) for name, (master, location) in top["components"].items()
+                    if master == PARTITION and location)
+    if not copies:
+        report.missing("channels between partitions", f"{PARTITION} instances in the top DEF")
+    width = placed[PARTITION]["width"]
+    for orient in {top["components"][name][1][2] for _, name in copies}:
+        if orient not in ("N", "S", "FN", "FS"):
+            report.row("partition orientation", "N, S, FN or FS", orient, False)
+    for (left_x, left), (right_x, right) in zip(copies, copies[1:]):
+        channel = right_x - (left_x + width)
+        report.row(f"channel {left} to {right}", f"0 to {MAX_CHANNEL_UM:.0f} um", f"{channel:.3f} um",
+                   0 < channel <= MAX_CHANNEL_UM)
+
+
+def check_vt(report, placed):
+    partition = vt_counts(placed[PARTITION])
+    copies = sum(master == PARTITION for master, _ in placed[TOP]["components"].values())
+    flat = vt_counts(placed[TOP])
+    for vt, count in partition.items():
+        flat[vt] += copies * count
+    total = sum(flat.values())
+    share = flat["SL"] / total if total else 1.0
+    report.row("SLVT share of cells, flat", f"at most {100 * MAX_SLVT:.0f}%",
+               f"{100 * share:.1f}% ({flat['SL']} of {total}; LVT {flat['L']}, RVT {flat['R']})",
+               total > 0 and share <= MAX_SLVT)
+
+
+# Scan
+def check_chains(report, build, placed):
+    for level in (PARTITION, TOP):
+        path = build / level / "scan_chains.json"
+        if not path.exists():
+            report.missing(f"scan chains {level}", str(path))
+            continue
+        chains = json.loads(path.read_text())["chains"]
+        report.row(f"scan chains {level}", f"at most {MAX_CHAINS[level]}", str(len(chains)),
+                   0 < len(chains) <= MAX_CHAINS[level])
+
+        lengths = defaultdict(list)
+        listed = Counter()
+        for chain in chains:
+            lengths[chain["clock"]].append(chain["length"])
+            listed.update(name.replace("\\", "") for name in chain["flops"])
+            if chain["length"] != len(chain["flops"]):
+                report.row(f"scan chain {chain['index']} length", f"{len(chain['flops'])} flops listed",
+                           str(chain["length"]), False)
+        shown = ", ".join(f"{clock} {min(values)} to {max(values)}" for clock, values in sorted(lengths.items()))
+        flops = {name.replace("\\", "") for name, (master, _) in placed[level]["components"].items()
+                 if re.match(r"(SDF|DFF|DHL|DLL)", master)}
+        unchained = flops - set(listed)
+        repeated = [name for name, count in listed.items() if count > 1]
+        report.row(f"full scan {level}", "every flop on one chain",
+                   f"{len(flops) - len(unchained)} of {len(flops)} flops; lengths {shown}",
+                   bool(flops) and not unchained and not repeated and set(listed) <= flops)
+
+
+# Clock arrival at the port registers, counted flat
+# The top's own port registers run on clk_cfg and clk_buf, the partitions' on clk_core.
+# clk_cfg is related to clk_core, so its registers must meet the partitions' insertion delay.
+def check_port_registers(report, reports, periods):
+    for corner in ("slow", "fast"):
+        path = reports / f"flat_timing_func_{corner}.rpt"
+        if not path.exists():
+            report.missing(f"port register skew, {corner}", str(path))
+            continue
+        arrivals = defaultdict(dict)
+        copies = []
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if words and words[0] == "partitions":
+                copies = words[1:]
+            if len(words) == 5 and words[0] == "clock_arrival":
+                arrivals[words[1]][words[2]] = (float(words[3]) + float(words[4])) / 2
+        if not arrivals:
+            report.missing(f"port register skew, {corner}", f"clock arrivals in {path}")
+            continue
+        for clock, registers in sorted(arrivals.items()):
+            mean = sum(registers.values()) / len(registers)
+            spread = max(abs(value - mean) for value in registers.values())
+            limit = max(SKEW_SHARE * periods[clock], SKEW_FLOOR_PS)
+            report.row(f"port register skew {clock}, {corner}", f"{limit:.1f} ps from mean",
+                       f"{spread:.1f} ps over {len(registers)}, mean {mean:.1f} ps", spread <= limit)
+
+        levels = defaultdict(list)
+        for clock in RELATED:
+            for name, value in arrivals.get(clock, {}).items():
+                levels["partitions" if name.split("/")[0] in copies else "top"].append(value)
+        limit = max(SKEW_SHARE * periods[RELATED[0]], SKEW_FLOOR_PS)
+        if len(levels) < 2:
+            report.missing(f"port register insertion, {corner}", "port registers of the top or the partitions")
+            continue
+        top, partitions = (sum(levels[key]) / len(levels[key]) for key in ("top", "partitions"))
+        report.row(f"port register insertion top to partitions, {corner}", f"{limit:.1f} ps apart",
+                   f"top {top:.1f} ps, partitions {partitions:.1f} ps", abs(top - partitions) <= limit)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default="build", help="folder with LEVEL/placed.def or final.def")
+    parser.add_argument("--reports", default="build/checks", help="folder of the flat timing reports")
+    parser.add_argument("--limits", default="signoff/tr_top.limits.toml")
+    args = parser.parse_args()
+    build = Path(args.build)
+    report = Report()
+
+    print(f"{'target':48s} {'limit':24s} {'measured':52s} result")
+    placed = {}
+    for level in (PARTITION, TOP):
+        path = latest_def(build, level)
+        if path is None:
+            report.missing(f"layout of {level}", f"{build / level}/final.def or placed.def")
+        else:
+            print(f"{level}: {path}")
+            placed[level] = read_def(path)
+    if len(placed) == 2:
+        check_outline(report, build, placed)
+        check_vt(report, placed)
+        check_chains(report, build, placed)
+    check_port_registers(report, Path(args.reports), clock_periods(args.limits))
+
+    print(f"targets: {report.failed} missed" if report.failed else "targets: PASS")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
