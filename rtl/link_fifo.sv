@@ -45,6 +45,7 @@ module link_fifo
   logic               load;
   logic [7:0]         drops_base;
   logic [BEAT_W-1:0]  head_next;
+  logic [BEAT_W-1:0]  read_beat;
   logic               head_take;
   logic               head_gclk;
 
@@ -95,9 +96,19 @@ module link_fifo
     end
   end
 
+  // read select over the ten places only
+  always_comb begin
+    read_beat = '0;
+    for (int place = 0; place < FIFO_DEPTH; place++) begin
+      if (read_ptr_q == PTR_W'(place)) begin
+        read_beat = store[place];
+      end
+    end
+  end
+
   // Head register. Its next value comes from flops alone and dl_ready only opens
   // its clock gate, so the pin does not fan out to all 112 data selects.
-  assign head_next = !rst_n ? '0 : waiting ? store[read_ptr_q] : head_data_q;
+  assign head_next = !rst_n ? '0 : waiting ? read_beat : head_data_q;
   assign head_take = !rst_n | ~head_valid_q | dl_ready;
 
   clock_gate u_head_gate (
