@@ -29,8 +29,9 @@ covers the case. Bench run names are provisional.
      - The banks are interleaved on addr[1:0], so words w and w + 1 always
        lie in different banks. Both are read in the same cycle and go
        through two 4:1 bank selects into a 256-bit read register.
-     - bench run replay_offsets (every start offset 0 to 15, latency checked
-       each cycle against the model), the model at LANES 2 to 5
+     - bench run replay_offsets (every start offset 0 to 15, all of which
+       occur at LANES = 5, latency checked each cycle against the model), the
+       model at LANES 2 to 5
    * - DR2
      - A loop step that pulls the phase back puts two bit instants into one
        sample interval, and a bit is lost in the next cycle. At 0% offset a
@@ -83,8 +84,8 @@ covers the case. Bench run names are provisional.
      - serious
      - The active set is loaded at the rising gate flag of the stream behind
        the live or replay select.
-     - bench run replay_late_zone, coefficients checked per sample against
-       the model
+     - bench run zone_late_replay, beats checked each cycle against the
+       model
    * - DR7
      - The partitions start at about 72% of their outline with macros, above
        63%, and scan, hold buffers, the clock tree and repair add more.
@@ -146,8 +147,11 @@ covers the case. Bench run names are provisional.
        would replay stale words. A 112-bit beat of 16 entries leaves no bit
        to mark a sector start, replayed data or a partial beat.
      - moderate
-     - Such a request is refused and flagged in the status. A beat holds 15
-       entries, a count and three flags within its 112 bits.
+     - Such a request is refused and flagged in the status. A recorded start
+       becomes replayable only once the writer has completed its first word,
+       so a sector that starts in the first 16 samples is refused as well
+       (found by the model check). A beat holds 15 entries, a count and three
+       flags within its 112 bits.
      - bench run replay_after_reset, and the beat flags checked against the
        model in every run
    * - DR14
@@ -166,10 +170,13 @@ covers the case. Bench run names are provisional.
      - serious
      - The rising flag at the start of the sector being replayed does not
        activate (``sel_activate`` is 0 for it), so a replayed sector keeps
-       the set it was first read with. A further zone load does not wait,
-       and the latest complete load wins (see below).
-     - bench run replay_keeps_params, coefficients checked per sample
-       against the model
+       the set it was first read with. The replayed history before the
+       sector carries gate flag 0, so the tail of a previous sector in it
+       can not rise and activate either (found by the model check). A
+       further zone load does not wait, and the latest complete load wins
+       (see below).
+     - bench runs zone_late_replay and replay_after_reset, beats checked each
+       cycle against the model
    * - DR16
      - The sector start is recorded at the port's rising ``fe_gate``. A
        live sector that starts during a replay moves it, so a second
@@ -177,8 +184,9 @@ covers the case. Bench run names are provisional.
        being replayed, and the overwrite check watches the wrong address.
      - serious
      - The start is recorded at the rising gate flag of the stream behind
-       the select, and the overwrite check applies to that address. A
-       second request restarts the same sector.
+       the select. The lag that limits acceptance, and that replaces the
+       overwrite check, is counted from that start. A second request
+       restarts the same sector.
      - bench run replay_twice, the second request made during the replay
        after a live gate has risen
    * - DR17

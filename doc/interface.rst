@@ -320,7 +320,9 @@ Ports of tr_reader
      - out
      - 1
      - north
-     - the stream behind the select is the replay stream
+     - the stream behind the select is the replay stream, 0 from the
+       second cycle after an accepted ``dl_replay`` until its replayed
+       samples arrive
    * - ``st_freq``
      - out
      - 18
@@ -360,8 +362,18 @@ until ``dl_valid`` falls. Within these rules no beat is lost at any LANES from
 Every cycle with ``dl_replay`` high is one replay request. It is examined in
 the next cycle, and when accepted the first replayed samples are in the window
 5 cycles after the request was at the pin (6 when the first read meets a write
-to one of its banks). Replayed beats have the replayed bit set. A refused
-request sets ``st_refused`` and has no other effect.
+to one of its banks). A refused request sets ``st_refused`` and has no other
+effect. The acceptance rule is in the specification, section Replay buffer.
+
+A live sector that is being read when a request is accepted ends with the
+sample set that was at ``fe_sample`` in the cycle of the request, and its last
+beat carries sector end. The replay then sends the entries of the requested
+sector from its first gated sample on, and those of any later sectors in
+order, all in beats with the replayed bit set. The samples before the sector
+start are replayed only to fill the window and give no entries. In a gap, once
+the replay has caught up with the live input, the stream returns to live in
+the cycle that the specification's rule gives, ``st_replaying`` falls and live
+beats follow.
 
 Parameter and status ports
 ==========================
@@ -549,18 +561,24 @@ Where requests meet
      - The write goes first and the read a cycle later, so the first replayed
        samples are in the window 6 cycles after the request.
    * - A prefetch read during a replay and a write to the same bank
-     - The read goes first and the word waits at most two cycles to be
-       written. Nothing is seen at the ports.
-   * - ``dl_replay`` during a replay
+     - The read goes first and the word waits one cycle to be written.
+       Nothing is seen at the ports.
+   * - ``dl_replay`` during a replay, or before the first replayed samples
+       of an accepted request have arrived
      - The same rule as any request. If accepted, it restarts from the start
        of the latest sector behind the select, which is the sector being
        replayed unless the replay stream has reached a later one. A live
-       sector that started meanwhile does not count.
-   * - ``dl_replay`` before any sector since reset
+       sector that started meanwhile does not count. If refused, the replay
+       goes on unchanged.
+   * - ``dl_replay`` before any sector since reset, or for a sector that
+       started within the first 16 samples after reset
      - Refused, ``st_refused`` set.
-   * - ``dl_replay`` when the sector's oldest needed sample is overwritten, or
-       fewer than 64 samples behind the writer
-     - Refused, ``st_refused`` set.
+   * - ``dl_replay`` when the sector's oldest needed sample, WIN samples
+       before its start, is fewer than 64 or at least 8128 samples behind the
+       writer
+     - Refused, ``st_refused`` set. Once 8128 has been reached, every later
+       request for that sector is refused, until a new sector starts behind
+       the select.
    * - ``fe_gate`` rises during a replay
      - The samples are recorded as always. The sector is replayed from the
        buffer in order after the current one.

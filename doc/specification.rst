@@ -633,8 +633,19 @@ Writing
 Every live sample has a 13-bit index S, counted from reset and wrapping at
 8192, which is exactly the buffer's size. Sample S lies in word S[12:4] at
 offset S[3:0]. The write packer collects the LANES samples of ``in_sample_q``
-in each cycle and writes a word when it is complete, at most one write per
-cycle. A word completes at most every 16 / LANES cycles (3.2 at LANES = 5).
+in each cycle, with ``in_gate_q`` as the flag of each. A word is complete in
+the cycle that brings its last sample. At the edge that ends this cycle the
+word goes into a one-word holding register and its row into the bank's address
+register, and the macros write it at the next edge. A word completes at most
+every 16 / LANES cycles (3.2 at LANES = 5), so there is at most one write per
+cycle.
+
+In each cycle at most one read (one bank, or two for a start or skip read) and
+one write get banks. A prefetch or skip read of a running replay goes first,
+and a write to one of its banks waits one cycle in the holding register. It
+never waits a second cycle, because after a read the reader issues its next
+one three cycles later at the earliest. A write goes before the start read of
+a new replay (see Requests).
 
 Sector start
 ^^^^^^^^^^^^
@@ -642,31 +653,49 @@ Sector start
 ``sel_start`` is the index of the first gated sample of the latest sector in
 the stream behind the select. It is recorded at the rising gate flag of that
 stream, not at ``fe_gate``, and the replay stream carries every sample's index
-for that purpose. A live ``fe_gate`` that rises during a replay therefore
-does not replace the start of the sector being replayed, and a second request
-restarts the same sector. ``sel_start_ok`` is cleared by reset and when the
-writer overwrites the word that holds sample ``sel_start - WIN``, the oldest
-sample that a replay of it needs. At LANES = 5 that is about 1,630 cycles
-(1.1 us) after the sector start.
+for that purpose. A live ``fe_gate`` that rises during a replay therefore does
+not replace the start of the sector being replayed, and a second request
+restarts the same sector. At a switch of the select the flag before the
+cycle's first sample is taken as 0, as in the window.
+
+``sel_start_ok`` marks the recorded start as one that can be replayed. A
+recorded start sets it only once the writer has completed its first word since
+reset. The replay of a sector that starts in samples 0 to 15 would begin before
+sample 0 and read words that were never written, so such a sector is not
+replayed. ``sel_start_ok`` is cleared by reset, and at the edge after a cycle
+in which the lag of the recorded start (see Requests) is 8128 or more. It then
+stays cleared until the next recorded start, also when the lag wraps around to
+small values. At LANES = 5 the lag reaches 8128 about 1,620 cycles (1.1 us)
+after the sector start. At that lag the writer is still at least 49 samples
+away from coming back to the word that holds ``sel_start - WIN``, so every word
+of an accepted replay is read before it is overwritten.
 
 Requests
 ^^^^^^^^
 
-``dl_replay`` is registered at E1. The request is accepted when
-``sel_start_ok`` is 1 and the lag::
+``dl_replay`` is registered at E1, and the registered request is examined in
+the next cycle, cycle 1 below. It is accepted when ``sel_start_ok`` is 1 and::
 
    lag = (S_next - (sel_start - WIN)) mod 8192
+   64 <= lag < 8128
 
-is at least REPLAY_MIN_LAG (64 samples), where S_next is the index of the
-next live sample to reach the write packer. Otherwise it is refused:
-the sticky ``st_refused`` is set and nothing else changes. A request during a
-replay is treated the same way, so an accepted one restarts from
-``sel_start``. The lag of 64 samples keeps the words of the first read and of
-the prefetch that follows written before they are read.
+where S_next is the index of ``in_sample_q[0]`` in cycle 1, the index that the
+next live sample set to reach the write packer takes. Otherwise the request is
+refused. ``refused`` is then a one-cycle pulse in cycle 1, ``st_refused`` is set
+from the next edge, and nothing else changes. A request during a replay, or
+between an accepted request and its first replayed samples, is treated the
+same way, so an accepted one restarts from ``sel_start``. The lower bound,
+REPLAY_MIN_LAG, keeps the words of the first read and of the prefetch that
+follows written before they are read. The lag of one start grows by LANES in
+every cycle, so the bounds are met in steps of LANES, at LANES = 5 for example
+as 60 (refused) and 65 (accepted), and 8125 (accepted) and 8130 (refused).
 
 An accepted request replays from ``rp = sel_start - WIN``, so the window's
-history comes first, with its own gate flags, and the first gated sample meets
-a full window.
+history comes first and the first gated sample meets a full window. The replay
+starts at offset rp[3:0] of its word. Indices count up from 0 in steps of
+LANES, so at LANES = 2 only the even offsets occur and at LANES = 4 only 2, 6,
+10 and 14. At odd LANES, and so at LANES = 5, every offset from 0 to 15
+occurs.
 
 .. list-table::
    :header-rows: 1
@@ -677,100 +706,205 @@ a full window.
    * - E1
      - ``dl_replay`` port register
    * - E2
-     - words w = rp[12:4] and w + 1, which always lie in different banks;
-       bank decode, address and enable registers beside the macros
+     - the request is accepted in cycle 1, and the words w = rp[12:4] and
+       w + 1, which always lie in different banks, go into the address and
+       enable registers beside the macros
    * - E3
      - both macros of both banks read
    * - E4
      - two 4:1 bank selects into the 256-bit read register
    * - E5
-     - unpacker delivers samples rp to rp + LANES - 1 into ``win_q``
+     - samples rp to rp + LANES - 1, on the select in cycle 4, enter
+       ``win_q``
 
 The window at E5 holds the first replayed samples, which meets the
 requirement's bound of 5 cycles. The first window can span two words at any
 LANES (at LANES = 5 a start at offset 12 to 15 of a word always does), which
 is why both words are read at once. The loop restart is at R = E3, two edges
-before that window, as the loop section requires.
+before that window, as the loop section requires. ``loop_restart`` is high in
+cycle 2, the cycle in which the start read's addresses are at the macros. It
+is high also for a start that a newer request then cancels, and the loop
+restarts once more for the newer one.
 
-A write has priority over the start read in the same cycle when it goes to
-one of the two banks that the start read uses. The start read then goes one
-cycle later, the window is loaded at E6 and the restart at E4. This is the only
-case in which 5 cycles are exceeded. For the prefetch reads of a running
-replay the order is the other way round: the read goes first, and a completed
-word waits in a one-word write holding register for at most two cycles. Since
-words complete at most every 3.2 cycles, one holding register is enough and
-nothing is lost.
+A write requested in cycle 1 to bank w[1:0] or (w + 1)[1:0] goes first, and the
+whole start read goes one cycle later. The window is then loaded at E6 and the
+restart is at E4. This is the only case in which 5 cycles are exceeded. The
+start read never waits a second cycle, since no word completes in the cycle
+after a write request.
+
+Cutover
+^^^^^^^
+
+Cycle 1 still shows the old stream, live or replay. From cycle 2 until the
+first replayed cycle the select passes the live samples with every gate flag
+at 0 and the replay bit at 0. A live sector or a running replay therefore ends
+with the samples of cycle 1, and the packer flushes its partial beat with
+sector end. ``sel_switch`` is 1 in cycle 2 when cycle 1 was a replay cycle, and
+in the first replayed cycle (cycle 4, or 5 after a lost bank), which has the
+replay bit at 1. ``st_replaying`` is 0 from cycle 2 until the replayed samples
+arrive. A request accepted during a cutover starts over from its own cycle 1.
 
 At every switch of the select, live to replay or back, the gate flags of the
 samples already in the window are cleared, so no window ever mixes the two
-streams. A live sector cut by a replay ends there, and its partial beat is
-flushed with sector end.
+streams.
+
+Replayed history
+^^^^^^^^^^^^^^^^
+
+The first WIN samples of a replay, ``sel_start - WIN`` to ``sel_start - 1``, are
+the window's history and are delivered with gate flag 0, not with their stored
+flags. The sector's first sample is then the replay's first rising flag, and
+it does not activate a new parameter set (see Parameters and activation). We
+need this for sectors that follow a gap shorter than WIN samples. There the
+stored flags of the history hold the end of the previous sector, which would
+otherwise rise at rp, record rp as the sector start and activate a waiting set
+in the middle of the history.
 
 Running replay
 ^^^^^^^^^^^^^^
 
-The replay stream runs at LANES samples per cycle without a stall, with the
-next word prefetched into the read register. After the replayed sector, words
-whose 16 gate flags are all 0 are skipped faster than LANES samples per cycle,
-still delivering gate-0 samples, so the reader gains on the writer in the gap
-after each sector, and it replays any later sectors in order. When the reader
-has caught up with the writer inside a gap (the next word to read is not yet
-written) and the live gate is low, the select returns to live in the next
-cycle. The replay bit is 1 in every cycle whose samples come from the replay
-stream, and ``st_replaying`` shows it as a level.
+The read register holds the current word c and the next word c + 1, and a
+pointer o (0 to 31) into the pair. In every replay cycle the unpacker delivers
+the LANES samples at o to o + LANES - 1, that is from index 16c + o on. A read
+issued in cycle t is loaded into the read register at the edge that ends cycle
+t + 2. With W = S_next[12:4], the word being packed, the distance from the
+reader to the writer is d = (W - c) mod 512. In every replay cycle the reader
+takes the first of these steps that applies:
+
+1. In the two cycles after a skip read, o advances by LANES.
+2. Skip read: when c and c + 1 are gap words (all 16 flags 0), c + 1 is in the
+   read register, no read was issued in the two previous cycles and d >= 4,
+   the reader reads c + 2 and c + 3 together and o advances by LANES. The two
+   following cycles still deliver from c and c + 1, and at the edge that ends
+   the second one the pair becomes c + 2 and c + 3 with o = 0. The samples of
+   c and c + 1 not yet delivered are gap samples, and they are skipped.
+3. Return to live: under the same conditions with d <= 3, the select returns
+   to live in the next cycle when d = 2 or the last completed word (W - 1) is
+   a gap word, no sample of word W received so far has its flag set, and
+   ``in_gate_q`` is 0. The next cycle shows live samples with the replay bit
+   at 0 and ``sel_switch`` at 1.
+4. Otherwise o advances by LANES. When it reaches 16 or more, c + 1 becomes
+   the current word, o drops by 16 and the word after it is prefetched. That
+   word arrives in the third cycle, just when it can first be needed at
+   LANES = 5.
+
+With d >= 4, word c + 3 is complete. Its write can only wait for a reader read
+of the two previous cycles, which the skip rule excludes, so the skip read
+always finds it written. The skip and return rules meet at d = 4. A reader 4
+words behind that could neither skip nor return would move with the writer for
+as long as the gap lasts.
+
+While skipping, the reader moves two words in every three cycles, 32 samples
+against the writer's 15 at LANES = 5. A replay requested t cycles after the
+sector start at LANES = 5 therefore returns to live about 1.9t + 11 cycles
+after the sector's gate falls, if the gap is that long (85 cycles for t = 40).
+A sector that starts during the replay is replayed after the current one, in
+order, with the replay bit set. The replay bit is 1 in every cycle whose
+samples come from the replay stream, and ``st_replaying`` shows it as a level.
 
 Model check
 ^^^^^^^^^^^
 
 The order of writes and reads in the buffer is model-checked with Murphi
-(``make model``, outside CI). The model follows one reader cycle by cycle: the
-write packer and its holding register, the bank arbitration, the start,
-prefetch and skip reads, the select, the sector start record, gap skipping and
-the return to live. In every cycle the live gate and the request may take
-either value. It checks in every reachable state that:
+(``make model``, outside CI). The model follows one reader cycle by cycle with
+the registers of the RTL: the write packer and its holding register, the bank
+arbitration, the start, prefetch and skip reads, the read register and its
+pointer, the sector start record, the cutover and the select. In every cycle
+the live gate and the request may take either value. It checks in every
+reachable state that:
 
-* every sample behind the select comes from the right word and position, and
-  no sample is needed before its word is in the read register,
+* every sample behind the select comes from the word written at its index and
+  in index order, and no sample is needed before its word is in the read
+  register,
 * no bank is read and written in one cycle, no word is read before it was
   written, and no word that a replay still needs is overwritten,
 * a word never completes while another waits in the holding register, and a
   write waits at most one cycle,
-* the first replayed samples reach the window within 5 cycles, or 6 after a
-  collision with a write,
+* the first replayed samples are on the select in cycle 4, or 5 after a write
+  took one of the start read's banks,
 * neither a skip nor the return to live passes a gated sample,
 * a refused request leaves the state exactly as no request would,
 * every replay ends in live mode (a liveness property).
 
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - States
+     - Result
+   * - live gate held at least 3 cycles, with liveness
+     - 818,465 (2,399,518 rules fired, 124 s on two threads)
+     - no error, liveness proved
+   * - live gate held at least 2 cycles, without liveness
+     - 4,966,440 (136 s)
+     - no error
+
 The model is cut down so that its states stay few. A word has 6 samples and
 the buffer 8 words in 4 banks of 2 rows, with 2 lanes, so a word completes
-every 3 cycles as at LANES = 5. The history is 3 samples, and the lag limits
-scale down to 16 and 32 samples. Indices carry one extra lap, so that a stale
-word can be told from a fresh one, and the whole state is shifted back each
-time the writer completes one turn of the banks.
+every 3 cycles, the shortest interval at LANES = 5. The history is 3 samples,
+the index counts to 48, and a request is accepted for a lag of 16 to 31. Indices carry
+one extra lap, so that a stale word can be told from a fresh one, and the
+whole state is shifted back each time the writer completes one turn of the
+banks. With a lower bound of 8 the model still passes, and with 6 the start
+read takes a word before it is complete, so the RTL's 64 samples (four words)
+keep a margin of about two words.
 
 The model leaves out the sample values (it carries word tags and gate flags
 only), the window, the loop, parameter activation and the link packer, any
 reset after the first, the other sizes of LANES and of a word, and live gate
-pulses shorter than two cycles high or two cycles low.
+values held for less than three cycles (two in the second run). A gap shorter
+than WIN samples before a sector, where the history flags matter, is
+therefore covered by the rule above and by the bench, not by the model.
+Since its LANES divides its word, a cycle's samples never straddle two words
+in its writer, as they can at LANES = 3 and 5.
 
-Its writer had to fix points that the rules above leave open:
+Writing the model fixed the points that the plan left open: the cycle in
+which S_next is taken, the cutover, the flags of the replayed history, the
+first-word rule, the skip and return distances and the lag bound. Five
+counterexamples of earlier versions of these rules are now rules of the
+design, and each is covered by a bench case.
 
-* S_next is the index of ``in_sample_q[0]`` in the cycle in which the
-  registered request is examined.
-* From the cycle after acceptance until the replay stream reaches the select,
-  the live gate flags behind the select are forced to 0.
-* The replayed history, ``sel_start - WIN`` to ``sel_start - 1``, carries gate
-  flag 0.
-* A rising flag records a start only once a word has been written since reset.
-* A skip read takes words w + 2 and w + 3 together when the current and next
-  words are gap words, no read is in flight and the writer is at least 5 words
-  ahead. The select returns to live when the writer is at most 3 words ahead
-  (exactly 2 unless the last completed word is a gap word), with no gated
-  sample in the word being packed and the live gate low.
+.. list-table::
+   :header-rows: 1
+   :widths: 5 41 34 20
 
-The model also replaces the overwrite test by a fixed bound. It accepts a
-request only while the lag is below 8192 - 64 and clears ``sel_start_ok`` when
-the lag reaches that, which is always before the word is overwritten.
+   * - Id
+     - Counterexample
+     - Rule
+     - Bench case
+   * - F1
+     - A sector behind a gap shorter than the history was replayed. The
+       previous sector's tail in the history rose at rp, recorded rp as the
+       sector start and activated the waiting set.
+     - The replayed history is delivered with gate flag 0.
+     - replay_after_reset
+   * - F2
+     - With skip reads only from 5 words ahead and the return from 3, a
+       reader 4 words behind in a gap moved with the writer, and the replay
+       never ended.
+     - Skip read when d >= 4, return to live when d <= 3.
+     - zone_late_replay, replay_lag
+   * - F3
+     - With ``sel_start_ok`` cleared only at the overwrite, a request was
+       accepted in the cycle in which the writer overwrote its start word.
+       The write took the bank, and the start read a cycle later returned the
+       new word.
+     - A request is accepted only for lag < 8128, and ``sel_start_ok`` is
+       cleared once the lag reaches 8128.
+     - replay_lag
+   * - F4
+     - A replay accepted almost a whole buffer behind saw its distance to the
+       writer wrap to 0, and it returned to live over a gated sector.
+     - The rule of F3. The reader then stays less than one lap behind, so
+       every distance is exact.
+     - replay_lag
+   * - F5
+     - A sector that started right after reset was replayed from words never
+       written.
+     - A recorded start sets ``sel_start_ok`` only once the first word is
+       written.
+     - replay_after_reset
 
 Link packer and FIFO
 --------------------

@@ -244,8 +244,10 @@ class ReaderCase:
             if own:
                 meta["loop_latency_own"] = "%d..%d" % (min(own), max(own))
         replay = []
-        for request, start in zip(reader.requests, reader.replay_starts):
-            replay.append(start - request)
+        for request in reader.requests:
+            # a newer request may cancel a start still in flight
+            found = [start - request for start in reader.replay_starts if 0 < start - request <= 6]
+            replay.append(found[0] if found else "none")
         if replay:
             meta["replay_requests"] = " ".join(str(c) for c in reader.requests)
             meta["replay_latency"] = " ".join(str(v) for v in replay)
@@ -462,17 +464,67 @@ def case_replay_offsets(lanes):
     return case
 
 
+def sector_rp(lanes, line):
+    """First sample of the replay of a sector whose gate rises at the pins in
+    `line`, after the reset of reader_setup (line 4 gives index 0)."""
+    return (line - 4) * lanes - (lanes + 10)
+
+
+def lag_line(lanes, rp, lag):
+    """Line of the dl_replay pulse whose request sees exactly `lag`."""
+    assert (rp + lag) % lanes == 0, (rp, lag)
+    return (rp + lag) // lanes + 4
+
+
+def lags_around(lanes, rp, bound):
+    """The reachable lags just below and at or above `bound`; the lag moves
+    in steps of LANES."""
+    above = bound + (-(rp + bound)) % lanes
+    return above - lanes, above
+
+
 def case_replay_after_reset(lanes):
-    sectors = [(40, 60), (420, 60)]
+    # The first sector starts at the last index below 16, before the writer
+    # completes word 0. The second follows a gap of two cycles, shorter than
+    # the window's history, so its replay begins in the first sector's tail.
+    first = 4 + 15 // lanes
+    sectors = [(first, 38 - first), (40, 60), (420, 60)]
     case = reader_setup("replay_after_reset", lanes, 800,
-                        "replay in the first cycle out of reset and before any sector, then too soon, then accepted",
+                        "replay in the first cycle out of reset, of a sector started in the first word, "
+                        "at the lower lag bound, and of a sector behind a short gap with a new set waiting",
                         ch.ZONE_PR2, 0.002, sectors, seed=13)
     case.stim.replay(5)
-    case.stim.replay(44)
-    case.stim.replay(80)
+    case.stim.replay(30)
+    rp = sector_rp(lanes, 40)
+    lines = [(lag_line(lanes, rp, lag), lag) for lag in lags_around(lanes, rp, tm.REPLAY_MIN_LAG)]
+    for line, _ in lines:
+        case.stim.replay(line)
+    case.stim.zone_load(43, zone_entry(ch.ZONE_PR2, 0.006))
     case.stim.clear(195)
     case.stim.replay(200)
-    case.latency_cycle = 50
+    case.meta["lag_requests"] = " ".join("%d:%d" % item for item in lines)
+    case.latency_cycle = 440
+    return case
+
+
+def case_replay_lag(lanes):
+    # At LANES = 5 the sector starts at line 301, so that the request just
+    # below the upper bound meets the write of the word four below its start
+    # word, which lies in the same bank.
+    rp = sector_rp(lanes, 301)
+    below, above = lags_around(lanes, rp, tm.MAX_LAG)
+    wrapped = lags_around(lanes, rp, tm.INDEX_MOD + 100)[1]
+    lines = [(lag_line(lanes, rp, lag), lag % tm.INDEX_MOD) for lag in (below, above, wrapped)]
+    request = lines[0][0]
+    sectors = [(40, 100), (301, 100), (request + 77, 150), (request + 1777, 100)]
+    case = reader_setup("replay_lag", lanes, request + 1977,
+                        "requests at the upper lag bound, a replay nearly a buffer behind across a "
+                        "live sector, and a refusal after the lag wrapped",
+                        ch.ZONE_PR2, 0.003, sectors, seed=19)
+    for line, _ in lines:
+        case.stim.replay(line)
+    case.meta["lag_requests"] = " ".join("%d:%d" % item for item in lines)
+    case.latency_cycle = 100
     return case
 
 
@@ -590,6 +642,7 @@ def reader_cases(lanes):
         case_replay_twice(lanes),
         case_reset_alone(lanes),
         case_gate_mid_load(lanes),
+        case_replay_lag(lanes),
     ]
 
 

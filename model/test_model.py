@@ -211,6 +211,80 @@ def test_replay_refused_after_reset():
     assert reader.st_refused_q == 0
 
 
+def buffer_run(lanes, gates, requests, cycles=None):
+    """Steps the replay buffer alone; cycle c takes the live samples of index
+    lanes * c, with gate gates(c), and a registered request when c is in
+    `requests`. Returns the select's outputs of every cycle."""
+    buf = tm.ReplayBuffer(lanes)
+    out = []
+    for c in range(cycles or max(requests) + 12):
+        sel = buf.evaluate([(c + i) % 50 - 25 for i in range(lanes)], gates(c), int(c in requests))
+        buf.commit()
+        out.append(sel)
+    return buf, out
+
+
+def sector(first, last):
+    return lambda c: int(first <= c < last)
+
+
+@pytest.mark.parametrize("lag,accepted", [(60, 0), (65, 1), (8125, 1), (8130, 0)])
+def test_replay_lag_bounds(lag, accepted):
+    """Accepted for 64 <= lag < 8128, lag = S_next - (sel_start - WIN); at
+    LANES = 5 the lag moves in steps of 5."""
+    lanes, start = 5, 40
+    rp = lanes * start - (lanes + 10)
+    request = (rp + lag) // lanes
+    _, out = buffer_run(lanes, sector(start, start + 20), {request})
+    assert out[request]["accepted"] == accepted
+    assert out[request]["refused"] == 1 - accepted
+
+
+def test_lag_bound_is_sticky():
+    """Past 8128 the start stays refused, also once the lag has wrapped."""
+    lanes, start = 5, 40
+    rp = lanes * start - (lanes + 10)
+    request = (rp + 8192 + 103) // lanes
+    _, out = buffer_run(lanes, sector(start, start + 20), {request})
+    assert out[request]["refused"] == 1
+
+
+@pytest.mark.parametrize("start,accepted", [(3, 0), (4, 1)])
+def test_sector_start_in_first_word(start, accepted):
+    """A start recorded before word 0 is complete (index 15 at LANES = 5)
+    is not replayable."""
+    _, out = buffer_run(5, sector(start, start + 10), {start + 30})
+    assert out[start + 30]["accepted"] == accepted
+
+
+def test_replay_cutover_history_and_return():
+    """Sector A, a gap of two cycles, sector B, then a request for B: the
+    live samples after the request carry no gate, the history carries no
+    gate either (A's tail would rise at rp), B's own start does not
+    activate, and the replay returns to live in the long gap after B."""
+    lanes = 5
+    gates = lambda c: int(10 <= c < 48 or 50 <= c < 70)
+    request = 80
+    buf, out = buffer_run(lanes, gates, {request}, cycles=260)
+    assert out[request]["accepted"] and out[request]["switch"] == 0
+    first = next(c for c in range(request, request + 6) if out[c]["replay"])
+    assert first - request in (3, 4)
+    assert any(out[c]["restart"] for c in (request + 1, request + 2))
+    for c in range(request + 1, first):
+        assert out[c]["gate"] == [0] * lanes and out[c]["replay"] == 0
+    assert out[first]["indices"][0] == 5 * 50 - (lanes + 10)
+    rises = [c for c in range(first, 260) if out[c]["replay"] and any(out[c]["gate"])]
+    assert rises and 50 * 5 in out[rises[0]]["indices"]
+    assert all(out[c]["activate"] == 0 for c in range(first, 260))
+    assert buf.sel_start == 5 * 50
+    back = next(c for c in range(first, 260) if not out[c]["replay"])
+    assert out[back]["switch"] == 1
+
+    # while skipping, three cycles take the reader two words on
+    steps = [out[c + 3]["indices"][0] - out[c]["indices"][0] for c in range(back - 12, back - 6)]
+    assert 32 in steps
+
+
 def test_fifo_drops_whole_beats():
     case = gen.case_stall(5, 40, "stall", [200, 760], "", drop=True)
     trace = case.run()

@@ -122,7 +122,11 @@ def beat_fields(beat):
 # Replay buffer
 
 MAX_LAG = INDEX_MOD - REPLAY_MIN_LAG
-SKIP_DISTANCE = 5
+
+# words from the reader to the word being packed: a skip read needs word c+3
+# complete, and the return to live needs the reader within three words
+SKIP_DISTANCE = 4
+RETURN_DISTANCE = 3
 BANKS = 4
 READ_START, READ_PREFETCH, READ_SKIP = "start", "prefetch", "skip"
 
@@ -261,7 +265,7 @@ class ReplayBuffer:
             elif gaps and idle and distance >= SKIP_DISTANCE:
                 read_go, read_kind, read_word = True, READ_SKIP, (self.current_word + 2) % WORDS
                 n["offset"] = self.offset + lanes
-            elif (gaps and idle and distance <= 3 and (distance == 2 or self.last_gap)
+            elif (gaps and idle and distance <= RETURN_DISTANCE and (distance == 2 or self.last_gap)
                   and not pk_any and not live_gate):
                 back_to_live = True
             elif self.offset + lanes >= WORD_SAMPLES:
@@ -295,6 +299,7 @@ class ReplayBuffer:
             if read_go and (bank == read_word % BANKS or
                             (read_kind == READ_SKIP and bank == (read_word + 1) % BANKS)):
                 write_go = False
+        assert not (self.hold is not None and not write_go), "write waits a second cycle"
         start_go = start_want
         if start_want:
             assert not read_go, "start read and prefetch in one cycle"

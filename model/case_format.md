@@ -162,7 +162,8 @@ hung bus. A clk_cfg reset drops the master's transactions in flight.
 | `gated_samples`, `beats`, `entries`, `replayed_beats` | gated samples at the pins, beats transferred on the link (valid and ready), entries in them, beats with the replayed bit |
 | `loop_latency` | edges from a sample set at the pins to the first change of the instants loaded into the phase register, found by altering one set and running the model again; the earliest over the 8 sets of `loop_latency_cycles` (14 by the specification) |
 | `loop_latency_own` | the same counted to the phase of the instants whose whole sample lies in the set, which the window's look-ahead makes one or two cycles longer |
-| `replay_requests`, `replay_latency` | lines of the accepted `dl_replay` pulses, and for each the edges from that line to the first window of replayed samples (5, or 6 when the first read meets a write to one of its banks) |
+| `replay_requests`, `replay_latency` | lines of the accepted `dl_replay` pulses, and for each the edges from that line to the first window of replayed samples (5, or 6 when the first read meets a write to one of its banks, `none` when a newer request cancelled the start) |
+| `lag_requests` | `line:lag` for each `dl_replay` pulse placed at a bound of the accepted lag (64 <= lag < 8128); the lag moves in steps of LANES, so at LANES = 5 the bounds are met as 60, 65, 8125 and 8130 |
 | `replay_latency_probe`, `replay_probe_cycle` | in a case without accepted requests, the same latency for a pulse added in line `replay_probe_cycle` of a second run |
 | `replay_start_offsets` | offset in its word of the first sample each replay reads (`sel_start - WIN`) |
 | `replay_to_beat` | lines from each accepted `dl_replay` to the first transferred beat with the replayed bit |
@@ -187,14 +188,15 @@ hung bus. A clk_cfg reset drops the master's transactions in flight.
 | `reader_workload` | eight sectors back to back with 60-cycle gaps at 0.5% offset; throughput figures and bit errors |
 | `reader_offset0_step` | 0% offset with a zone whose errors reach STEP_MAX, so the loop takes its largest step; no lost or repeated bit |
 | `reader_offset1_step` | the same at 1% offset, with a dropped slot every 100 / LANES cycles |
-| `reader_replay_offsets` | sixteen replays, one from every start offset in a word, half of them with a write on the first read's banks (latency 6) |
-| `reader_replay_after_reset` | replay in the first cycle out of reset (refused), one too soon after a sector start (refused), accepted ones, `st_clear` of `st_refused` |
+| `reader_replay_offsets` | sixteen replays, one from every start offset in a word, half of them with a write on the first read's banks (latency 6); every offset occurs at odd LANES, at LANES = 2 and 4 the run covers the even ones and 2, 6, 10, 14 |
+| `reader_replay_after_reset` | replay in the first cycle out of reset (refused); a sector that starts at index 15, before word 0 is written, and a request for it (refused); requests at lag 60 (refused) and 65 (accepted) for a sector that follows a gap of two cycles, shorter than the window's history, so the replay begins in the previous sector's tail with a new parameter set waiting: no entry before the sector, no activation until the live sector at line 420; a second replay of it after `st_clear` of `st_refused` |
 | `reader_stall24` | `dl_ready` low for 24 cycles, then high until `dl_valid` falls, four times; nothing dropped |
 | `reader_stall40` | `dl_ready` low for 40 cycles under the same rule; whole beats dropped, `st_overflow`, `st_drops`, then `st_clear` |
-| `reader_zone_late_replay` | replay late in a sector with a zone load for the next sector during it; the replayed sector keeps its set, the next sector takes the new one |
+| `reader_zone_late_replay` | replay late in a sector with a zone load for the next sector during it; the replayed sector keeps its set, the next sector takes the new one; the replay skips the gap and returns to live at the cycle the model gives |
 | `reader_replay_twice` | a second request restarts the same sector; a third, after a live sector began, still restarts the sector behind the select |
 | `reader_reset_alone` | reset in mid-traffic with a beat waiting, then a sample set, a replay request and a parameter beat in the first cycle out of reset |
 | `reader_gate_mid_load` | rising gates one, two and three cycles into a zone load keep the old set; one just after the load takes the new set |
+| `reader_replay_lag` | requests at lag 8125 (accepted, its first read meets a write, latency 6) and 8130 (refused during the cutover, the replay goes on); the replay runs nearly a buffer behind the writer, replays a live sector that started meanwhile and returns to live in the long gap after it; a request after the lag has wrapped to 103 (refused, `sel_start_ok` stays cleared) |
 | `top_axi_zone_p0` | table read, write and write-then-read right behind zone loads of the same and the other head, plus writes without strobes, to unmapped and read-only addresses; clk_cfg rising with even lines |
 | `top_axi_zone_p1` | the same with clk_cfg rising with odd lines, so every core event meets the other clk_cfg phase |
 | `top_core_reset` | core reset alone in mid-traffic: a zone write during it answers SLVERR, CTRL_STATUS shows it, and in the first cycle out of reset all four streams start a sector and request a replay (refused) |
