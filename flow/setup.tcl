@@ -1,0 +1,205 @@
+# Set-up shared by the layout stages
+
+set level $::env(LEVEL)
+set results $::env(RESULTS_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/platform.tcl
+source $flow_dir/$level.cfg.tcl
+set_thread_count $threads
+file mkdir $results/reports
+
+proc library_files {corner} {
+  set libs [corner_libs $corner]
+  if {[info exists ::partition]} {
+    lappend libs $::env(PARTITION_VIEWS)/${::partition}_$corner.lib
+  }
+  return $libs
+}
+
+proc physical_files {} {
+  set lefs [concat [list $::tech_lef] $::cell_lefs [list $::sram_lef]]
+  if {[info exists ::partition]} {
+    lappend lefs $::env(PARTITION_VIEWS)/$::partition.lef
+  }
+  return $lefs
+}
+
+proc read_timing_setup {sdc} {
+  read_sdc $sdc
+  source $::rc_file
+  set_upper_metal_rc
+}
+
+proc open_stage {odb {corner slow} {sdc ""}} {
+  foreach lib [library_files $corner] {
+    read_liberty $lib
+  }
+  read_db $::results/$odb
+  read_timing_setup [expr {$sdc eq "" ? $::env(SDC_FILE) : $sdc}]
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }]
+}
+
+# Buffers and inverters between a pin and its first register, either way
+proc pin_chain_cells {patterns} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || $inst in $found} {
+            continue
+          }
+          lappend found $inst
+          set other [$inst findITerm [expr {[$iterm isOutputSignal] ? "A" : "Y"}]]
+          if {[$other getNet] ne "NULL"} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return $found
+}
+
+# Placement density
+# The target follows the cells' share of the rows, with room left for repair.
+proc placement_density {} {
+  set rows 0.0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set rows [expr {$rows + [microns [$box dx]] * [microns [$box dy]]}]
+  }
+  set cells 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isCore] || [$master isEndCap]} {
+      set cells [expr {$cells + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  set density [expr {min(0.95, max($::place_density, $cells / $rows + $::place_density_margin))}]
+  puts [format "rows %.1f um2, cells %.1f um2 (%.1f%%), density %.3f" \
+    $rows $cells [expr {100 * $cells / $rows}] $density]
+  return $density
+}
+
+# Feed points of the top
+# The SoC's grid above feeds the block through via arrays. Each is modelled as a group
+# of points spread along feed_span of an M9 strap, one group every feed_pitch in both
+# directions.
+proc feed_points {net_name} {
+  set block [ord::get_db_block]
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+  }
+  set height [microns [[$block getDieArea] yMax]]
+  set points {}
+  set next -inf
+  foreach x [lsort -real -unique $straps] {
+    if {$x < $next - 1e-3} {
+      continue
+    }
+    set next [expr {$x + $::feed_pitch}]
+    for {set y [expr {$::feed_pitch / 2}]} {$y < $height} {set y [expr {$y + $::feed_pitch}]} {
+      for {set point 0} {$point < $::feed_points} {incr point} {
+        set offset [expr {$::feed_span * ($point / double($::feed_points - 1) - 0.5)}]
+        lappend points [list $x [expr {$y + $offset}]]
+      }
+    }
+  }
+  return $points
+}
+
+# Abstract of a partition
+# The outer supply rails lie on the die's edge, and their vias and straps reach past it,
+# so the blocked layers would cover the pins at the edge and stand in the top's way. The
+# obstructions are cut back to the die.
+proc write_partition_abstract {path} {
+  write_abstract_lef -bloat_occupied_layers $path
+  set die [[ord::get_db_block] getDieArea]
+  set width [microns [$die dx]]
+  set height [microns [$die dy]]
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  set obstruction 0
+  set clipped {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set obstruction 1
+    } elseif {$obstruction && [regexp {^\s*END\s*$} $line]} {
+      set obstruction 0
+    } elseif {$obstruction && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> head x1 y1 x2 y2]} {
+      set line [format "%s%.3f %.3f %.3f %.3f ;" $head [expr {max($x1, 0)}] [expr {max($y1, 0)}] \
+        [expr {min($x2, $width)}] [expr {min($y2, $height)}]]
+    }
+    lappend clipped $line
+  }
+  set channel [open $path w]
+  puts -nonewline $channel [join $clipped \n]
+  close $channel
+}
+
+proc save_stage {odb} {
+  write_db $::results/$odb
+}
+
+proc vt_share {} {
+  set counts {L 0 R 0 SL 0}
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE" && [regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+      incr total
+    }
+  }
+  return [format "cells %d, LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $total \
+    {*}[lmap vt {L R SL} { expr {100.0 * [dict get $counts $vt] / max(1, $total)} }]]
+}
+
+proc report_stage {stage} {
+  set file $::results/reports/$stage.rpt
+  report_design_area > $file
+  set channel [open $file a]
+  puts $channel [vt_share]
+  close $channel
+  report_tns -digits 1 >> $file
+  report_wns -digits 1 >> $file
+  report_worst_slack -max -digits 1 >> $file
+  report_checks -path_delay max -group_path_count 1 -format end -digits 1 >> $file
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $file
+  report_clock_min_period >> $file
+}
