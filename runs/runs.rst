@@ -1,0 +1,25 @@
+Runs
+====
+
+One row a run that decided something; each record beside this table gives the
+cause, the fix and the report lines. Slack is clk_core's at the slow corner
+(setup) and at the fast corner (hold), from the flow's own reports unless the
+stage says sign-off. Overflow is global-route tracks over the adjusted capacity.
+A dash is a figure the run did not measure.
+
+=====================  =========  ==================  ========  ========  =========  ========  =====  ============
+record                 level      stage reached       WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    cell area
+=====================  =========  ==================  ========  ========  =========  ========  =====  ============
+001-loop-trial         one lane   synthesis           -40       --        --         --        --     454 um2
+002-lanes              tr_reader  synthesis           -63.7     --        --         --        --     4,336 um2
+003-layout-scripts     tr_reader  detailed placement  -4.6      -14.0     --         0         --     --
+003-layout-scripts     tr_top     detailed placement  +81.1     0         --         0         --     --
+004-route-first        tr_reader  sign-off slack      -1.7      -3.1      +9.1       16        6      6,962 um2
+004-route-first        tr_top     detailed route      +20.3     0         +6.4       6         50     --
+005-placed             tr_reader  detailed placement  +18.2     0         --         0         --     --
+005-placed             tr_top     detailed placement  +98.7     0         --         0         --     --
+=====================  =========  ==================  ========  ========  =========  ========  =====  ============
+
+Runs 003 and 004 had the replay buffer stood in by its ports and macros; their
+slack is not the design's. The synthesis figures of 001 and 002 are with ideal
+clocks and fan-out wires.
