@@ -1,0 +1,215 @@
+# Clock tree and repair against it
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/$level.route.tcl
+
+# Slow and fast corners
+define_corners {*}$repair_corners
+foreach corner $repair_corners {
+  foreach lib [library_files $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $results/7_detail_place.odb
+read_timing_setup $::env(SDC_FILE)
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set cts_tool_options {}
+
+# Settings of the tool's own
+# A hook in the tools folder can add options and settings that only the installed
+# router knows; the flow runs without it.
+if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
+  source $::env(PNR_HOOK)
+}
+
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Placement regions
+# A region keeps out every cell that is not its member, so the tree's and the repairs'
+# buffers would stand tens of microns from the flops of a narrow column. The members
+# are placed by now, and the regions are dropped.
+foreach region [$block getRegions] {
+  puts "region [$region getName] dropped, [llength [$region getRegionInsts]] cells placed in it"
+  odb::dbRegion_destroy $region
+}
+
+# SRAM clock pins off the tree
+# The tree builder would put the macros on a tree of their own, clocked well ahead of
+# the registers. Their clock pins come off now and join the register tree afterwards.
+set sram_clocks {}
+foreach inst [instances_of $sram_master] {
+  set iterm [$inst findITerm $sram_clock_pin]
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    lappend sram_clocks [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_sink_cluster {*}$cts_tool_options
+
+# Walks of the clock network
+proc buffer_master {master} {
+  return [regexp {^(BUF|HB)} [$master getName]]
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Nets below a clock net, through buffers alone, that drive registers or blocks
+proc tree_leaves {net} {
+  set leaves {}
+  set sinks 0
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[buffer_master [$inst getMaster]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend leaves {*}[tree_leaves [$out getNet]]
+        }
+      }
+    } else {
+      incr sinks
+    }
+  }
+  if {$sinks} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+# Clocks without a tree
+# The tree builder can leave a clock of a few registers on its port's net, which sign-off
+# does not take as a tree. Such a net gets one buffer.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [$block findBTerm [get_full_name $source]]
+    if {$port eq "NULL"} {
+      continue
+    }
+    set net [$port getNet]
+    set direct 0
+    foreach iterm [loads_of $net] {
+      if {![buffer_master [[$iterm getInst] getMaster]]} {
+        incr direct
+      }
+    }
+    if {$direct > 1} {
+      set name [get_full_name $source]_root
+      insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer -buffer_name $name -net_name ${name}_net
+      puts "[get_full_name $source]: $direct sinks without a tree, buffered"
+    }
+  }
+}
+
+# SRAM clock pins on the register tree
+# Each SRAM gets a leaf buffer of its own beside the register leaf buffer nearest to its
+# pin, driven from the same net, so that it is never behind a clock gate. On the leaf
+# itself its 25 fF pin would make that leaf's registers some 25 ps late.
+foreach pair $sram_clocks {
+  lassign $pair iterm root_name
+  set root [$block findNet $root_name]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance inf
+  foreach leaf [tree_leaves $root] {
+    set driver [driver_of $leaf]
+    if {$driver eq "NULL" || $leaf eq $root} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  foreach input [$best getITerms] {
+    if {[$input isInputSignal]} {
+      $iterm connect [$input getNet]
+    }
+  }
+  set inst_name [[$iterm getInst] getName]
+  set name [regsub -all {\W+} ${inst_name}_clk _]
+  insert_buffer -buffer_cell $clock_root_buffer -load_pins [list $inst_name/$sram_clock_pin] \
+    -buffer_name $name -net_name ${name}_net -location [list [microns $x] [microns $y]]
+  puts [format "%s/%s beside %s" $inst_name $sram_clock_pin [$best getName]]
+}
+detailed_placement
+
+# Port budgets from the built tree
+# The SDC's port delays count from the registers' mean clock arrival once the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Related clocks
+# A clock whose registers the tree reaches early gets buffers at its root until its mean
+# latency at the slow corner is within half a buffer of its reference's.
+foreach {clock reference} $clock_balance {
+  set port [lindex [get_property [get_clocks $clock] sources] 0]
+  set root [[$block findBTerm [get_full_name $port]] getNet]
+  set target [mean_clock_arrival $reference slow]
+  set added 0
+  set step 0.0
+  while {$added < $clock_delay_limit} {
+    set gap [expr {$target - [mean_clock_arrival $clock slow]}]
+    if {$gap < $step / 2} {
+      break
+    }
+    set name ${clock}_delay_[incr added]
+    insert_buffer -net [$root getName] -buffer_cell $clock_delay_buffer -buffer_name $name -net_name ${name}_net
+    estimate_parasitics -placement
+    set step [expr {$gap - ($target - [mean_clock_arrival $clock slow])}]
+  }
+  puts [format "%s: %d buffers at the root, mean latency %.1f against %.1f of %s" $clock $added \
+    [mean_clock_arrival $clock slow] $target $reference]
+}
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+# Repair
+# The placement is annealed once more before the repair, to give room where global
+# routing runs short of tracks.
+repair_design
+improve_placement
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage 8_cts
+set file [open $results/reports/8_cts.rpt a]
+foreach command {
+  {report_clock_skew -digits 1}
+  {report_clock_latency -digits 1}
+  {report_worst_slack -min -digits 1}
+  {report_tns -min -digits 1}
+} {
+  with_output_to_variable text $command
+  puts $file $text
+}
+close $file
+save_stage 8_cts.odb

@@ -1,0 +1,80 @@
+# Fill, final checks and the databases for sign-off
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/$level.route.tcl
+
+define_corners {*}$repair_corners
+foreach corner $repair_corners {
+  foreach lib [library_files $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $results/11_eco.odb
+set ::clock_tree_built 1
+read_timing_setup $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Settings of the tool's own
+# A hook in the tools folder can add options and settings that only the installed
+# router knows; the flow runs without it.
+if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
+  source $::env(PNR_HOOK)
+}
+
+# Fill
+# Every row is filled, so that each n-well reaches a tap.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Checks
+set failures {}
+if {![design_is_routed -verbose]} {
+  lappend failures "nets left open"
+}
+drt::check_drc -output_file $results/reports/12_drc.rpt
+set channel [open $results/reports/12_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+puts "router's check: $markers violations"
+foreach net_name {VDD VSS} {
+  if {[catch {check_power_grid -net $net_name -error_file $results/reports/12_grid_$net_name.rpt} message]} {
+    lappend failures "$net_name grid: $message"
+  }
+}
+
+if {[llength $failures]} {
+  error "final checks: [join $failures {; }]"
+}
+
+# Databases
+# Both are written before extraction, which drops the router's patches.
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog -remove_cells $fill_cells $results/final.v
+
+# Extracted timing
+# A layout with shorts gets no extraction and no SPEF. Its reports then rest on the
+# global routes.
+file delete -force $results/final.spef
+if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+  puts "extraction failed, timing on global routes: $message"
+  estimate_parasitics -global_routing
+} else {
+  write_spef $results/final.spef
+  read_spef $results/final.spef
+}
+report_stage 12_finish
+set file [open $results/reports/12_finish.rpt a]
+puts $file "router's check: $markers violations"
+foreach command {
+  {report_clock_skew -digits 1}
+  {report_clock_latency -digits 1}
+  {report_worst_slack -min -digits 1}
+  {report_tns -min -digits 1}
+  {report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1}
+} {
+  with_output_to_variable text $command
+  puts $file $text
+}
+close $file

@@ -1,0 +1,102 @@
+# Layout of both levels from detailed placement to GDS, and the partition's hand-off views.
+# Included by the top Makefile after flow/flow.mk, whose settings and run macro it uses.
+
+ROUTE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+ROUTE_TECHNOLOGY := $(ROUTE_PLATFORM)/KLayout/asap7.lyt
+ROUTE_TECH_LEF := $(ROUTE_PLATFORM)/lef/asap7_tech_1x_201209.lef
+ROUTE_CELL_LEFS := $(foreach vt,L R SL,$(ROUTE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ROUTE_CELL_GDS := $(foreach vt,L R SL,$(ROUTE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ROUTE_SRAM_LEF = $(or $(strip $(LAYOUT_SRAM_LEF)),$(ROUTE_PLATFORM)/lef/fakeram7_128x64.lef)
+
+# The partition's views of its routed layout, which the top's later stages and sign-off read
+ROUTED_VIEWS := $(LAYOUT_DIR)/$(LAYOUT_PARTITION)/abstract
+ROUTED_VIEW_FILES := $(ROUTED_VIEWS)/$(LAYOUT_PARTITION).lef \
+  $(foreach corner,$(LAYOUT_CORNERS),$(ROUTED_VIEWS)/$(LAYOUT_PARTITION)_$(corner).lib)
+
+# The top is placed and routed on the routed partition's views, whose clock tree latency
+# its own tree is balanced to.
+LAYOUT_TOP_VIEWS = $(ROUTED_VIEWS)
+$(LAYOUT_DIR)/tr_top/1_floorplan.odb: $(ROUTED_VIEW_FILES)
+
+# Router settings of the installed tool's own, if the tools folder has them
+PNR_HOOK ?= $(wildcard tools/pnr_hook.tcl)
+
+route_env = PNR_HOOK=$(PNR_HOOK)
+ROUTE_COMMON = flow/route.mk $(PNR_HOOK)
+
+# Stages: database, script, previous database
+ROUTE_STAGES := \
+  8_cts:cts:7_detail_place \
+  9_global_route:global_route:8_cts \
+  10_detail_route:detail_route:9_global_route \
+  11_eco:eco:10_detail_route
+
+# $(1) level, $(2) stage:script:previous
+define route_stage
+$(LAYOUT_DIR)/$(1)/$(word 1,$(subst :, ,$(2))).odb: $(LAYOUT_DIR)/$(1)/$(word 3,$(subst :, ,$(2))).odb \
+  flow/$(word 2,$(subst :, ,$(2))).tcl flow/$(1).route.tcl flow/$(1).cfg.tcl \
+  $(SDC_$(1)) $(SDC_DEPENDS_$(1)) $(LAYOUT_COMMON) $(ROUTE_COMMON)
+	$$(call layout_run,$(1),$(word 1,$(subst :, ,$(2))),$(word 2,$(subst :, ,$(2))),$$(route_env))
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage,$(level),$(stage)))))
+
+# Fill, checks and the databases for sign-off
+$(LAYOUT_DIR)/%/final.odb: $(LAYOUT_DIR)/%/11_eco.odb flow/finish.tcl flow/%.route.tcl flow/%.cfg.tcl \
+  $(LAYOUT_COMMON) $(ROUTE_COMMON)
+	$(call layout_run,$*,12_finish,finish,$(route_env))
+
+$(LAYOUT_DIR)/%/final.def $(LAYOUT_DIR)/%/final.v: $(LAYOUT_DIR)/%/final.odb ;
+
+.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(addprefix $(LAYOUT_DIR)/$(level)/,final.odb final.def final.v))
+
+# GDS
+# The top takes the partition's own GDS in place of its abstract.
+route_gds_blocks = $(if $(filter $(LAYOUT_PARTITION),$(1)),,$(LAYOUT_DIR)/$(LAYOUT_PARTITION)/final.gds)
+route_gds_lefs = $(ROUTE_TECH_LEF) $(ROUTE_CELL_LEFS) $(ROUTE_SRAM_LEF) \
+  $(if $(filter $(LAYOUT_PARTITION),$(1)),,$(ROUTED_VIEWS)/$(LAYOUT_PARTITION).lef)
+
+.SECONDEXPANSION:
+$(LAYOUT_DIR)/%/final.gds: $(LAYOUT_DIR)/%/final.def flow/gds.py $$(call route_gds_blocks,$$*) $$(call route_gds_lefs,$$*)
+	@echo "layout $*: GDS"
+	@$(PYTHON) flow/gds.py --def $< --top $* --technology $(ROUTE_TECHNOLOGY) \
+	  $(addprefix --lef ,$(call route_gds_lefs,$*)) $(addprefix --gds ,$(ROUTE_CELL_GDS)) \
+	  $(addprefix --block $(LAYOUT_PARTITION)=,$(call route_gds_blocks,$*)) \
+	  --allow-empty 'fakeram.*' --out $@ > $(LAYOUT_DIR)/$*/logs/13_gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/$*/logs/13_gds.log; rm -f $@; exit 1; }
+
+# Partition views
+# Each timing view has a session and a corner of its own, from the copy of the
+# constraints without set_driving_cell that flow.mk makes.
+$(ROUTED_VIEWS)/$(LAYOUT_PARTITION).lef: $(LAYOUT_DIR)/$(LAYOUT_PARTITION)/final.odb flow/abstract.tcl $(LAYOUT_COMMON)
+	$(call layout_run,$(LAYOUT_PARTITION),14_abstract,abstract,ABSTRACT_DIR=$(ROUTED_VIEWS))
+
+$(ROUTED_VIEWS)/$(LAYOUT_PARTITION)_%.lib: $(LAYOUT_DIR)/$(LAYOUT_PARTITION)/final.odb flow/abstract.tcl \
+  $(LAYOUT_COMMON) $(addprefix $(PARTITION_VIEWS)/sdc/,$(notdir $(LAYOUT_VIEW_SDCS)))
+	$(call layout_run,$(LAYOUT_PARTITION),14_timing_view_$*,abstract,ABSTRACT_DIR=$(ROUTED_VIEWS) \
+	  ABSTRACT_CORNER=$* ABSTRACT_SDC=$(PARTITION_VIEWS)/sdc/$(notdir $(SDC_$(LAYOUT_PARTITION))))
+
+# Pictures
+$(LAYOUT_DIR)/%/routed.png: $(LAYOUT_DIR)/%/final.def flow/picture.tcl $$(call route_gds_lefs,$$*)
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ \
+	  $(if $(filter $(LAYOUT_PARTITION),$*),,PARTITION_LEF=$(ROUTED_VIEWS)/$(LAYOUT_PARTITION).lef) \
+	  $(OPENROAD_CMD) -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/$*/logs/routed_picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/$*/logs/routed_picture.log; exit 1; }
+
+# Entry points
+.PHONY: route $(addprefix route-,$(LAYOUT_LEVELS)) $(addprefix route-clean-,$(LAYOUT_LEVELS)) \
+  $(addprefix route-signoff-,$(LAYOUT_LEVELS))
+
+route: $(addprefix route-,$(LAYOUT_LEVELS))
+
+route-tr_reader: $(addprefix $(LAYOUT_DIR)/tr_reader/,final.def final.gds routed.png) $(ROUTED_VIEW_FILES)
+
+route-tr_top: $(addprefix $(LAYOUT_DIR)/tr_top/,final.def final.gds routed.png)
+
+# Slack and electrical checks of a routed level, the short sign-off run between layouts
+route-signoff-%: $(LAYOUT_DIR)/%/final.def $(LAYOUT_DIR)/%/final.gds
+	$(SIGNOFF) run signoff/$*.toml --only slack,electrical --out $(LAYOUT_DIR)/signoff-route-$*
+
+route-clean-%:
+	rm -rf $(addprefix $(LAYOUT_DIR)/$*/,8_cts.odb 9_global_route.odb 10_detail_route.odb 11_eco.odb \
+	  *.spef final.* routed.png abstract)
