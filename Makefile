@@ -4,7 +4,7 @@ PYTHON ?= python3
 BUILD := build
 LEVELS := tr_reader tr_top
 SIGNOFF ?= signoff
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 4
 
 include tools/tools.mk
 
@@ -101,8 +101,12 @@ model-files:
 # Sign-off of the sources and the bench
 bench: $(addprefix bench-,$(LEVELS))
 
+# Mutants join a level's checks once its bench passes.
+BENCH_CHECKS_tr_reader := lock,design,bench,mutants
+BENCH_CHECKS_tr_top := lock,design,bench
+
 $(addprefix bench-,$(LEVELS)): bench-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff-$*-early
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(BENCH_CHECKS_$*) --out $(BUILD)/signoff-$*-bench
 
 # Early sign-off of constraints and taps
 # The layout's make include defines how each placed DEF is built.
