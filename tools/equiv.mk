@@ -9,8 +9,8 @@ EQUIV_WALL_S ?= 600
 
 # Netlists
 # The layout's netlist once it writes one, with the scan chains stitched; the synthesized one until then.
-EQUIV_NETLIST_tr_reader ?= $(firstword $(wildcard $(BUILD)/tr_reader/placed.v) $(BUILD)/tr_reader/synth.v)
-EQUIV_NETLIST_tr_top ?= $(firstword $(wildcard $(BUILD)/tr_top/placed.v) $(BUILD)/tr_top/synth.v)
+EQUIV_NETLIST_tr_reader ?= $(firstword $(wildcard $(BUILD)/tr_reader/final.v $(BUILD)/tr_reader/placed.v) $(BUILD)/tr_reader/synth.v)
+EQUIV_NETLIST_tr_top ?= $(firstword $(wildcard $(BUILD)/tr_top/final.v $(BUILD)/tr_top/placed.v) $(BUILD)/tr_top/synth.v)
 
 # Clocks and boxes
 EQUIV_CLOCKS_tr_reader := clk_core
