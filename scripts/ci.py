@@ -18,19 +18,22 @@ ROOT = Path(__file__).resolve().parent.parent
 # name, command, steps it needs
 STEPS = [
     ("withdrawn", "make check-withdrawn test-withdrawn", []),
-    ("model-tests", "python3 -m pytest -q -p no:cacheprovider model", []),
+    ("model-tests", "python3 -m pytest -q -p no:cacheprovider model flow/test_check_routed.py", []),
     ("bench-tr_reader", "make bench-tr_reader", []),
     ("bench-tr_top", "make bench-tr_top", []),
     ("synth-tr_reader", "make synth-tr_reader", ["withdrawn"]),
     ("layout-tr_reader", "make layout-tr_reader", ["synth-tr_reader"]),
-    ("synth-tr_top", "make synth-tr_top", ["layout-tr_reader"]),
-    ("layout-tr_top", "make layout-tr_top", ["synth-tr_top"]),
     ("early-tr_reader", "make early-tr_reader", ["layout-tr_reader"]),
+    ("route-tr_reader", "make route-tr_reader", ["layout-tr_reader"]),
+    ("synth-tr_top", "make synth-tr_top", ["route-tr_reader"]),
+    ("layout-tr_top", "make layout-tr_top", ["synth-tr_top"]),
     ("early-tr_top", "make early-tr_top", ["layout-tr_top"]),
+    ("route-tr_top", "make route-tr_top", ["layout-tr_top"]),
+    ("routed-check", "python3 flow/check_routed.py", ["route-tr_top"]),
     ("floorplan-check", "make layout-check", ["layout-tr_top"]),
     ("floorplan-check-faults", "python3 -m pytest -q -p no:cacheprovider flow/test_check_floorplan.py", ["layout-tr_top"]),
-    ("equiv-tr_reader", "make equiv-tr_reader", ["synth-tr_reader"]),
-    ("equiv-tr_top", "make equiv-tr_top", ["synth-tr_top"]),
+    ("equiv-tr_reader", "make equiv-tr_reader", ["layout-tr_reader"]),
+    ("equiv-tr_top", "make equiv-tr_top", ["layout-tr_top"]),
 ]
 
 

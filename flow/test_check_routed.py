@@ -1,0 +1,37 @@
+"""The routed-level check fails on a report with a router violation or negative slack."""
+
+import subprocess
+import sys
+from pathlib import Path
+
+SCRIPT = Path(__file__).resolve().parent / "check_routed.py"
+CLEAN = "worst slack max 8.7\nrouter's check: 0 violations\nworst slack min 9.1\n"
+
+
+def run(tmp_path, reader_text):
+    for level, text in (("tr_reader", reader_text), ("tr_top", CLEAN)):
+        reports = tmp_path / level / "reports"
+        reports.mkdir(parents=True)
+        (reports / "12_finish.rpt").write_text(text)
+    return subprocess.run([sys.executable, str(SCRIPT), str(tmp_path)], capture_output=True, text=True)
+
+
+def test_clean_report_passes(tmp_path):
+    assert run(tmp_path, CLEAN).returncode == 0
+
+
+def test_router_violation_fails(tmp_path):
+    result = run(tmp_path, CLEAN.replace("0 violations", "3 violations"))
+    assert result.returncode == 1
+    assert "FAIL tr_reader drc: 3" in result.stdout
+
+
+def test_negative_hold_fails(tmp_path):
+    result = run(tmp_path, CLEAN.replace("min 9.1", "min -1.5"))
+    assert result.returncode == 1
+    assert "FAIL tr_reader hold: -1.5" in result.stdout
+
+
+def test_missing_line_fails(tmp_path):
+    result = run(tmp_path, "worst slack max 8.7\n")
+    assert result.returncode != 0
