@@ -54,7 +54,7 @@ test-withdrawn:
 # tr_reader is synthesized alone; the top keeps it as a black box and reads its
 # slow view once the partition's layout has written one.
 design_list = $(shell $(PYTHON) scripts/design_files.py designs/$(1).json $(2))
-READER_VIEWS := $(BUILD)/tr_reader/views
+READER_VIEWS := $(BUILD)/tr_reader/abstract
 SYNTH_BLACKBOXES_tr_reader :=
 SYNTH_BLACKBOXES_tr_top := tr_reader
 SYNTH_LIBS_tr_top = $(wildcard $(READER_VIEWS)/tr_reader_slow.lib)

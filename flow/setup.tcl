@@ -116,26 +116,32 @@ proc placement_density {} {
 # directions.
 proc feed_points {net_name} {
   set block [ord::get_db_block]
-  set straps {}
+  set straps [dict create]
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend straps [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        dict set straps $x [list [microns [$box yMin]] [microns [$box yMax]]]
       }
     }
   }
   set height [microns [[$block getDieArea] yMax]]
+  set half_span [expr {$::feed_span / 2}]
   set points {}
   set next -inf
-  foreach x [lsort -real -unique $straps] {
+  foreach x [lsort -real [dict keys $straps]] {
     if {$x < $next - 1e-3} {
       continue
     }
     set next [expr {$x + $::feed_pitch}]
+    lassign [dict get $straps $x] bottom top
+
+    # A group near the die's edge moves inward to stay on its strap.
     for {set y [expr {$::feed_pitch / 2}]} {$y < $height} {set y [expr {$y + $::feed_pitch}]} {
+      set centre [expr {min(max($y, $bottom + $half_span), $top - $half_span)}]
       for {set point 0} {$point < $::feed_points} {incr point} {
         set offset [expr {$::feed_span * ($point / double($::feed_points - 1) - 0.5)}]
-        lappend points [list $x [expr {$y + $offset}]]
+        lappend points [list $x [expr {$centre + $offset}]]
       }
     }
   }
