@@ -1,7 +1,6 @@
 # Tools of the flow and their command lines, included by the Makefile
 
 # Synthesis
-SYNTH_TOOL := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_THREADS ?= 4
 SYNTH_CMD = gatesyn $(SYNTH_SCRIPT)
@@ -11,19 +10,15 @@ SYNTH_CMD = gatesyn $(SYNTH_SCRIPT)
 SYNTH_EXCERPT = grep -E '^(ERROR|Warning)|\[(PROOF-001|FLOW-04[0-2]|FLOW-046)\]'
 
 # Placement and routing, with OpenROAD's command line and Tcl
-PNR_TOOL := laypnr
 PNR_CMD ?= laypnr -exit -no_splash -no_init
-OPENROAD_EXE ?= $(shell command -v laypnr)
 
 # Pictures and the GDS merge stay with the open tools.
 OPENROAD_CMD ?= openroad
 
 # Simulation
-SIM_TOOL := poppy
 SIM_CMD ?= poppy sim
 
 # Equivalence
-EQUIV_TOOL := eqcheck
 EQUIV_CMD ?= eqcheck --config
 
 # Versions, for the record of a run
