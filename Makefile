@@ -102,8 +102,8 @@ model-files:
 bench: $(addprefix bench-,$(LEVELS))
 
 # Mutants join a level's checks once its bench passes.
-BENCH_CHECKS_tr_reader := lock,design,bench,mutants
-BENCH_CHECKS_tr_top := lock,design,bench
+BENCH_CHECKS_tr_reader := lock,design,bench,coverage,mutants
+BENCH_CHECKS_tr_top := lock,design,bench,coverage,mutants
 
 $(addprefix bench-,$(LEVELS)): bench-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(BENCH_CHECKS_$*) --out $(BUILD)/signoff-$*-bench

@@ -22,22 +22,68 @@
     "rtl/link_packer.sv",
     "rtl/tr_reader.sv"
   ],
-  "inc": ["rtl"],
-  "clocks": [{"port": "clk_core", "period_ns": 0.68965, "target_ns": 0.68965}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.68965,
+      "target_ns": 0.68965
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tr_reader_tb",
-    "files": ["tb/tr_reader_tb.sv"],
+    "files": [
+      "tb/bench_pkg.sv",
+      "tb/link_monitor.sv",
+      "tb/stream_agent.sv",
+      "tb/tr_reader_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=offset",
+      "+test=stall",
+      "+test=replay",
+      "+test=params",
+      "+test=reset",
+      "+test=cases +group=1",
+      "+test=cases +group=2",
+      "+test=cases +group=3",
+      "+test=cases +group=4",
+      "+test=cases +group=5"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tr_model.py",
-  "macros": ["fakeram7_128x64"],
+  "macros": [
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/tr_reader_func.sdc"]},
-  "goal": {"figure": "lane_gsps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tr_reader_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lane_gsps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

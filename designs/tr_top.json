@@ -30,30 +30,89 @@
     "rtl/passthrough.sv",
     "rtl/tr_top.sv"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk_core", "period_ns": 0.68965, "target_ns": 0.68965},
-    {"port": "clk_cfg", "period_ns": 1.3793, "target_ns": 1.3793},
-    {"port": "clk_buf", "period_ns": 1.0, "target_ns": 1.0}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.68965,
+      "target_ns": 0.68965
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 1.3793,
+      "target_ns": 1.3793
+    },
+    {
+      "port": "clk_buf",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false},
-    {"port": "rst_buf_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_buf_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tr_top_tb",
-    "files": ["tb/tr_top_tb.sv"],
+    "files": [
+      "tb/bench_pkg.sv",
+      "tb/link_monitor.sv",
+      "tb/stream_agent.sv",
+      "tb/tr_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_buf",
+      "+test=axi",
+      "+test=replay",
+      "+test=cases +group=1",
+      "+test=cases +group=2",
+      "+test=cases +group=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tr_model.py",
-  "macros": ["fakeram7_128x64", "tr_reader"],
+  "macros": [
+    "fakeram7_128x64",
+    "tr_reader"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/tr_top_func.sdc"]},
-  "goal": {"figure": "lane_gsps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tr_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lane_gsps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1709 @@
+// Self-checking testbench of tr_top, one test per run (+test=NAME)
+`define EACH_AGENT(statement) \
+  begin \
+    agent0.statement; \
+    agent1.statement; \
+    agent2.statement; \
+    agent3.statement; \
+  end
+
+module tr_top_tb;
+
+  import tr_pkg::*;
+  import bench_pkg::*;
+
+  // ready patterns and data modes of the agents
+  localparam int READY_HIGH = 0;
+  localparam int READY_RULE = 1;
+  localparam int READY_HOLD = 2;
+  localparam int CLEAN = 0;
+  localparam int SMOOTH = 1;
+
+  // reset pipeline depths from the pins, in cycles of each clock
+  localparam int CORE_RESET_DEPTH = 3;
+  localparam int CFG_RESET_DEPTH = 3;
+  localparam int BUF_RESET_DEPTH = 3;
+
+  // AXI bookkeeping
+  localparam int PENDING = -2;
+  localparam int CANCELLED = -3;
+  localparam int AXI_TIMEOUT = 400;
+
+  logic                      clk_core;
+  logic                      rst_core_n;
+  logic                      clk_cfg;
+  logic                      rst_cfg_n;
+  logic                      clk_buf;
+  logic                      rst_buf_n;
+  logic [SAMPLE_W*LANES-1:0] fe_sample [4];
+  logic                      fe_gate [4];
+  logic [BEAT_W-1:0]         dl_data [4];
+  logic                      dl_valid [4];
+  logic                      dl_ready [4];
+  logic                      dl_replay [4];
+  logic [11:0]               s_axi_awaddr;
+  logic                      s_axi_awvalid;
+  logic                      s_axi_awready;
+  logic [31:0]               s_axi_wdata;
+  logic [3:0]                s_axi_wstrb;
+  logic                      s_axi_wvalid;
+  logic                      s_axi_wready;
+  logic [1:0]                s_axi_bresp;
+  logic                      s_axi_bvalid;
+  logic                      s_axi_bready;
+  logic [11:0]               s_axi_araddr;
+  logic                      s_axi_arvalid;
+  logic                      s_axi_arready;
+  logic [31:0]               s_axi_rdata;
+  logic [1:0]                s_axi_rresp;
+  logic                      s_axi_rvalid;
+  logic                      s_axi_rready;
+  logic [287:0]              bm_in_data;
+  logic                      bm_in_valid;
+  logic [287:0]              bm_out_data;
+  logic                      bm_out_valid;
+  logic                      scan_en;
+  logic [35:0]               scan_in;
+  logic [35:0]               scan_out;
+  logic                      armed = 0;
+  logic                      replaying_seen [4];
+
+  tr_top dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .clk_cfg       (clk_cfg),
+    .rst_cfg_n     (rst_cfg_n),
+    .clk_buf       (clk_buf),
+    .rst_buf_n     (rst_buf_n),
+    .fe_s0_sample  (fe_sample[0]),
+    .fe_s0_gate    (fe_gate[0]),
+    .fe_s1_sample  (fe_sample[1]),
+    .fe_s1_gate    (fe_gate[1]),
+    .fe_s2_sample  (fe_sample[2]),
+    .fe_s2_gate    (fe_gate[2]),
+    .fe_s3_sample  (fe_sample[3]),
+    .fe_s3_gate    (fe_gate[3]),
+    .dl_s0_data    (dl_data[0]),
+    .dl_s0_valid   (dl_valid[0]),
+    .dl_s0_ready   (dl_ready[0]),
+    .dl_s0_replay  (dl_replay[0]),
+    .dl_s1_data    (dl_data[1]),
+    .dl_s1_valid   (dl_valid[1]),
+    .dl_s1_ready   (dl_ready[1]),
+    .dl_s1_replay  (dl_replay[1]),
+    .dl_s2_data    (dl_data[2]),
+    .dl_s2_valid   (dl_valid[2]),
+    .dl_s2_ready   (dl_ready[2]),
+    .dl_s2_replay  (dl_replay[2]),
+    .dl_s3_data    (dl_data[3]),
+    .dl_s3_valid   (dl_valid[3]),
+    .dl_s3_ready   (dl_ready[3]),
+    .dl_s3_replay  (dl_replay[3]),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .bm_in_data    (bm_in_data),
+    .bm_in_valid   (bm_in_valid),
+    .bm_out_data   (bm_out_data),
+    .bm_out_valid  (bm_out_valid),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  stream_agent #(.STREAM(0)) agent0 (
+    .clk (clk_core), .armed (armed), .fe_sample (fe_sample[0]), .fe_gate (fe_gate[0]),
+    .dl_data (dl_data[0]), .dl_valid (dl_valid[0]), .dl_ready (dl_ready[0]),
+    .dl_replay (dl_replay[0]), .replaying (replaying_seen[0]));
+  stream_agent #(.STREAM(1)) agent1 (
+    .clk (clk_core), .armed (armed), .fe_sample (fe_sample[1]), .fe_gate (fe_gate[1]),
+    .dl_data (dl_data[1]), .dl_valid (dl_valid[1]), .dl_ready (dl_ready[1]),
+    .dl_replay (dl_replay[1]), .replaying (replaying_seen[1]));
+  stream_agent #(.STREAM(2)) agent2 (
+    .clk (clk_core), .armed (armed), .fe_sample (fe_sample[2]), .fe_gate (fe_gate[2]),
+    .dl_data (dl_data[2]), .dl_valid (dl_valid[2]), .dl_ready (dl_ready[2]),
+    .dl_replay (dl_replay[2]), .replaying (replaying_seen[2]));
+  stream_agent #(.STREAM(3)) agent3 (
+    .clk (clk_core), .armed (armed), .fe_sample (fe_sample[3]), .fe_gate (fe_gate[3]),
+    .dl_data (dl_data[3]), .dl_valid (dl_valid[3]), .dl_ready (dl_ready[3]),
+    .dl_replay (dl_replay[3]), .replaying (replaying_seen[3]));
+
+  // run settings
+  real period_ns;
+  real buf_period_ns;
+  string test;
+  int seed;
+
+  // bench state
+  int cycle;
+  int cfg_cycle;
+  int errors;
+  bit cfg_rose = 0;
+  bit core_rst_next = 0;
+  bit cfg_rst_next = 0;
+  bit buf_rst_next = 0;
+  int core_rst_log[$];
+  int cfg_rst_log[$];
+  int clear_at;
+  bit outputs_checked = 0;
+  bit same_streams = 0;
+  int unsigned random_state;
+
+  // AXI master
+  logic [11:0] write_addr[$];
+  logic [31:0] write_data[$];
+  logic [3:0]  write_strb[$];
+  int          write_resp[$];
+  int          write_next;
+  int          write_current;
+  int          write_started;
+  bit          aw_done;
+  bit          w_done;
+  int          w_delay;
+  logic [11:0] read_addr[$];
+  int          read_resp[$];
+  logic [31:0] read_data[$];
+  int          read_next;
+  int          read_current;
+  int          read_started;
+  bit          awready_seen;
+  bit          wready_seen;
+  bit          arready_seen;
+  bit          bvalid_seen;
+  logic [1:0]  bresp_seen;
+  bit          rvalid_seen;
+  logic [1:0]  rresp_seen;
+  logic [31:0] rdata_seen;
+  int          response_pause;
+
+  // table as written through the registers
+  logic [ENTRY_BITS-1:0] table_model [256];
+
+  // pass-through
+  int buf_cycle;
+  int buf_rst_log[$];
+  bit bm_in_valid_log[$];
+  logic [287:0] bm_in_data_log[$];
+  int bm_beats;
+  int bm_errors;
+  bit bm_running = 0;
+  int unsigned bm_state;
+
+  // figures
+  int workload_cycles;
+
+  // cases of the reference model: one line per clk_core cycle
+  localparam int CASE_LINES = 4096;
+  localparam int SAMPLE_FIELD = 4 * ((SAMPLE_W * LANES + 3) / 4);
+  localparam int STREAM_FIELD = SAMPLE_FIELD + 4;
+  localparam int AXI_BASE = 4 * STREAM_FIELD;
+  localparam int STIM_W = 4 * ((AXI_BASE + 357 + 3) / 4);
+  localparam int EXP_W = 816;
+  logic [STIM_W-1:0] case_stim [CASE_LINES];
+  logic [EXP_W-1:0] case_exp [CASE_LINES];
+  bit case_mode = 0;
+  bit case_waiting = 0;
+  int case_line = 0;
+  int case_lines = 0;
+  int case_cfg_phase;
+  int case_buf_phase;
+  int case_errors = 0;
+  int case_compared = 0;
+  string case_name;
+  bit axi_checks_on = 0;
+
+  // AXI slave: responses held until taken, no unknown control after reset
+  a_bvalid_held: assert property (@(posedge clk_cfg) disable iff (!axi_checks_on)
+                                  s_axi_bvalid && !s_axi_bready |=> s_axi_bvalid && $stable(s_axi_bresp))
+    else $error("AXI write response withdrawn or changed before it was taken");
+  a_rvalid_held: assert property (@(posedge clk_cfg) disable iff (!axi_checks_on)
+                                  s_axi_rvalid && !s_axi_rready |=> s_axi_rvalid && $stable({s_axi_rresp, s_axi_rdata}))
+    else $error("AXI read response withdrawn or changed before it was taken");
+  a_axi_known: assert property (@(posedge clk_cfg) disable iff (!axi_checks_on)
+                                !$isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
+    else $error("AXI control output unknown after reset");
+  a_ar_held: assert property (@(posedge clk_cfg) disable iff (!axi_checks_on)
+                              s_axi_arvalid && !s_axi_arready |=> s_axi_arvalid && $stable(s_axi_araddr))
+    else $error("AXI read address withdrawn before it was taken");
+  a_aw_held: assert property (@(posedge clk_cfg) disable iff (!axi_checks_on)
+                              s_axi_awvalid && !s_axi_awready |=> s_axi_awvalid && $stable(s_axi_awaddr))
+    else $error("AXI write address withdrawn before it was taken");
+  a_w_held: assert property (@(posedge clk_cfg) disable iff (!axi_checks_on)
+                             s_axi_wvalid && !s_axi_wready |=> s_axi_wvalid && $stable({s_axi_wdata, s_axi_wstrb}))
+    else $error("AXI write data withdrawn before it was taken");
+
+  // clocks: clk_cfg rises with every even clk_core edge. The cases run
+  // clk_buf at a third of clk_core, rising with every third edge and high for
+  // one and a half periods, so that their lines stay cycle-exact.
+  bit buf_from_core = 0;
+  int core_edge;
+
+  initial begin
+    clk_core = 0;
+    clk_cfg = 0;
+    cfg_rose = 0;
+    core_edge = -1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.68965;
+    forever begin
+      #(period_ns / 2.0);
+      core_edge++;
+      clk_core = 1;
+      clk_cfg = core_edge % 2 == 0;
+      cfg_rose = clk_cfg;
+      if (buf_from_core && core_edge % 3 == 0)
+        clk_buf = 1;
+      #(period_ns / 2.0);
+      clk_core = 0;
+      if (buf_from_core && core_edge % 3 == 1)
+        clk_buf = 0;
+    end
+  end
+
+  initial begin
+    string run_test;
+    clk_buf = 0;
+    if (!$value$plusargs("buf_period_ns=%f", buf_period_ns))
+      buf_period_ns = 1.0;
+    if (!$value$plusargs("test=%s", run_test))
+      run_test = "workload";
+    buf_from_core = run_test == "cases";
+    if (!buf_from_core) begin
+      #(0.37);
+      forever begin
+        #(buf_period_ns / 2.0);
+        clk_buf = 1;
+        #(buf_period_ns / 2.0);
+        clk_buf = 0;
+      end
+    end
+  end
+
+  // watchdog
+  initial begin
+    int limit_cycles;
+    #1;
+    if (!$value$plusargs("watchdog=%d", limit_cycles))
+      limit_cycles = 40000;
+    #(period_ns * limit_cycles);
+    $display("ERROR watchdog after %0d cycles", limit_cycles);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    random_state = next_random(random_state);
+    return low + int'(random_state % (high - low + 1));
+  endfunction
+
+  // per-stream access by number
+
+  function automatic bit stream_idle(input int n);
+    case (n)
+      0: return agent0.idle();
+      1: return agent1.idle();
+      2: return agent2.idle();
+      default: return agent3.idle();
+    endcase
+  endfunction
+
+  function automatic int stream_f0(input int n);
+    case (n)
+      0: return agent0.f0_active;
+      1: return agent1.f0_active;
+      2: return agent2.f0_active;
+      default: return agent3.f0_active;
+    endcase
+  endfunction
+
+  function automatic bit stream_refused(input int n);
+    case (n)
+      0: return agent0.refused_expected;
+      1: return agent1.refused_expected;
+      2: return agent2.refused_expected;
+      default: return agent3.refused_expected;
+    endcase
+  endfunction
+
+  function automatic void stream_load(input int n, input logic [ENTRY_BITS-1:0] entry);
+    case (n)
+      0: agent0.shadow_load(entry);
+      1: agent1.shadow_load(entry);
+      2: agent2.shadow_load(entry);
+      default: agent3.shadow_load(entry);
+    endcase
+  endfunction
+
+  function automatic void stream_busy(input int n, input bit busy);
+    case (n)
+      0: agent0.load_busy = busy;
+      1: agent1.load_busy = busy;
+      2: agent2.load_busy = busy;
+      default: agent3.load_busy = busy;
+    endcase
+  endfunction
+
+  function automatic void stream_request(input int n, input bit accept);
+    if (accept)
+      replaying_seen[n] = 1;
+    case (n)
+      0: agent0.request_replay(accept);
+      1: agent1.request_replay(accept);
+      2: agent2.request_replay(accept);
+      default: agent3.request_replay(accept);
+    endcase
+  endfunction
+
+  function automatic void stream_clear_refused(input int n);
+    case (n)
+      0: agent0.refused_expected = 0;
+      1: agent1.refused_expected = 0;
+      2: agent2.refused_expected = 0;
+      default: agent3.refused_expected = 0;
+    endcase
+  endfunction
+
+  // AXI master, stepped in the middle of every clk_cfg cycle
+
+  function automatic int issue_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb);
+    write_addr.push_back(addr);
+    write_data.push_back(data);
+    write_strb.push_back(strb);
+    write_resp.push_back(PENDING);
+    return write_resp.size() - 1;
+  endfunction
+
+  function automatic int issue_read(input logic [11:0] addr);
+    read_addr.push_back(addr);
+    read_resp.push_back(PENDING);
+    read_data.push_back('0);
+    return read_resp.size() - 1;
+  endfunction
+
+  // the pin has been high for the whole synchronizer depth
+  function automatic bit cfg_quiet();
+    for (int k = cfg_cycle - CFG_RESET_DEPTH; k <= cfg_cycle; k++)
+      if (k >= 0 && cfg_rst_log[k] == 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit cfg_in_reset();
+    return cfg_cycle >= CFG_RESET_DEPTH && cfg_rst_log[cfg_cycle - CFG_RESET_DEPTH] == 0;
+  endfunction
+
+  function automatic void axi_step();
+    bit reset_pin;
+    reset_pin = cfg_rst_log[cfg_cycle] == 0;
+
+    // handshakes at the clk_cfg edge just passed
+    if (s_axi_awvalid && awready_seen)
+      aw_done = 1;
+    if (s_axi_wvalid && wready_seen)
+      w_done = 1;
+    if (s_axi_bready && bvalid_seen && write_current >= 0) begin
+      write_resp[write_current] = bresp_seen;
+      write_current = -1;
+    end
+    if (s_axi_arvalid && arready_seen)
+      read_started = -1;
+    if (s_axi_rready && rvalid_seen && read_current >= 0) begin
+      read_resp[read_current] = rresp_seen;
+      read_data[read_current] = rdata_seen;
+      read_current = -1;
+    end
+
+    // responses are held until taken
+    if (cfg_quiet()) begin
+      if (bvalid_seen && !s_axi_bready && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== bresp_seen))
+        fail("AXI write response withdrawn or changed before it was taken");
+      if (rvalid_seen && !s_axi_rready
+          && (s_axi_rvalid !== 1'b1 || s_axi_rresp !== rresp_seen || s_axi_rdata !== rdata_seen))
+        fail("AXI read response withdrawn or changed before it was taken");
+    end
+    if (outputs_checked && $isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
+      fail("AXI control output unknown after reset");
+    if (cfg_in_reset() && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+      fail("AXI slave accepts or answers while clk_cfg logic is in reset");
+    if (s_axi_bvalid === 1'b1 && write_current < 0 && cfg_quiet())
+      fail("AXI write response with no write outstanding");
+    if (s_axi_rvalid === 1'b1 && read_current < 0 && cfg_quiet())
+      fail("AXI read response with no read outstanding");
+
+    awready_seen = s_axi_awready === 1'b1;
+    wready_seen = s_axi_wready === 1'b1;
+    arready_seen = s_axi_arready === 1'b1;
+    bvalid_seen = s_axi_bvalid === 1'b1;
+    bresp_seen = s_axi_bresp;
+    rvalid_seen = s_axi_rvalid === 1'b1;
+    rresp_seen = s_axi_rresp;
+    rdata_seen = s_axi_rdata;
+
+    // a reset at the pin ends the transactions in flight
+    if (reset_pin) begin
+      if (write_current >= 0)
+        write_resp[write_current] = CANCELLED;
+      if (read_current >= 0)
+        read_resp[read_current] = CANCELLED;
+      write_current = -1;
+      read_current = -1;
+      read_started = -1;
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+      s_axi_bready = 0;
+      s_axi_arvalid = 0;
+      s_axi_rready = 0;
+      return;
+    end
+
+    // write channel
+    if (write_current < 0 && write_next < write_addr.size()) begin
+      write_current = write_next;
+      write_next++;
+      write_started = cfg_cycle;
+      aw_done = 0;
+      w_done = 0;
+      w_delay = random_range(0, 3) == 0 ? random_range(1, 2) : 0;
+      s_axi_awaddr = write_addr[write_current];
+      s_axi_wdata = write_data[write_current];
+      s_axi_wstrb = write_strb[write_current];
+    end
+    if (write_current >= 0) begin
+      s_axi_awvalid = !aw_done;
+      s_axi_wvalid = !w_done && cfg_cycle - write_started >= w_delay;
+      s_axi_bready = aw_done && w_done && random_range(0, 3) >= response_pause;
+      if (cfg_cycle - write_started > AXI_TIMEOUT) begin
+        fail($sformatf("AXI write to %h has no response after %0d clk_cfg cycles", write_addr[write_current],
+                       AXI_TIMEOUT));
+        write_resp[write_current] = CANCELLED;
+        write_current = -1;
+      end
+    end else begin
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+      s_axi_bready = 0;
+    end
+
+    // read channel
+    if (read_current < 0 && read_next < read_addr.size()) begin
+      read_current = read_next;
+      read_next++;
+      read_started = cfg_cycle;
+      s_axi_araddr = read_addr[read_current];
+    end
+    if (read_current >= 0) begin
+      s_axi_arvalid = read_started >= 0;
+      s_axi_rready = read_started < 0 && random_range(0, 3) >= response_pause;
+    end else begin
+      s_axi_arvalid = 0;
+      s_axi_rready = 0;
+    end
+  endfunction
+
+  // case lines
+
+  function automatic void drive_case();
+    logic [STIM_W-1:0] line;
+    line = case_stim[case_line];
+    agent0.apply(line[SAMPLE_W*LANES-1:0], line[SAMPLE_FIELD], line[SAMPLE_FIELD + 1], line[SAMPLE_FIELD + 2]);
+    agent1.apply(line[STREAM_FIELD + SAMPLE_W*LANES-1 -: SAMPLE_W*LANES], line[STREAM_FIELD + SAMPLE_FIELD],
+                 line[STREAM_FIELD + SAMPLE_FIELD + 1], line[STREAM_FIELD + SAMPLE_FIELD + 2]);
+    agent2.apply(line[2*STREAM_FIELD + SAMPLE_W*LANES-1 -: SAMPLE_W*LANES], line[2*STREAM_FIELD + SAMPLE_FIELD],
+                 line[2*STREAM_FIELD + SAMPLE_FIELD + 1], line[2*STREAM_FIELD + SAMPLE_FIELD + 2]);
+    agent3.apply(line[3*STREAM_FIELD + SAMPLE_W*LANES-1 -: SAMPLE_W*LANES], line[3*STREAM_FIELD + SAMPLE_FIELD],
+                 line[3*STREAM_FIELD + SAMPLE_FIELD + 1], line[3*STREAM_FIELD + SAMPLE_FIELD + 2]);
+    s_axi_awaddr = line[AXI_BASE + 11 -: 12];
+    s_axi_wdata = line[AXI_BASE + 43 -: 32];
+    s_axi_wstrb = line[AXI_BASE + 47 -: 4];
+    s_axi_araddr = line[AXI_BASE + 59 -: 12];
+    s_axi_awvalid = line[AXI_BASE + 60];
+    s_axi_wvalid = line[AXI_BASE + 61];
+    s_axi_bready = line[AXI_BASE + 62];
+    s_axi_arvalid = line[AXI_BASE + 63];
+    s_axi_rready = line[AXI_BASE + 64];
+    rst_core_n = line[AXI_BASE + 65];
+    rst_cfg_n = line[AXI_BASE + 66];
+    rst_buf_n = line[AXI_BASE + 67];
+    bm_in_data = line[AXI_BASE + 355 -: 288];
+    bm_in_valid = line[AXI_BASE + 356];
+  endfunction
+
+  // the link checks pause around core resets, which empty the FIFOs
+  function automatic bit case_link_armed();
+    for (int k = case_line - 2; k <= case_line + 6; k++)
+      if (k >= 0 && k < case_lines && case_stim[k][AXI_BASE + 65] == 0)
+        return 0;
+    return case_exp[case_line][800];
+  endfunction
+
+  function automatic void case_mismatch(input string field, input logic [287:0] seen, input logic [287:0] expected);
+    case_errors++;
+    if (case_errors <= 20)
+      $display("ERROR %s line %0d: %s is %h, model %h", case_name, case_line, field, seen, expected);
+  endfunction
+
+  function automatic void compare_case();
+    logic [EXP_W-1:0] line;
+    line = case_exp[case_line];
+    for (int n = 0; n < 4; n++) begin
+      if (line[800 + n]) begin
+        outputs_checked = 1;
+        case_compared++;
+        if (dl_valid[n] !== line[116*n + 112])
+          case_mismatch($sformatf("dl_s%0d_valid", n), dl_valid[n], line[116*n + 112]);
+      end
+      if (line[804 + n] && line[116*n + 112]) begin
+        case_compared++;
+        if (dl_data[n] !== line[116*n +: 112])
+          case_mismatch($sformatf("dl_s%0d_data", n), dl_data[n], line[116*n +: 112]);
+      end
+    end
+    if (line[808]) begin
+      case_compared++;
+      if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== {line[500], line[501],
+          line[502], line[503], line[504]})
+        case_mismatch("awready wready bvalid arready rvalid", {s_axi_awready, s_axi_wready, s_axi_bvalid,
+                      s_axi_arready, s_axi_rvalid}, {line[500], line[501], line[502], line[503], line[504]});
+    end
+    if (line[809] && line[502]) begin
+      case_compared++;
+      if (s_axi_bresp !== line[497:496])
+        case_mismatch("s_axi_bresp", s_axi_bresp, line[497:496]);
+    end
+    if (line[810] && line[504]) begin
+      case_compared++;
+      if (s_axi_rdata !== line[495:464] || s_axi_rresp !== line[499:498])
+        case_mismatch("s_axi_rresp and rdata", {s_axi_rresp, s_axi_rdata}, {line[499:498], line[495:464]});
+    end
+    if (line[811]) begin
+      case_compared++;
+      if (bm_out_valid !== line[796])
+        case_mismatch("bm_out_valid", bm_out_valid, line[796]);
+    end
+    if (line[812] && line[796]) begin
+      case_compared++;
+      if (bm_out_data !== line[795:508])
+        case_mismatch("bm_out_data", bm_out_data, line[795:508]);
+    end
+  endfunction
+
+  // clock phases of a case: the inputs of a domain change only in lines that
+  // begin with an edge of its clock
+  function automatic void case_phases();
+    case_cfg_phase = 0;
+    case_buf_phase = 0;
+    for (int c = case_lines - 1; c >= 1; c--) begin
+      if (case_stim[c][AXI_BASE + 64 : AXI_BASE] !== case_stim[c - 1][AXI_BASE + 64 : AXI_BASE])
+        case_cfg_phase = c % 2;
+      if (case_stim[c][AXI_BASE + 356 : AXI_BASE + 68] !== case_stim[c - 1][AXI_BASE + 356 : AXI_BASE + 68])
+        case_buf_phase = c % 3;
+    end
+  endfunction
+
+  // per-cycle driver
+
+  function automatic void drive_core();
+    bit taken;
+    core_rst_log.push_back(core_rst_next);
+    rst_core_n = core_rst_next;
+    taken = cycle >= CORE_RESET_DEPTH + 1 && core_rst_log[cycle - CORE_RESET_DEPTH - 1] == 1
+            && core_rst_log[cycle - CORE_RESET_DEPTH] == 1;
+    if (cycle == clear_at) begin
+      `EACH_AGENT(forget_traffic())
+    end
+    agent0.drive(cycle, taken);
+    agent1.drive(cycle, taken);
+    agent2.drive(cycle, taken);
+    agent3.drive(cycle, taken);
+  endfunction
+
+  function automatic void observe_core();
+    bit in_reset;
+    in_reset = cycle >= CORE_RESET_DEPTH + 2 && core_rst_log[cycle - CORE_RESET_DEPTH - 2] == 0;
+    for (int n = 0; n < 4; n++) begin
+      if (outputs_checked && $isunknown(dl_valid[n]))
+        fail($sformatf("dl_s%0d_valid unknown after reset", n));
+      if (outputs_checked && in_reset && dl_valid[n] !== 1'b0)
+        fail($sformatf("dl_s%0d_valid high while the core is in reset", n));
+    end
+    if (same_streams)
+      for (int n = 1; n < 4; n++)
+        if (dl_valid[n] !== dl_valid[0] || (dl_valid[0] === 1'b1 && dl_data[n] !== dl_data[0]))
+          fail($sformatf("stream %0d differs from stream 0 with the same input", n));
+    agent0.observe(cycle);
+    agent1.observe(cycle);
+    agent2.observe(cycle);
+    agent3.observe(cycle);
+  endfunction
+
+  // Inputs change and outputs are read at the falling edge of clk_core, half
+  // a period away from every clk_core and clk_cfg edge. The test steps run
+  // after it.
+  event cycle_done;
+  bit running = 0;
+
+  always @(negedge clk_core) begin
+    if (running && case_mode) begin
+      cycle++;
+      if (cfg_rose) begin
+        cfg_cycle++;
+        cfg_rst_log.push_back(rst_cfg_n);
+      end
+      axi_checks_on = outputs_checked && cfg_quiet();
+      if (case_waiting && (core_edge + case_cfg_phase) % 2 == 0 && (core_edge + case_buf_phase) % 3 == 0)
+        case_waiting = 0;
+      if (!case_waiting && case_line < case_lines) begin
+        armed = case_link_armed();
+        compare_case();
+        drive_case();
+        case_line++;
+      end
+      ->cycle_done;
+    end else if (running) begin
+      cycle++;
+      if (cfg_rose) begin
+        cfg_cycle++;
+        cfg_rst_log.push_back(cfg_rst_next);
+        rst_cfg_n = cfg_rst_next;
+      end
+      observe_core();
+      drive_core();
+      if (cfg_rose)
+        axi_step();
+      axi_checks_on = outputs_checked && cfg_quiet();
+      ->cycle_done;
+    end
+  end
+
+  task automatic tick();
+    @(cycle_done);
+  endtask
+
+  task automatic run(input int cycles);
+    repeat (cycles)
+      tick();
+  endtask
+
+  // pass-through, on its own clock
+
+  initial begin
+    buf_cycle = 0;
+    bm_beats = 0;
+    bm_errors = 0;
+    bm_running = 0;
+    bm_state = 32'h5bd1_e995;
+    buf_rst_next = 0;
+    bm_in_valid = 0;
+    bm_in_data = '0;
+    rst_buf_n = 0;
+    buf_rst_log.push_back(0);
+    bm_in_valid_log.push_back(0);
+    bm_in_data_log.push_back('0);
+    forever begin
+      @(negedge clk_buf);
+      if (case_mode)
+        continue;
+      buf_cycle++;
+      check_buf();
+      rst_buf_n = buf_rst_next;
+      buf_rst_log.push_back(buf_rst_next);
+      if (bm_running) begin
+        bm_state = next_random(bm_state);
+        bm_in_valid = bm_state[3:0] != 0;
+        for (int w = 0; w < 9; w++) begin
+          bm_state = next_random(bm_state);
+          bm_in_data[32*w +: 32] = bm_state;
+        end
+      end else begin
+        bm_in_valid = 0;
+      end
+      bm_in_valid_log.push_back(bm_in_valid);
+      bm_in_data_log.push_back(bm_in_data);
+    end
+  end
+
+  // Output of buffer cycle m: the input of cycle m - 2, as long as the
+  // synchronized reset let both stages load it.
+  function automatic void check_buf();
+    int m;
+    bit expect_valid;
+    m = buf_cycle;
+    if (m < BUF_RESET_DEPTH + 2 || !outputs_checked)
+      return;
+    if ($isunknown(bm_out_valid)) begin
+      bm_fail("bm_out_valid unknown after reset");
+      return;
+    end
+    if (buf_rst_log[m - BUF_RESET_DEPTH] == 0) begin
+      if (bm_out_valid)
+        bm_fail("bm_out_valid high while clk_buf logic is in reset");
+      return;
+    end
+    if (buf_rst_log[m - BUF_RESET_DEPTH - 1] == 0) begin
+      if (bm_out_valid)
+        bm_fail("bm_out_valid high from a transfer taken during reset");
+      return;
+    end
+    expect_valid = bm_in_valid_log[m - 2];
+    if (bm_out_valid !== expect_valid)
+      bm_fail($sformatf("bm_out_valid %b, expected %b (input two cycles earlier)", bm_out_valid, expect_valid));
+    else if (expect_valid && bm_out_data !== bm_in_data_log[m - 2])
+      bm_fail("bm_out_data differs from the input two cycles earlier");
+    else if (expect_valid)
+      bm_beats++;
+  endfunction
+
+  function automatic void bm_fail(input string text);
+    bm_errors++;
+    if (bm_errors <= 10)
+      $display("ERROR clk_buf cycle %0d: %s", buf_cycle, text);
+  endfunction
+
+  // AXI and table steps
+
+  task automatic wait_write(input int id, input int expected, input string what);
+    while (write_resp[id] == PENDING)
+      tick();
+    if (expected != RESP_ANY && write_resp[id] != expected)
+      fail($sformatf("%s: write response %0d, expected %0d", what, write_resp[id], expected));
+  endtask
+
+  task automatic wait_read(input int id, input int expected, input string what);
+    while (read_resp[id] == PENDING)
+      tick();
+    if (expected != RESP_ANY && read_resp[id] != expected)
+      fail($sformatf("%s: read response %0d, expected %0d", what, read_resp[id], expected));
+  endtask
+
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input int expected);
+    int id;
+    id = issue_write(addr, data, 4'hf);
+    wait_write(id, expected, $sformatf("write %h", addr));
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, input int expected);
+    int id;
+    id = issue_read(addr);
+    wait_read(id, expected, $sformatf("read %h", addr));
+    data = read_data[id];
+  endtask
+
+  task automatic check_read(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] data;
+    axi_read(addr, data, RESP_OKAY);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data & mask, expected & mask));
+  endtask
+
+  task automatic table_write(input int index, input logic [ENTRY_BITS-1:0] entry);
+    axi_write(REG_TBL_INDEX, index, RESP_OKAY);
+    for (int i = 0; i < 4; i++)
+      axi_write(REG_TBL_WDATA + 4 * i, entry[32*i +: 32], RESP_OKAY);
+    axi_write(REG_TBL_CMD, 32'd1, RESP_OKAY);
+    table_model[index] = entry;
+  endtask
+
+  task automatic table_check(input int index, input string what);
+    axi_write(REG_TBL_INDEX, index, RESP_OKAY);
+    axi_write(REG_TBL_CMD, 32'd2, RESP_OKAY);
+    for (int i = 0; i < 4; i++)
+      check_read(REG_TBL_RDATA + 4 * i, table_model[index][32*i +: 32], 32'hffff_ffff,
+                 $sformatf("%s, entry %0d word %0d", what, index, i));
+  endtask
+
+  // The shadow of both readers of the head holds the entry some cycles after
+  // the write response; no gate may rise on them meanwhile.
+  task automatic zone_load(input int head, input int zone);
+    stream_busy(2 * head, 1);
+    stream_busy(2 * head + 1, 1);
+    axi_write(head == 0 ? REG_ZONE_H0 : REG_ZONE_H1, zone, RESP_OKAY);
+    stream_load(2 * head, table_model[128 * head + zone]);
+    stream_load(2 * head + 1, table_model[128 * head + zone]);
+    run(16);
+    stream_busy(2 * head, 0);
+    stream_busy(2 * head + 1, 0);
+  endtask
+
+  // FREQ_S shows f0 only while the loop has nothing to integrate (clean data)
+  bit freq_follows_f0 = 1;
+
+  task automatic check_streams(input string what);
+    logic [31:0] status;
+    for (int n = 0; n < 4; n++) begin
+      if (freq_follows_f0)
+        check_read(REG_FREQ + 16 * n, stream_f0(n), 32'h3ffff, $sformatf("%s, stream %0d frequency", what, n));
+      axi_read(REG_ST + 16 * n, status, RESP_OKAY);
+      if (status[1] !== stream_refused(n) || status[0] !== 1'b0 || status[15:8] !== 8'd0)
+        fail($sformatf("%s: ST_S%0d reads %h, refused expected %0d", what, n, status, stream_refused(n)));
+    end
+  endtask
+
+  task automatic poll_replaying();
+    logic [31:0] status;
+    for (int n = 0; n < 4; n++) begin
+      axi_read(REG_ST + 16 * n, status, RESP_OKAY);
+      replaying_seen[n] = status[2];
+    end
+  endtask
+
+  task automatic wait_live(input int limit);
+    int start;
+    start = cycle;
+    poll_replaying();
+    while ((replaying_seen[0] || replaying_seen[1] || replaying_seen[2] || replaying_seen[3]
+            || agent0.replay_belief || agent1.replay_belief || agent2.replay_belief || agent3.replay_belief)
+           && cycle - start < limit) begin
+      run(8);
+      poll_replaying();
+    end
+    if (cycle - start >= limit)
+      fail($sformatf("replay still running after %0d cycles", limit));
+  endtask
+
+  task automatic drain(input int limit);
+    int waited;
+    waited = 0;
+    while (!(stream_idle(0) && stream_idle(1) && stream_idle(2) && stream_idle(3)) && waited < limit) begin
+      tick();
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("link beats still expected after %0d cycles", limit));
+  endtask
+
+  task automatic all_sector(input int cycles);
+    `EACH_AGENT(gate_next = 1)
+    run(cycles);
+    `EACH_AGENT(gate_next = 0)
+  endtask
+
+  // core reset at the pin; the partitions lose their traffic when it arrives
+  task automatic core_reset(input int cycles);
+    core_rst_next = 0;
+    clear_at = cycle + CORE_RESET_DEPTH + 3;
+    armed = 0;
+    run(cycles);
+    core_rst_next = 1;
+    run(CORE_RESET_DEPTH + 1);
+    armed = 1;
+  endtask
+
+  task automatic cfg_reset(input int cycles);
+    cfg_rst_next = 0;
+    run(cycles);
+    cfg_rst_next = 1;
+  endtask
+
+  task automatic start_run();
+    random_state = 32'h0bad_5eed ^ (seed * 2654435761);
+    if (random_state == 0)
+      random_state = 1;
+    core_rst_log.delete();
+    core_rst_log.push_back(0);
+    cfg_rst_log.delete();
+    cfg_rst_log.push_back(0);
+    cfg_cycle = 0;
+    core_rst_next = 0;
+    cfg_rst_next = 0;
+    clear_at = -1;
+    rst_core_n = 0;
+    rst_cfg_n = 0;
+    same_streams = 0;
+    for (int n = 0; n < 4; n++)
+      replaying_seen[n] = 0;
+    agent0.setup(seed, seed);
+    agent1.setup(seed, seed + 1);
+    agent2.setup(seed, seed + 2);
+    agent3.setup(seed, seed + 3);
+    s_axi_awaddr = 0;
+    s_axi_awvalid = 0;
+    s_axi_wdata = 0;
+    s_axi_wstrb = 0;
+    s_axi_wvalid = 0;
+    s_axi_bready = 0;
+    s_axi_araddr = 0;
+    s_axi_arvalid = 0;
+    s_axi_rready = 0;
+    write_next = 0;
+    write_current = -1;
+    read_next = 0;
+    read_current = -1;
+    read_started = -1;
+    response_pause = 1;
+    scan_en = 0;
+    scan_in = '0;
+    armed = 0;
+    outputs_checked = 0;
+    running = 1;
+    run(12);
+    armed = 1;
+    outputs_checked = 1;
+    core_rst_next = 1;
+    cfg_rst_next = 1;
+    buf_rst_next = 1;
+    run(CORE_RESET_DEPTH + 8);
+    bm_running = 1;
+  endtask
+
+  // shared table contents: clean-data entries, tagged in f0 and the reserved bits
+  task automatic load_clean_table();
+    for (int head = 0; head < 2; head++)
+      for (int zone = 0; zone < 4; zone++)
+        table_write(128 * head + zone,
+                    simple_entry(zone == 1 ? 96 : (zone == 2 ? 127 : 64), 16, 8, 12, 8'h10 * (head + 1) + zone));
+  endtask
+
+  // tests
+
+  // four streams at full rate with the loop tracking, replays, zone loads,
+  // status reads, link stalls within the bound and the pass-through busy
+  task automatic test_workload();
+    int start_cycle;
+    int start_samples;
+    int samples;
+    for (int head = 0; head < 2; head++)
+      for (int zone = 0; zone < 4; zone++)
+        table_write(128 * head + zone,
+                    param_entry({40'd0, 8'(-zone), 8'(zone), 8'd64}, 18 + zone, 0, 0, 0, 10, 328 * 256 + zone,
+                                zone));
+    zone_load(0, 0);
+    zone_load(1, 0);
+    `EACH_AGENT(data_mode = SMOOTH)
+    freq_follows_f0 = 0;
+    `EACH_AGENT(bit_spacing = 1.0 + 328.0 / 65536.0)
+    `EACH_AGENT(wave_level = 38.0)
+    agent0.wave_phase = 0.1;
+    agent1.wave_phase = 0.3;
+    agent2.wave_phase = -0.2;
+    agent3.wave_phase = 0.45;
+    `EACH_AGENT(ready_mode = READY_RULE)
+    start_cycle = cycle;
+    start_samples = agent0.sample_index + agent1.sample_index + agent2.sample_index + agent3.sample_index;
+    for (int s = 0; s < 8; s++) begin
+      `EACH_AGENT(monitor.acquire = 400)
+      `EACH_AGENT(gate_next = 1)
+      run(90);
+      stream_request(s % 4, 1);
+      run(1);
+      check_read(REG_ID, 32'h4754_0000 | LANES, 32'hffff_ffff, "ID during traffic");
+      run(90);
+      `EACH_AGENT(gate_next = 0)
+      run(6);
+      wait_live(600);
+      zone_load(s % 2, (s / 2) % 4);
+      run(10);
+    end
+    workload_cycles = cycle - start_cycle;
+    samples = agent0.sample_index + agent1.sample_index + agent2.sample_index + agent3.sample_index
+              - start_samples;
+    `EACH_AGENT(ready_mode = READY_HIGH)
+    drain(400);
+    check_streams("workload");
+    $display("FIGURE lanes %0d", LANES);
+    $display("FIGURE reader_gsps %0.6f", samples / 4.0 / (workload_cycles * period_ns));
+    $display("workload: %0d samples per reader in %0d cycles, %0d pass-through beats", samples / 4,
+             workload_cycles, bm_beats);
+  endtask
+
+  // loop and replay latency at the top's ports
+  task automatic test_latency();
+    int base;
+    int measured;
+    int link_delay;
+    load_clean_table();
+    table_write(4, param_entry(64'd64, 31, 0, 0, 0, 15, 7, 7));
+    table_write(132, param_entry(64'd64, 31, 0, 0, 0, 15, 7, 7));
+    zone_load(0, 4);
+    zone_load(1, 4);
+    run(10);
+    `EACH_AGENT(gate_next = 1)
+    run(31);
+    base = agent0.sample_index + 2 * LANES;
+    while ((base - own_slot0_residue()) % LANES != 0)
+      base++;
+    `EACH_AGENT(pattern_start = base - 1)
+    `EACH_AGENT(pattern_values.push_back(CLEAN_LEVEL))
+    `EACH_AGENT(pattern_values.push_back(62))
+    `EACH_AGENT(pattern_values.push_back(-CLEAN_LEVEL))
+    `EACH_AGENT(pattern_values.push_back(-62))
+    `EACH_AGENT(pattern_values.push_back(CLEAN_LEVEL))
+    for (int j = 4; j < LANES; j++)
+      `EACH_AGENT(pattern_values.push_back(CLEAN_LEVEL))
+    `EACH_AGENT(shape_from = base + LANES)
+    `EACH_AGENT(shape_to = base + LANES + 24 * LANES)
+    `EACH_AGENT(free_after_shape())
+    run(40);
+    `EACH_AGENT(gate_next = 0)
+    run(30);
+    drain(200);
+    for (int n = 0; n < 4; n++) begin
+      int deviation;
+      int own_base;
+      int own_moved;
+      case (n)
+        0: begin deviation = agent0.monitor.sector_deviation[agent0.monitor.sector_deviation.size() - 1];
+                 own_base = agent0.own_window(base); own_moved = agent0.own_window(agent0.sector_start + deviation); end
+        1: begin deviation = agent1.monitor.sector_deviation[agent1.monitor.sector_deviation.size() - 1];
+                 own_base = agent1.own_window(base); own_moved = agent1.own_window(agent1.sector_start + deviation); end
+        2: begin deviation = agent2.monitor.sector_deviation[agent2.monitor.sector_deviation.size() - 1];
+                 own_base = agent2.own_window(base); own_moved = agent2.own_window(agent2.sector_start + deviation); end
+        default: begin deviation = agent3.monitor.sector_deviation[agent3.monitor.sector_deviation.size() - 1];
+                 own_base = agent3.own_window(base); own_moved = agent3.own_window(agent3.sector_start + deviation); end
+      endcase
+      if (deviation < 0) begin
+        fail($sformatf("loop: no entry of stream %0d shows the phase step", n));
+      end else begin
+        measured = own_moved - own_base + 1;
+        $display("loop, stream %0d: latency %0d cycles", n, measured);
+        if (n == 0)
+          $display("FIGURE loop_latency %0d", measured);
+        if (measured != LOOP_LATENCY)
+          fail($sformatf("stream %0d: loop latency %0d cycles, design value %0d", n, measured, LOOP_LATENCY));
+      end
+    end
+    `EACH_AGENT(pattern_values.delete())
+    `EACH_AGENT(shape_to = 0)
+
+    // replay: fresh loops at the default set, one sector per word offset on every stream
+    core_reset(4);
+    run(8);
+    `EACH_AGENT(gate_next = 1)
+    run(18);
+    `EACH_AGENT(gate_next = 0)
+    run(31);
+    drain(100);
+    link_delay = agent0.monitor.order_end_cycle[agent0.monitor.order_sector.size() - 1]
+                 - agent0.own_window(agent0.fall_index);
+    if (link_delay != WINDOW_TO_LINK)
+      fail($sformatf("window to link delay %0d, design value %0d", link_delay, WINDOW_TO_LINK));
+    for (int r = 0; r < 8; r++) begin
+      int request;
+      int replay_instance[4];
+      int from_link;
+      int word;
+      int first;
+      bit meets_write;
+      while ((agent0.sample_index % WORD_SAMPLES) != ((r * 3 * LANES) % WORD_SAMPLES))
+        run(1);
+      `EACH_AGENT(gate_next = 1)
+      run(23 + r % 4);
+      request = cycle + 1;
+      for (int n = 0; n < 4; n++)
+        stream_request(n, 1);
+      replay_instance[0] = agent0.monitor.select_instance;
+      replay_instance[1] = agent1.monitor.select_instance;
+      replay_instance[2] = agent2.monitor.select_instance;
+      replay_instance[3] = agent3.monitor.select_instance;
+      run(9);
+      `EACH_AGENT(gate_next = 0)
+      run(2);
+      wait_live(600);
+      run(20);
+      drain(300);
+
+      // the start read meets a write when the set after the request completes
+      // a word in one of its two banks
+      word = (agent0.sector_start - WIN) / WORD_SAMPLES;
+      first = (request + 1 - agent0.first_taken_cycle) * LANES;
+      meets_write = 0;
+      for (int i = first; i < first + LANES; i++)
+        if (i % WORD_SAMPLES == WORD_SAMPLES - 1
+            && ((i / WORD_SAMPLES) % 4 == word % 4 || (i / WORD_SAMPLES) % 4 == (word + 1) % 4))
+          meets_write = 1;
+      for (int n = 0; n < 4; n++) begin
+        case (n)
+          0: from_link = agent0.monitor.order_first_cycle[replay_instance[0]];
+          1: from_link = agent1.monitor.order_first_cycle[replay_instance[1]];
+          2: from_link = agent2.monitor.order_first_cycle[replay_instance[2]];
+          default: from_link = agent3.monitor.order_first_cycle[replay_instance[3]];
+        endcase
+        from_link = from_link - request - replay_beat_delay();
+        $display("replay %0d, stream %0d: start offset %0d, latency %0d%s", r, n, agent0.sector_start % WORD_SAMPLES,
+                 from_link, meets_write ? ", the first read meets a write" : "");
+        if (n == 0 && r == 0)
+          $display("FIGURE replay_latency %0d", from_link);
+        if (from_link != (meets_write ? REPLAY_LIMIT : REPLAY_LATENCY))
+          fail($sformatf("replay %0d, stream %0d: latency %0d cycles, design value %0d", r, n, from_link,
+                         meets_write ? REPLAY_LIMIT : REPLAY_LATENCY));
+      end
+    end
+
+    // an error impulse in the request's own set is held out of the restarted loop
+    table_write(5, param_entry(64'd64, 31, 0, 0, 0, 15, 9, 9));
+    table_write(133, param_entry(64'd64, 31, 0, 0, 0, 15, 9, 9));
+    zone_load(0, 5);
+    zone_load(1, 5);
+    `EACH_AGENT(gate_next = 1)
+    run(30);
+    base = agent0.sample_index + LANES;
+    while ((base - own_slot0_residue()) % LANES != 0)
+      base++;
+    `EACH_AGENT(pattern_start = base - 1)
+    `EACH_AGENT(pattern_values.delete())
+    `EACH_AGENT(pattern_values.push_back(CLEAN_LEVEL))
+    `EACH_AGENT(pattern_values.push_back(62))
+    `EACH_AGENT(pattern_values.push_back(-CLEAN_LEVEL))
+    `EACH_AGENT(pattern_values.push_back(-62))
+    `EACH_AGENT(pattern_values.push_back(CLEAN_LEVEL))
+    for (int j = 4; j < LANES; j++)
+      `EACH_AGENT(pattern_values.push_back(CLEAN_LEVEL))
+    while (agent0.sample_index < base)
+      run(1);
+    for (int n = 0; n < 4; n++)
+      stream_request(n, 1);
+    run(1);
+    `EACH_AGENT(gate_next = 0)
+    run(2);
+    wait_live(600);
+    run(20);
+    drain(300);
+    `EACH_AGENT(pattern_values.delete())
+    check_streams("latency");
+  endtask
+
+  // rst_core_n alone in mid-traffic; the first access at all four streams in one cycle
+  task automatic test_reset_core();
+    logic [31:0] data;
+    int id;
+    load_clean_table();
+    zone_load(0, 1);
+    zone_load(1, 2);
+    same_streams = 0;
+    all_sector(40);
+    run(10);
+
+    // an odd number of commands, then staged data that no command takes
+    zone_load(0, 2);
+    axi_write(REG_TBL_INDEX, 3, RESP_OKAY);
+    axi_write(REG_TBL_WDATA, 32'hdead_0003, RESP_OKAY);
+
+    // the reset lands during sectors, a replay and a stall
+    `EACH_AGENT(gate_next = 1)
+    run(30);
+    stream_request(1, 1);
+    agent2.ready_mode = READY_HOLD;
+    agent2.hold_from = cycle;
+    agent2.hold_to = cycle + 30;
+    run(8);
+    core_rst_next = 0;
+    clear_at = cycle + CORE_RESET_DEPTH + 3;
+    armed = 0;
+    run(12);
+
+    // while the core is in reset
+    check_read(REG_CTRL_STATUS, 32'h0, 32'h1, "core in reset");
+    axi_write(REG_ZONE_H0, 0, RESP_SLVERR);
+    axi_write(REG_TBL_CMD, 32'd1, RESP_SLVERR);
+    axi_write(REG_ST_CLEAR, 32'hf, RESP_SLVERR);
+    check_read(REG_ID, 32'h4754_0000 | LANES, 32'hffff_ffff, "ID with the core in reset");
+    check_read(REG_TBL_INDEX, 3, 32'hff, "TBL_INDEX with the core in reset");
+
+    // identical streams from the first cycle that the partitions take
+    agent2.ready_mode = READY_HIGH;
+    `EACH_AGENT(gate_next = 0)
+    `EACH_AGENT(data_state = 32'h2545_f491)
+    run(2);
+    core_rst_next = 1;
+    run(CORE_RESET_DEPTH - 1);
+    `EACH_AGENT(gate_next = 1)
+    run(2);
+    armed = 1;
+    same_streams = 1;
+    agent0.request_replay(0);
+    run(40);
+    `EACH_AGENT(gate_next = 0)
+    run(30);
+    drain(200);
+    same_streams = 0;
+    check_read(REG_CTRL_STATUS, 32'h1, 32'hf, "core out of reset");
+
+    // nothing was repeated: defaults in the readers, the table as written
+    all_sector(20);
+    run(30);
+    check_streams("after core reset");
+    table_check(3, "after core reset");
+    for (int zone = 0; zone < 3; zone++)
+      table_check(zone, "after core reset");
+
+    // the next command runs once
+    axi_write(REG_ST_CLEAR, 32'h1, RESP_OKAY);
+    agent0.refused_expected = 0;
+    zone_load(1, 1);
+    all_sector(20);
+    run(30);
+    drain(100);
+    check_streams("first command after core reset");
+  endtask
+
+  // rst_cfg_n alone in mid-traffic
+  task automatic test_reset_cfg();
+    int id;
+    load_clean_table();
+    zone_load(0, 1);
+    zone_load(1, 2);
+    all_sector(30);
+    run(10);
+
+    // odd number of commands, then a write in flight when the reset comes
+    zone_load(1, 3);
+    axi_write(REG_TBL_INDEX, 2, RESP_OKAY);
+    `EACH_AGENT(gate_next = 1)
+    run(10);
+    id = issue_write(REG_TBL_WDATA + 8, 32'hbeef_0002, 4'hf);
+    void'(issue_read(REG_CTRL_STATUS));
+    run(3);
+    cfg_reset(10);
+
+    // the first clk_cfg cycle after the reset: a read waits for the slave
+    check_read(REG_ID, 32'h4754_0000 | LANES, 32'hffff_ffff, "first access after clk_cfg reset");
+    run(30);
+    `EACH_AGENT(gate_next = 0)
+    run(20);
+    drain(200);
+
+    // registers cleared, core and table untouched, no command repeated
+    check_read(REG_TBL_INDEX, 0, 32'hff, "TBL_INDEX after clk_cfg reset");
+    for (int i = 0; i < 4; i++) begin
+      check_read(REG_TBL_WDATA + 4 * i, 0, 32'hffff_ffff, "TBL_WDATA after clk_cfg reset");
+      check_read(REG_TBL_RDATA + 4 * i, 0, 32'hffff_ffff, "TBL_RDATA after clk_cfg reset");
+    end
+    check_read(REG_ZONE_H0, 0, 32'h7f, "ZONE_H0 after clk_cfg reset");
+    check_read(REG_ZONE_H1, 0, 32'h7f, "ZONE_H1 after clk_cfg reset");
+    all_sector(20);
+    run(30);
+    drain(100);
+    check_streams("after clk_cfg reset");
+    for (int zone = 0; zone < 4; zone++)
+      table_check(zone, "after clk_cfg reset");
+    table_check(128, "after clk_cfg reset");
+
+    // commands work again
+    zone_load(0, 2);
+    all_sector(20);
+    run(30);
+    drain(100);
+    check_streams("first command after clk_cfg reset");
+  endtask
+
+  // rst_buf_n alone in mid-traffic; the pass-through check runs all along
+  task automatic test_reset_buf();
+    load_clean_table();
+    zone_load(0, 1);
+    `EACH_AGENT(ready_mode = READY_RULE)
+    `EACH_AGENT(gate_next = 1)
+    run(40);
+    for (int k = 1; k <= 3; k++) begin
+      buf_rst_next = 0;
+      run(2 * k + 1);
+      buf_rst_next = 1;
+      run(40);
+      check_read(REG_CTRL_STATUS, 32'h1, 32'h1, "core during clk_buf reset");
+    end
+    `EACH_AGENT(gate_next = 0)
+    `EACH_AGENT(ready_mode = READY_HIGH)
+    run(30);
+    drain(200);
+    table_check(1, "after clk_buf reset");
+    check_streams("after clk_buf reset");
+    if (bm_beats < 100)
+      fail($sformatf("only %0d pass-through beats checked", bm_beats));
+  endtask
+
+  // register map, table access, and table access against zone loads
+  task automatic test_axi();
+    logic [31:0] data;
+    int id;
+    check_read(REG_ID, 32'h4754_0000 | LANES, 32'hffff_ffff, "ID");
+    check_read(REG_CTRL_STATUS, 32'h1, 32'hf, "CTRL_STATUS idle");
+
+    // staged words read back, wstrb = 0 changes nothing, unmapped addresses fail
+    axi_write(REG_TBL_INDEX, 32'h85, RESP_OKAY);
+    check_read(REG_TBL_INDEX, 32'h85, 32'hff, "TBL_INDEX");
+    for (int i = 0; i < 4; i++) begin
+      axi_write(REG_TBL_WDATA + 4 * i, 32'h1111_1111 * (i + 1), RESP_OKAY);
+      check_read(REG_TBL_WDATA + 4 * i, 32'h1111_1111 * (i + 1), 32'hffff_ffff, "TBL_WDATA");
+    end
+    id = issue_write(REG_TBL_WDATA, 32'hffff_ffff, 4'h0);
+    wait_write(id, RESP_OKAY, "write with no byte strobe");
+    check_read(REG_TBL_WDATA, 32'h1111_1111, 32'hffff_ffff, "TBL_WDATA after wstrb 0");
+    axi_write(12'h100, 32'h1, RESP_SLVERR);
+    axi_write(12'hffc, 32'h1, RESP_SLVERR);
+    axi_read(12'h0fc, data, RESP_SLVERR);
+    axi_read(12'h008, data, RESP_SLVERR);
+    check_read(REG_TBL_INDEX, 32'h85, 32'hff, "TBL_INDEX after unmapped writes");
+
+    // entries at both ends of both heads and a spread between
+    for (int k = 0; k < 12; k++) begin
+      int index;
+      index = (k * 37 + (k > 5 ? 128 : 0)) % 256;
+      if (k == 0) index = 0;
+      if (k == 1) index = 127;
+      if (k == 2) index = 128;
+      if (k == 3) index = 255;
+      table_write(index, {32'(index * 3 + 1), 32'hc0de_0000 | index, 32'h5a5a_0000 | index, 32'(~index)});
+    end
+    for (int k = 0; k < 12; k++) begin
+      int index;
+      index = (k * 37 + (k > 5 ? 128 : 0)) % 256;
+      if (k == 0) index = 0;
+      if (k == 1) index = 127;
+      if (k == 2) index = 128;
+      if (k == 3) index = 255;
+      table_check(index, "table");
+    end
+
+    // table accesses after a zone load, swept across the load's beats, with
+    // the core reset released at either phase of clk_cfg
+    for (int parity = 0; parity < 2; parity++) begin
+      core_reset(8 + parity);
+      load_clean_table();
+      for (int delay = 0; delay < 8; delay++) begin
+        int head;
+        logic [ENTRY_BITS-1:0] entry;
+        head = delay % 2;
+        entry = simple_entry(delay % 3 == 0 ? 96 : 127, 16, 8, 12, 8'h60 + 8 * parity + delay);
+
+        // a table write of the same entry right behind the load: the load sees the old contents
+        stream_busy(2 * head, 1);
+        stream_busy(2 * head + 1, 1);
+        axi_write(REG_TBL_INDEX, 128 * head + 3, RESP_OKAY);
+        for (int i = 0; i < 4; i++)
+          axi_write(REG_TBL_WDATA + 4 * i, entry[32*i +: 32], RESP_OKAY);
+        axi_write(head == 0 ? REG_ZONE_H0 : REG_ZONE_H1, 3, RESP_OKAY);
+        run(2 * delay);
+        axi_write(REG_TBL_CMD, 32'd1, RESP_OKAY);
+        stream_load(2 * head, table_model[128 * head + 3]);
+        stream_load(2 * head + 1, table_model[128 * head + 3]);
+        table_model[128 * head + 3] = entry;
+        run(16);
+        stream_busy(2 * head, 0);
+        stream_busy(2 * head + 1, 0);
+
+        // a table read right behind the next load
+        stream_busy(2 * (1 - head), 1);
+        stream_busy(2 * (1 - head) + 1, 1);
+        axi_write(REG_TBL_INDEX, 128 * (1 - head) + 1, RESP_OKAY);
+        axi_write(1 - head == 0 ? REG_ZONE_H0 : REG_ZONE_H1, 1, RESP_OKAY);
+        run(2 * delay);
+        axi_write(REG_TBL_CMD, 32'd2, RESP_OKAY);
+        for (int i = 0; i < 4; i++)
+          check_read(REG_TBL_RDATA + 4 * i, table_model[128 * (1 - head) + 1][32*i +: 32], 32'hffff_ffff,
+                     "table read behind a zone load");
+        stream_load(2 * (1 - head), table_model[128 * (1 - head) + 1]);
+        stream_load(2 * (1 - head) + 1, table_model[128 * (1 - head) + 1]);
+        run(16);
+        stream_busy(2 * (1 - head), 0);
+        stream_busy(2 * (1 - head) + 1, 0);
+
+        all_sector(12);
+        run(30);
+        check_streams($sformatf("zone loads, delay %0d, phase %0d", delay, parity));
+      end
+      table_check(3, "after the sweep");
+      table_check(131, "after the sweep");
+    end
+    drain(200);
+
+    // status clear per stream, after a refused request on each
+    `EACH_AGENT(gate_next = 1)
+    run(3);
+    `EACH_AGENT(request_replay(0))
+    run(30);
+    `EACH_AGENT(gate_next = 0)
+    run(30);
+    drain(100);
+    axi_write(REG_ST_CLEAR, 32'h5, RESP_OKAY);
+    stream_clear_refused(0);
+    stream_clear_refused(2);
+    check_streams("ST_CLEAR of streams 0 and 2");
+    axi_write(REG_ST_CLEAR, 32'ha, RESP_OKAY);
+    stream_clear_refused(1);
+    stream_clear_refused(3);
+    check_streams("ST_CLEAR of streams 1 and 3");
+
+    // read-only and write-only registers
+    axi_write(REG_ID, 32'h1, RESP_SLVERR);
+    axi_write(REG_CTRL_STATUS, 32'h1, RESP_SLVERR);
+    axi_write(REG_ST + 16, 32'h1, RESP_SLVERR);
+    axi_read(REG_TBL_CMD, data, RESP_SLVERR);
+    if (data !== 32'h0)
+      fail($sformatf("read of TBL_CMD returns %h with SLVERR", data));
+    axi_read(REG_ST_CLEAR, data, RESP_SLVERR);
+
+    // every equalizer tap of every stream, with constant samples
+    table_write(6, param_entry({-8'd60, 8'd50, -8'd40, 8'd64, -8'd70, 8'd90, -8'd100, 8'd100}, 20, 1, 0, 8, 12,
+                               8'h4a, 8'h4a));
+    table_write(134, param_entry({-8'd20, 8'd70, -8'd97, 8'd96, -8'd33, 8'd33, -8'd128, 8'd127}, 20, -3, 2, 8, 12,
+                                 8'h4b, 8'h4b));
+    table_write(7, param_entry({-8'd30, 8'd26, 8'd25, 8'd24, 8'd23, 8'd22, 8'd21, 8'd20}, 16, 3, -2, 8, 12,
+                               8'h47, 8'h47));
+    table_write(135, param_entry({8'd50, 8'd30, 8'd2, -8'd3, 8'd40, 8'd5, -8'd7, 8'd9}, 16, -4, 6, 8, 12,
+                                 8'h48, 8'h48));
+    agent0.constant_level = 12;
+    agent1.constant_level = 12;
+    agent2.constant_level = -12;
+    agent3.constant_level = -12;
+    zone_load(0, 6);
+    zone_load(1, 6);
+    all_sector(20);
+    run(20);
+    agent0.constant_level = 10;
+    agent1.constant_level = 10;
+    agent2.constant_level = -10;
+    agent3.constant_level = -10;
+    zone_load(0, 7);
+    zone_load(1, 7);
+    all_sector(20);
+    run(30);
+    drain(100);
+    check_streams("all equalizer taps");
+
+    // random taps on both heads, with levels chosen for entries of about 12
+    for (int k = 0; k < 6; k++) begin
+      for (int head = 0; head < 2; head++) begin
+        logic [63:0] taps;
+        int sum;
+        int level;
+        sum = 0;
+        while (sum > -24 && sum < 24) begin
+          sum = 0;
+          for (int m = 0; m < 8; m++) begin
+            taps[8*m +: 8] = 8'(random_range(0, 255));
+            sum = sum + $signed(taps[8*m +: 8]);
+          end
+        end
+        level = 1536 / sum;
+        if (level > 63)
+          level = 63;
+        if (level < -64)
+          level = -64;
+        if (level == 0)
+          level = 1;
+        if (head == 0) begin
+          agent0.constant_level = level;
+          agent1.constant_level = -level;
+        end else begin
+          agent2.constant_level = level;
+          agent3.constant_level = -level;
+        end
+        table_write(128 * head + 8, param_entry(taps, 20, random_range(-2, 2), random_range(-1, 1), 8, 12,
+                                                8'h50 + k, 8'h50 + k));
+      end
+      zone_load(0, 8);
+      zone_load(1, 8);
+      all_sector(12);
+      run(20);
+    end
+    drain(100);
+    check_streams("random equalizer taps");
+    zone_load(0, 0);
+    zone_load(1, 0);
+    all_sector(20);
+    run(30);
+    `EACH_AGENT(constant_level = 0)
+    drain(100);
+  endtask
+
+  // replay rules, zone loads around replays, and link stalls at the top
+  task automatic test_replay();
+    logic [31:0] status;
+    load_clean_table();
+    zone_load(0, 1);
+    zone_load(1, 1);
+    all_sector(40);
+    run(2);
+
+    // a new zone waits for the next sector while the replayed one keeps its set
+    zone_load(0, 2);
+    zone_load(1, 2);
+    for (int n = 0; n < 4; n++)
+      stream_request(n, 1);
+    run(10);
+    for (int n = 0; n < 4; n++)
+      stream_request(n, 1);
+    run(10);
+    wait_live(600);
+    all_sector(30);
+    run(40);
+    drain(300);
+    check_streams("replayed sector keeps its set");
+
+    // a late replay with a zone load during it
+    all_sector(60);
+    run(2);
+    stream_request(1, 1);
+    stream_request(2, 1);
+    run(6);
+    zone_load(0, 0);
+    zone_load(1, 0);
+    run(4);
+    all_sector(30);
+    run(10);
+    wait_live(600);
+    run(20);
+    all_sector(30);
+    run(40);
+    drain(300);
+    check_streams("zone load during a late replay");
+
+    // stalls: the bound on streams 0 and 1, 40 cycles on 2, a long one on 3
+    agent0.ready_mode = READY_RULE;
+    agent0.stall_length = 24;
+    agent1.ready_mode = READY_RULE;
+    agent1.stall_length = 0;
+    agent2.monitor.drops_allowed = 1;
+    agent3.monitor.drops_allowed = 1;
+    `EACH_AGENT(gate_next = 1)
+    run(20);
+    agent2.ready_mode = READY_HOLD;
+    agent2.hold_from = cycle;
+    agent2.hold_to = cycle + 40;
+    agent3.ready_mode = READY_HOLD;
+    agent3.hold_from = cycle;
+    agent3.hold_to = cycle + 300;
+    run(400);
+    `EACH_AGENT(gate_next = 0)
+    `EACH_AGENT(ready_mode = READY_HIGH)
+    run(20);
+    drain(300);
+    for (int n = 0; n < 4; n++) begin
+      int lost;
+      case (n)
+        0: lost = agent0.monitor.skipped;
+        1: lost = agent1.monitor.skipped;
+        2: lost = agent2.monitor.skipped;
+        default: lost = agent3.monitor.skipped;
+      endcase
+      axi_read(REG_ST + 16 * n, status, RESP_OKAY);
+      $display("stream %0d: %0d beats lost, ST_S%0d %h", n, lost, n, status);
+      if (status[0] !== (lost > 0) || status[15:8] !== 8'(lost > 255 ? 255 : lost))
+        fail($sformatf("ST_S%0d reads %h with %0d beats lost", n, status, lost));
+    end
+    if (agent3.monitor.skipped == 0)
+      fail("a stall of 300 cycles lost no beat");
+    axi_write(REG_ST_CLEAR, 32'hf, RESP_OKAY);
+    check_streams("after ST_CLEAR");
+  endtask
+
+  task automatic play_case(input string name);
+    int errors_before;
+    int compared_before;
+    case_name = name;
+    for (int i = 0; i < CASE_LINES; i++)
+      case_exp[i] = '1;
+    $readmemh({"tests/cases/", name, ".stim.hex"}, case_stim);
+    $readmemh({"tests/cases/", name, ".exp.hex"}, case_exp);
+    case_lines = 0;
+    while (case_lines < CASE_LINES && case_exp[case_lines] !== '1)
+      case_lines++;
+    if (case_lines == 0) begin
+      fail($sformatf("case %s has no lines", name));
+      return;
+    end
+    case_phases();
+    errors_before = case_errors;
+    compared_before = case_compared;
+    case_line = 0;
+    case_waiting = 1;
+    case_mode = 1;
+    running = 1;
+    while (case_waiting || case_line < case_lines)
+      tick();
+    $display("case %s: %0d lines, clk_cfg phase %0d, clk_buf phase %0d, %0d compared values, %0d differ", name,
+             case_lines, case_cfg_phase, case_buf_phase, case_compared - compared_before,
+             case_errors - errors_before);
+  endtask
+
+  task automatic play_group(input int group);
+    `EACH_AGENT(monitor.scoreboard_on = 0)
+    outputs_checked = 0;
+    cfg_rst_log.delete();
+    cfg_rst_log.push_back(0);
+    cfg_cycle = 0;
+    case (group)
+      1: play_case("top_workload");
+      2: begin
+        play_case("top_axi_zone_p0");
+        play_case("top_axi_zone_p1");
+      end
+      3: begin
+        play_case("top_core_reset");
+        play_case("top_cfg_buf_reset");
+      end
+      default: fail($sformatf("unknown case group %0d", group));
+    endcase
+    errors = errors + case_errors;
+  endtask
+
+  // main
+  initial begin
+    errors = 0;
+    cycle = 0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    #0;
+    if (test == "cases") begin
+      int group;
+      if (!$value$plusargs("group=%d", group))
+        group = 0;
+      agent0.setup(seed, seed);
+      agent1.setup(seed, seed);
+      agent2.setup(seed, seed);
+      agent3.setup(seed, seed);
+      scan_en = 0;
+      scan_in = '0;
+      armed = 0;
+      play_group(group);
+    end else begin
+      start_run();
+    end
+    case (test)
+      "cases": ;
+      "workload": test_workload();
+      "latency": test_latency();
+      "reset_core": test_reset_core();
+      "reset_cfg": test_reset_cfg();
+      "reset_buf": test_reset_buf();
+      "axi": test_axi();
+      "replay": test_replay();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    run(4);
+    errors = errors + agent0.total_errors() + agent1.total_errors() + agent2.total_errors()
+             + agent3.total_errors() + bm_errors;
+    $display("test %s: %0d cycles, beats %0d %0d %0d %0d, %0d pass-through beats, %0d errors", test, cycle,
+             agent0.monitor.beats, agent1.monitor.beats, agent2.monitor.beats, agent3.monitor.beats, bm_beats,
+             errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
+
+`undef EACH_AGENT
