@@ -18,6 +18,8 @@ record                 level      stage reached       WNS (ps)  TNS (ps)  hold (
 004-route-first        tr_top     detailed route      +20.3     0         +6.4       6         50     --
 005-placed             tr_reader  detailed placement  +18.2     0         --         0         --     --
 005-placed             tr_top     detailed placement  +98.7     0         --         0         --     --
+006-signoff-tr_reader  tr_reader  sign-off (whole)    +13.2     0         +9.4       --        0      5,233 um2
+007-signoff-tr_top     tr_top     sign-off timing     +17.9     0         +6.7       --        0      --
 =====================  =========  ==================  ========  ========  =========  ========  =====  ============
 
 Runs 003 and 004 had the replay buffer stood in by its ports and macros; their

@@ -1,5 +1,5 @@
 # Top level: four tr_reader partitions, the parameter table, AXI4-Lite and the pass-through
-include = "signoff/tr_top.limits.toml"
+include = ["signoff/tr_top.limits.toml", "signoff/tr_top.power.toml"]
 design = "designs/tr_top.json"
 
 # clk_cfg is clk_core divided by two outside the block, with aligned rising edges.
@@ -26,9 +26,9 @@ model = ["tb/models/fakeram7_128x64.sv"]
 # The hardened partition, as its own layout writes it
 [[macro]]
 name = "tr_reader"
-lef = "build/tr_reader/views/tr_reader.lef"
+lef = "build/tr_reader/abstract/tr_reader.lef"
 gds = "build/tr_reader/final.gds"
-lib = { slow = "build/tr_reader/views/tr_reader_slow.lib", typical = "build/tr_reader/views/tr_reader_typical.lib", fast = "build/tr_reader/views/tr_reader_fast.lib" }
+lib = { slow = "build/tr_reader/abstract/tr_reader_slow.lib", typical = "build/tr_reader/abstract/tr_reader_typical.lib", fast = "build/tr_reader/abstract/tr_reader_fast.lib" }
 
 # Ports that the specification's limits leave out: clock and reset drivers, the scan
 # ports, and every port in shift, where the logic outside keeps its functional delays.
@@ -103,14 +103,26 @@ from = ["rst_buf_n"]
 modes = ["func"]
 reason = "asynchronous reset pin of the pass-through's clk_buf domain, synchronized once by a two-flop reset_sync on clk_buf"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_cfg_n", "rst_buf_n"]
-modes = ["shift"]
-reason = "in shift each synchronizer's first stage takes its scan input, and the reset pins are held inactive by the tester"
-
 # Build fault: a reference to the withdrawn SRAM shape must stop the build.
 [[fault]]
 patch = "tests/faults/withdrawn_shape.patch"
 command = "make check-withdrawn"
 says = "names the withdrawn"
+
+# The registers are 32-bit words at word addresses, so the byte offset within a
+# word is not decoded.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is a 32-bit word at a word address; address bits 1 and 0 select a byte, which the slave does not decode"
+
+# The feed points that the power grid script writes, committed so that the
+# configuration reads without a build; this keeps the copy equal to the built one.
+[[rebuilt]]
+committed = "signoff/tr_top.power.toml"
+built = "build/tr_top/power_sources.toml"
+
+# Each partition draws what its own whole run measured on the workload (run 006,
+# 67.0 mW with its eight SRAMs), so the top's drop carries the whole block's current.
+[power]
+macro_mw.tr_reader = 67.0
