@@ -97,62 +97,64 @@ Entry bits [63:0] go to ``lo`` and [127:64] to ``hi``.
 Instances
 =========
 
-The names below are the ones that the floorplan script finds the macros by.
-Each wrapper instance holds one macro, ``u_macro``.
+The names below are the macro instances that the floorplan script finds by
+bank and half. Each bank half is an ``sram_128x64`` wrapper that holds one
+macro, ``u_macro``. Paths are given from the top. In the partition's own
+layout the replay macros' paths begin at ``u_replay``.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 14 14 28
 
-   * - Wrapper instance
+   * - Macro instance
      - Bank
      - Half
      - Placement
-   * - ``u_reader<n>/u_replay/u_bank0_lo``
+   * - ``u_reader<n>/u_replay/u_bank0_lo/u_macro``
      - 0
      - lo
      - west column, row 0
-   * - ``u_reader<n>/u_replay/u_bank0_hi``
+   * - ``u_reader<n>/u_replay/u_bank0_hi/u_macro``
      - 0
      - hi
      - east column, row 0
-   * - ``u_reader<n>/u_replay/u_bank1_lo``
+   * - ``u_reader<n>/u_replay/u_bank1_lo/u_macro``
      - 1
      - lo
      - west column, row 1
-   * - ``u_reader<n>/u_replay/u_bank1_hi``
+   * - ``u_reader<n>/u_replay/u_bank1_hi/u_macro``
      - 1
      - hi
      - east column, row 1
-   * - ``u_reader<n>/u_replay/u_bank2_lo``
+   * - ``u_reader<n>/u_replay/u_bank2_lo/u_macro``
      - 2
      - lo
      - west column, row 2
-   * - ``u_reader<n>/u_replay/u_bank2_hi``
+   * - ``u_reader<n>/u_replay/u_bank2_hi/u_macro``
      - 2
      - hi
      - east column, row 2
-   * - ``u_reader<n>/u_replay/u_bank3_lo``
+   * - ``u_reader<n>/u_replay/u_bank3_lo/u_macro``
      - 3
      - lo
      - west column, row 3
-   * - ``u_reader<n>/u_replay/u_bank3_hi``
+   * - ``u_reader<n>/u_replay/u_bank3_hi/u_macro``
      - 3
      - hi
      - east column, row 3
-   * - ``u_table/u_bank0_lo``
+   * - ``u_table/u_bank0_lo/u_macro``
      - head 0
      - lo
      - north strip
-   * - ``u_table/u_bank0_hi``
+   * - ``u_table/u_bank0_hi/u_macro``
      - head 0
      - hi
      - north strip
-   * - ``u_table/u_bank1_lo``
+   * - ``u_table/u_bank1_lo/u_macro``
      - head 1
      - lo
      - north strip
-   * - ``u_table/u_bank1_hi``
+   * - ``u_table/u_bank1_hi/u_macro``
      - head 1
      - hi
      - north strip

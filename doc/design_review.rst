@@ -7,7 +7,8 @@ for faults that a concrete case could show: ordinary operation, limits, errors
 and mode changes, and the budgets. DR1 to DR14 are the findings of that review.
 The plan was then fixed, and the changed plan was reviewed in the same way,
 which gave DR15 to DR19. Each row names the bench run or the flow run that
-covers the case. Bench run names are provisional.
+covers the case. A case is one of the reference model's cases, which the
+bench replays in its case run of the group given.
 
 .. list-table::
    :header-rows: 1
@@ -29,9 +30,10 @@ covers the case. Bench run names are provisional.
      - The banks are interleaved on addr[1:0], so words w and w + 1 always
        lie in different banks. Both are read in the same cycle and go
        through two 4:1 bank selects into a 256-bit read register.
-     - bench run replay_offsets (every start offset 0 to 15, all of which
-       occur at LANES = 5, latency checked each cycle against the model), the
-       model at LANES 2 to 5
+     - partition bench, run test=latency (sixteen replays whose starts walk
+       through every offset 0 to 15 at LANES = 5); case
+       reader_replay_offsets (group 3), latency checked each cycle against
+       the model; the model's own test at LANES 2 to 5
    * - DR2
      - A loop step that pulls the phase back puts two bit instants into one
        sample interval, and a bit is lost in the next cycle. At 0% offset a
@@ -42,8 +44,9 @@ covers the case. Bench run names are provisional.
        window with two spare history samples. Only the last slot of a cycle
        can be dropped, and the proportional step is at most 1/16 sample per
        cycle.
-     - bench runs offset_low and offset_high (0% and 1%) with the loop at
-       its largest step, no bit lost or repeated against the model
+     - partition bench, run test=offset (0% and 1%); cases
+       reader_offset0_step and reader_offset1_step (group 2) with the loop
+       at its largest step, no bit lost or repeated against the model
    * - DR3
      - The per-lane equalizer and the error detector run across a dropped
        lane. At 1% offset and LANES = 4 a drop comes every 25 cycles or so
@@ -52,8 +55,8 @@ covers the case. Bench run names are provisional.
      - The drop flag travels with the sample. Every equalizer tap and the
        error detector's predecessor select over the sequence of valid
        outputs.
-     - bench run offset_high, equalized samples and beats compared with the
-       model each cycle
+     - partition bench, run test=offset; case reader_offset1_step
+       (group 2), beats compared with the model each cycle
    * - DR4
      - With a four-beat FIFO and no backpressure on the front end,
        ``dl_ready`` low for about 20 cycles (16 at LANES = 5) drops or
@@ -63,8 +66,9 @@ covers the case. Bench run names are provisional.
        cycles. Past that, whole beats are dropped at the FIFO's input, with
        a sticky overflow bit and a drop count, and a waiting beat holds
        while ``dl_valid`` is high. The depth is now ten beats (DR17).
-     - bench runs link_stall_24 (no loss) and link_stall_40 (overflow
-       flagged, whole beats lost, no beat changed while valid)
+     - partition bench, run test=stall; cases reader_stall24 (no loss) and
+       reader_stall40 (overflow flagged, whole beats lost, no beat changed
+       while valid), both group 5
    * - DR5
      - clk_cfg is clk_core divided by two, and the core can not tell which
        of its edges is aligned. A one-cycle core pulse falls between two
@@ -74,9 +78,9 @@ covers the case. Bench run names are provisional.
      - serious
      - Every transfer between the two domains is a level or a toggle held
        until it is returned. No one-cycle strobe crosses.
-     - bench run axi_table_vs_zone, started at both clk_core phases of
-       clk_cfg, and an assertion that every crossing request holds until
-       returned
+     - top bench, run test=axi (table accesses right behind zone loads,
+       core reset released at both phases of clk_cfg); cases
+       top_axi_zone_p0 and top_axi_zone_p1 (group 2)
    * - DR6
      - Shadow parameters applied at the port's rising ``fe_gate`` change the
        equalizer in the middle of a replayed sector, because the loop runs
@@ -84,8 +88,8 @@ covers the case. Bench run names are provisional.
      - serious
      - The active set is loaded at the rising gate flag of the stream behind
        the live or replay select.
-     - bench run zone_late_replay, beats checked each cycle against the
-       model
+     - partition bench, run test=replay; case reader_zone_late_replay
+       (group 4), beats checked each cycle against the model
    * - DR7
      - The partitions start at about 72% of their outline with macros, above
        63%, and scan, hold buffers, the clock tree and repair add more.
@@ -93,10 +97,9 @@ covers the case. Bench run names are provisional.
      - Not adopted as stated. The 63% is the die's starting utilization,
        counted flat over every cell and macro. A die sized for 63% in each
        partition would break it. The top's strips, columns and channels are
-       kept small, so the partitions are at about 64% beside their macros.
-     - first placement: utilization of both levels, global-route overflow
-       and cell growth in the run records. The floorplan is redone inside
-       the die if a partition does not route.
+       kept small, so the partitions start at 64.8% beside their macros.
+     - run 005 (placement): the partition at 81% with its macros and
+       72.5% beside them, no global-route overflow
    * - DR8
      - The two filters' adder trees (16 vectors in six full-adder levels,
        500 to 650 ps in LVT at the slow corner, then the carry-propagate
@@ -107,8 +110,9 @@ covers the case. Bench run names are provisional.
        parallel with the window select. The loop takes 14 of its 15 cycles,
        and the spare cycle goes to whichever filter still misses after a
        slow-corner synthesis of one lane.
-     - placed timing at the slow corner within 5% of the period, with scan,
-       clock gates, OCV and uncertainty, and bench run loop_latency
+     - run 005 (placement), +18.2 ps at the slow corner with scan, clock
+       gates, OCV and uncertainty; run 006 (partition sign-off), +13.2 ps;
+       partition bench, run test=latency (loop latency 14)
    * - DR9
      - A top fed at single points every 40 um drops about 1.9 to 2.0% at the
        expected power density (the SRAMs alone give 0.74 W/mm²), above a
@@ -117,31 +121,33 @@ covers the case. Bench run names are provisional.
      - The 2.5% are split 0.7% to the partitions and 1.8% to the top, and
        the feeds are modelled as groups of points along 16 um of M9 strap,
        one group every 40 um.
-     - the sign-off IR check at both levels, and the top's drop read on the
-       first placed database
+     - run 006 (partition sign-off): 0.56%, limit 0.7%; run 007 (top
+       sign-off): 9.55% against 1.8%, open
    * - DR10
      - A north strip of 20 um can not hold a table macro, which is 21.6 um
        tall, or its hold buffers.
      - moderate
      - The strip is 26 um, and the four table macros stand in two facing
        pairs (R0 and MY) around the table controller.
-     - floorplan check script (macro position and orientation) and the
-       sign-off macro check
+     - run 005 (placement), whose floorplan check passed the table macros'
+       facing pairs in the north strip
    * - DR11
      - The stage budget of 525 ps holds only with LVT flops. RVT flops leave
        about 490 ps.
      - minor
      - Flops and clock buffers are LVT, and they are counted in the Vt
        budget.
-     - Vt count script, SLVT at most 28% of cells
+     - run 005 (placement): SLVT 13.6% of the partition's cells and none
+       of the top's, against at most 28%
    * - DR12
      - A partition that synchronizes ``rst_core_n`` itself can leave reset a
        cycle apart from the top and from the other partitions.
      - moderate
      - One synchronizer per domain, in the top. Partitions take a
        synchronous ``rst_n`` through pipeline registers of equal depth.
-     - bench run reset_core_alone in mid-traffic, with the first access
-       after it in the same cycle at all four streams
+     - top bench, run test=reset_core (all four streams start a sector in
+       the first cycle out of reset and match cycle for cycle); case
+       top_core_reset (group 3)
    * - DR13
      - A ``dl_replay`` right after reset finds no recorded sector start and
        would replay stale words. A 112-bit beat of 16 entries leaves no bit
@@ -152,15 +158,16 @@ covers the case. Bench run names are provisional.
        so a sector that starts in the first 16 samples is refused as well
        (found by the model check). A beat holds 15 entries, a count and three
        flags within its 112 bits.
-     - bench run replay_after_reset, and the beat flags checked against the
-       model in every run
+     - partition bench, run test=replay; case reader_replay_after_reset
+       (group 4), and the beat flags checked in every run
    * - DR14
      - clk_cfg and clk_core are rooted on opposite edges of the die with no
        target for balancing them.
      - minor
      - The top's clock tree brings the clk_cfg sinks to the mean latency of
        the clk_core sinks.
-     - flat timing script and the clock report of the first full pass
+     - run 007 (top sign-off): clk_cfg's mean arrival 352.7 ps against
+       clk_core's 338.6 ps at the slow corner
    * - DR15
      - A sector is read live with zone A's parameters, and firmware then
        loads zone B for the next sector. When the sector is replayed, the
@@ -175,8 +182,9 @@ covers the case. Bench run names are provisional.
        can not rise and activate either (found by the model check). A
        further zone load does not wait, and the latest complete load wins
        (see below).
-     - bench runs zone_late_replay and replay_after_reset, beats checked each
-       cycle against the model
+     - partition bench, run test=replay; cases reader_zone_late_replay and
+       reader_replay_after_reset (group 4), beats checked each cycle against
+       the model; top bench, run test=replay
    * - DR16
      - The sector start is recorded at the port's rising ``fe_gate``. A
        live sector that starts during a replay moves it, so a second
@@ -187,8 +195,9 @@ covers the case. Bench run names are provisional.
        the select. The lag that limits acceptance, and that replaces the
        overwrite check, is counted from that start. A second request
        restarts the same sector.
-     - bench run replay_twice, the second request made during the replay
-       after a live gate has risen
+     - partition bench, run test=replay; case reader_replay_twice
+       (group 4), a further request made during the replay after a live
+       sector has begun
    * - DR17
      - With beats of 15 entries and flags, a stall of 24 cycles at
        LANES = 5 that contains a sector end needs ten places, and the
@@ -199,9 +208,9 @@ covers the case. Bench run names are provisional.
      - The FIFO is ten beats deep (the derivation is in the specification,
        section Link packer and FIFO), and after a stall ``dl_ready`` must
        stay high until ``dl_valid`` falls.
-     - bench run link_stall_24 at LANES = 5 with a sector end inside the
-       stall (no loss), and bench run link_stall_repeat (24 low, one high,
-       24 low: overflow flagged)
+     - partition bench, run test=stall (stalls of 24 cycles back to back
+       under the rule, no loss, and stalls of 40 cycles with overflow
+       flagged); case reader_stall24 (group 5)
    * - DR18
      - A reset of one clock domain alone, while a command is pending,
        returns that side's toggle to 0 and leaves the other side's at 1.
@@ -212,9 +221,9 @@ covers the case. Bench run names are provisional.
        side is in reset and in the cycle it leaves it, both sides hold their
        toggles equal at 0 and nothing is carried out. Pending requests end
        with SLVERR.
-     - bench runs reset_core_alone, reset_cfg_alone and reset_buf_alone in
-       mid-traffic with a command pending, each followed by an access in
-       the first cycle after the reset
+     - top bench, runs test=reset_core, test=reset_cfg and test=reset_buf
+       in mid-traffic, each followed by an access in the first cycle after
+       the reset; cases top_core_reset and top_cfg_buf_reset (group 3)
    * - DR19
      - A gate flag that rises while a zone load is half sent activates a set
        made of the new entry's first beats and the old entry's last ones.
@@ -222,7 +231,9 @@ covers the case. Bench run names are provisional.
      - A beat with index 0 clears a shadow-complete flag and beat 3 sets it.
        Activation needs the flag, so an incomplete load is never activated
        and waits for the next rising gate flag.
-     - bench run zone_load_gate, with the gate rising at each beat of a load
+     - partition bench, run test=params (a gate rising inside a load, an
+       incomplete load); case reader_gate_mid_load (group 4), with the gate
+       rising one, two and three cycles into a load and just after it
 
 For DR15 the design differs from one obvious fix, which is to hold a further
 zone load until the pending set has been activated. A held load would need a

@@ -3,7 +3,7 @@ Integration notes
 =================
 
 Granadilla-TR is delivered as one hard block, ``tr_top``, with its four
-``tr_reader`` partitions inside. It is a 1.4:1 outline of about 320 x 229 um,
+``tr_reader`` partitions inside. It is a 1.4:1 outline of 265.248 x 189.54 um,
 long side east-west, with the front end on the south edge, the detector links
 and AXI4-Lite on the north edge, and the buffer manager's pass-through entering
 at the west and leaving at the east. This page lists what the SoC must provide

@@ -1126,13 +1126,12 @@ The port budgets are in the integration notes.
 Floorplan
 =========
 
-The figures in this section are the plan's first cut. They are recomputed from
-the first synthesized areas, with outlines on the 0.27 um row and the
-0.054 um site grid.
-
-The requirement's starting utilization of 63% is counted flat, over every
-standard cell of both levels and every macro against the die's core area. At
-about 0.11 um\ :sup:`2` per cell:
+The die is sized so that every standard cell of both levels and every macro,
+counted flat, fills the requirement's starting utilization of 63% of the core.
+Core and die coincide, and the long side runs east-west at 1.4:1. The sizes
+below come from the first complete netlists, and outlines sit on the 0.27 um
+row grid and the 0.054 um site grid. When synthesis changes the areas,
+``flow/floorplan_size.py`` redoes the arithmetic and the steps stay the same.
 
 .. list-table::
    :header-rows: 1
@@ -1144,63 +1143,128 @@ about 0.11 um\ :sup:`2` per cell:
      - Macros
      - Macro area (um²)
    * - partition, each
-     - 70,000
-     - 7,700
+     - 31,903
+     - 4,490.6
      - 8
-     - 2,890
-   * - top
-     - 20,000
-     - 2,200
+     - 2,889.2
+   * - top, own
+     - 4,083
+     - 657.0
      - 4
-     - 1,445
-   * - block
-     - 300,000
-     - 33,000
+     - 1,444.6
+   * - block, flat
+     - 131,695
+     - 18,619.3
      - 36
-     - 13,005
+     - 13,001.5
 
-The block needs 46,005 um\ :sup:`2`, so at 63% the die is about
-73,000 um\ :sup:`2`, or 320 x 229 um at 1.4:1 with the long side east-west.
-The 36 macros at 1.5 mW each come to 54 mW, 0.74 W/mm\ :sup:`2` over the die.
+The die follows in these steps:
+
+1. The flat area is 4 x (4,490.6 + 2,889.2) + 657.0 + 1,444.6 =
+   31,620.8 um², so the die needs 50,192 um² at 63%, a first cut of
+   265.1 x 189.3 um.
+2. The west and east columns and the three channels are 4.32 um wide. A
+   channel holds one pair of the top's M5 straps and one of M3 straps in its
+   middle. Columns as wide as the channels keep their own pairs on the same
+   strap pitch.
+3. The partition pitch (width plus channel) is a multiple of 0.432 um, the
+   least common multiple of the site and the M1, M3 and M5 pitches, so that
+   a partition's tracks meet the top's. Rounding (265.08 - 2 x 4.32 + 4.32) / 4
+   to that step gives 65.232 um, so a partition is 60.912 um wide and the die
+   2 x 4.32 + 4 x 60.912 + 3 x 4.32 = 265.248 um.
+4. The height is 265.248 / 1.4 = 189.46 um, or 189.54 um on the row grid
+   (1.399:1).
+5. The partitions start at y = 2.16 um, the least common multiple of the row
+   and the M4 pitch, which is why the south strip is 2.16 um rather than
+   about 3. Their height is the largest multiple of 0.27 um that leaves a
+   north strip of at least 26 um, 161.19 um, and the north strip is 26.19 um.
+6. The starting utilization is 31,620.8 / (265.248 x 189.54) = 62.90%.
+
+A partition's outline of 60.912 x 161.19 um holds its cells and macros at
+75.2%, or 64.8% of the area beside the macros. The partitions start denser
+than the die because the top's strips, columns and channels hold little. The
+partition origins are at x = 4.32, 69.552, 134.784 and 200.016 um.
 
 ::
 
     north    dl_s0     dl_s1   s_axi   dl_s2     dl_s3
     +-----------------------------------------------------+
-    | top strip 26 um: AXI, table (4 macros), parameter   |
-    | and status logic, link port buffers                 |
+    | top strip 26.19 um: AXI, table (4 macros),          |
+    | parameter and status logic, link port buffers       |
     |W|reader0  |c|reader1  |c|reader2  |c|reader3  |E|
-    |W|74x200 um|c|         |c|         |c|         |E|
-    |W|         |c|         |c|         |c|         |E|
-    | south strip 3 um: port buffers, clock root          |
+    |W|60.9 x   |c|         |c|         |c|         |E|
+    |W|161.2 um |c|         |c|         |c|         |E|
+    | south strip 2.16 um: port buffers, clock root       |
     +-----------------------------------------------------+
     south    fe_s0     fe_s1  clk_core fe_s2     fe_s3
     west: clk_buf, bm_in_*                 east: bm_out_*
 
 The four partitions stand in one row from the south strip to the north strip,
 so samples enter at their south edges and links leave at their north edges.
-W and E are top columns of 4 um for the two pass-through stages, and c are
-channels of 5 um (12 um at most) for the bus's repeaters and the clock trunks.
-Across, 4 x 74 + 3 x 5 + 2 x 4 = 319 um, and up, 3 + 200 + 26 = 229 um.
+W and E are the top's columns for the two pass-through stages, and c are the
+channels for the bus's repeaters and the clock trunks.
 
-A partition's outline of 74 x 200 um holds its 10,590 um\ :sup:`2` at about
-71%, or 64% of the area beside the macros. The partitions start denser than
-the die because the top's strips, columns and channels hold little.
+The plan's first cut assumed about 70,000 cells of about 0.11 um² in each
+partition. The netlist has far fewer, so the die came out smaller:
 
-The north strip is 26 um because a table macro is 21.6 um tall. The four table
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Plan's estimate
+     - As built
+   * - cells of a partition
+     - about 70,000
+     - 31,903
+   * - cell area of a partition
+     - about 7,700 um²
+     - 4,490.6 um²
+   * - die
+     - about 320 x 229 um
+     - 265.248 x 189.54 um
+   * - partition
+     - 74 x 200 um
+     - 60.912 x 161.19 um
+   * - partition utilization with macros
+     - about 71%
+     - 75.2%
+   * - columns, channels
+     - 4 and 5 um
+     - 4.32 and 4.32 um
+   * - south, north strip
+     - 3 and 26 um
+     - 2.16 and 26.19 um
+   * - replay column height
+     - 86.4 um
+     - 87.84 um
+
+At the plan's die size the 36 macros at 1.5 mW each came to 0.74 W/mm².
+
+The north strip is at least 26 um because a table macro is 21.6 um tall. The four table
 macros stand in two facing pairs (R0 and MY) around the table controller, with
 room at their pin edges for the hold buffers. Rows in the channels and columns
 are too narrow for the stock tap insertion, so the floorplan script places
 their taps itself.
 
 Inside a partition the eight macros stand in two columns of four along the
-west and east edges of its southern half, flush with the edges and with pins
-facing inward (the west column mirrored), bank b in row b. A column is
-4 x 21.6 = 86.4 um tall, and the two leave about 40 um between them for the
-input stage, write packer, bank select and unpacker. Above them are the lanes'
-interpolators and equalizers side by side, then the detector, error detector,
-loop filter and NCO, and at the north edge the link packer and the parameter
-and status registers.
+west and east edges from the south edge up, flush with the edges and with
+pins facing inward (the west column mirrored), bank b in row b. Stacked macros
+stand 0.48 um (ten M4 tracks) apart, so that the lowest pin of one keeps its
+spacing to the macro below and every pin stays on track. A column is
+4 x 21.6 + 3 x 0.48 = 87.84 um tall, and the two leave about 27 um between
+them for the input stage, write packer, bank select and unpacker. Above them
+are the lanes' interpolators and equalizers side by side, then the detector,
+error detector, loop filter and NCO, and at the north edge the link packer and
+the parameter and status registers.
+
+The plan puts the replay columns in the southern half of a partition, but at
+87.84 um of 161.19 um they reach 54.5% of its height, and bank 3 stands above
+the half. The partition came out shorter than planned because its cells need
+far less area than the plan assumed. A partition at least 175.7 um tall would
+keep the columns in the southern half, and at 63% flat that needs about 28%
+more cell area in each partition. The columns are therefore left where they
+are, and the floorplan check reports them as a miss.
 
 .. list-table::
    :header-rows: 1
@@ -1219,7 +1283,7 @@ and status registers.
 
 The bus enters on M6 and M4 over a band of the west edge, crosses the
 partitions on M6 and is buffered in each channel. At every second M6 track
-(0.128 um) its 288 bits take a band of about 37 um of the partitions' 200 um.
+(0.128 um) its 288 bits take a band of about 37 um of the partitions' 161.19 um.
 
 Power
 -----
