@@ -41,7 +41,7 @@ srams: $(SRAMS_MK)
 $(SRAMS_MK): FORCE
 	@$(PYTHON) scripts/derive_srams.py --out $(BUILD)/srams $(addprefix --require ,$(DESIGN_SRAMS))
 
-sram_views = $(foreach name,$(DESIGN_SRAMS),$(shell sed -n 's/^SRAM_$(1)_$(name) := //p' $(SRAMS_MK)))
+sram_views = $(foreach name,$(DESIGN_SRAMS),$(shell sed -n 's/^SRAM_$(1)_$(name) := //p' $(SRAMS_MK) 2>/dev/null))
 
 # Withdrawn shape
 check-withdrawn:

@@ -12,6 +12,9 @@ rtl/timing_error.sv
 rtl/loop_filter.sv
 rtl/nco.sv
 rtl/param_regs.sv
+rtl/replay_writer.sv
+rtl/replay_ctrl.sv
+rtl/replay_reader.sv
 rtl/replay_buffer.sv
 rtl/link_fifo.sv
 rtl/link_packer.sv

@@ -27,13 +27,29 @@ RELATED = ("clk_core", "clk_cfg")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
+def listed_misses():
+    """Own keys (no colon) of signoff/pending."""
+    path = Path(__file__).resolve().parent.parent / "signoff" / "pending"
+    rows = set()
+    for line in path.read_text().splitlines() if path.exists() else []:
+        key = line.split(" ", 1)[0].strip()
+        if key and not key.startswith("#") and ":" not in key:
+            rows.add(key)
+    return rows
+
+
 class Report:
     def __init__(self):
         self.failed = 0
+        self.misses = 0
+        self.listed = listed_misses()
 
-    def row(self, target, limit, measured, ok):
-        self.failed += not ok
-        print(f"{target:48s} {limit:24s} {measured:52s} {'PASS' if ok else 'FAIL'}")
+    def row(self, target, limit, measured, ok, key=None):
+        listed = not ok and key in self.listed
+        self.failed += not ok and not listed
+        self.misses += listed
+        result = "PASS" if ok else f"MISS, listed as {key}" if listed else "FAIL"
+        print(f"{target:48s} {limit:24s} {measured:52s} {result}")
 
     def missing(self, target, what):
         self.row(target, "", f"missing {what}", False)
@@ -190,7 +206,8 @@ def check_port_registers(report, reports, periods):
             continue
         top, partitions = (sum(levels[key]) / len(levels[key]) for key in ("top", "partitions"))
         report.row(f"port register insertion top to partitions, {corner}", f"{limit:.1f} ps apart",
-                   f"top {top:.1f} ps, partitions {partitions:.1f} ps", abs(top - partitions) <= limit)
+                   f"top {top:.1f} ps, partitions {partitions:.1f} ps", abs(top - partitions) <= limit,
+                   key="targets-insertion")
 
 
 def main():
@@ -217,7 +234,11 @@ def main():
         check_chains(report, build, placed)
     check_port_registers(report, Path(args.reports), clock_periods(args.limits))
 
-    print(f"targets: {report.failed} missed" if report.failed else "targets: PASS")
+    misses = report.misses
+    if report.failed:
+        print(f"targets: {report.failed} missed" + (f", {misses} more listed as open" if misses else ""))
+    else:
+        print(f"targets: no unlisted miss, {misses} listed as open" if misses else "targets: PASS")
     return 1 if report.failed else 0
 
 

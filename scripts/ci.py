@@ -34,6 +34,8 @@ STEPS = [
     ("floorplan-check-faults", "python3 -m pytest -q -p no:cacheprovider flow/test_check_floorplan.py", ["layout-tr_top"]),
     ("equiv-tr_reader", "make equiv-tr_reader", ["layout-tr_reader"]),
     ("equiv-tr_top", "make equiv-tr_top", ["layout-tr_top"]),
+    ("own-checks", "make checks", ["route-tr_top"]),
+    ("own-checks-faults", "make test-checks", ["route-tr_top"]),
 ]
 
 
