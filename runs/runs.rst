@@ -20,6 +20,7 @@ record                 level      stage reached       WNS (ps)  TNS (ps)  hold (
 005-placed             tr_top     detailed placement  +98.7     0         --         0         --     --
 006-signoff-tr_reader  tr_reader  sign-off (whole)    +13.2     0         +9.4       --        0      5,233 um2
 007-signoff-tr_top     tr_top     sign-off timing     +17.9     0         +6.7       --        0      --
+008-own-checks         both       own checks          +8.71     0         +5.92      --        --     --
 =====================  =========  ==================  ========  ========  =========  ========  =====  ============
 
 Runs 003 and 004 had the replay buffer stood in by its ports and macros; their
