@@ -24,6 +24,10 @@ help:
 	@echo "make bench              sign-off's lock, design and bench checks at both levels"
 	@echo "make early              sign-off's early checks on each level's placed DEF"
 	@echo "make early-synth        the same on each level's synthesized netlist"
+	@echo "make route              both levels through routing to GDS"
+	@echo "make checks             the own checks: scan shift, four-state, flat timing, targets"
+	@echo "make handoff            gather each level's GDS, netlist, SPEF, SDC and the partition's LEF and Liberty"
+	@echo "make ci                 every CI step"
 	@echo "Stages are redone when the content of their inputs changes; see $(BUILD)/LEVEL/*.inputs."
 
 FORCE:
@@ -134,3 +138,17 @@ include tools/equiv.mk
 .PHONY: ci
 ci:
 	$(PYTHON) scripts/ci.py
+
+# Hand-off views of both levels, gathered in one folder
+HANDOFF := $(BUILD)/handoff
+HANDOFF_tr_reader = $(addprefix $(BUILD)/tr_reader/,final.gds final.v final.spef scan_chains.json) \
+  $(addprefix $(BUILD)/tr_reader/abstract/,tr_reader.lef tr_reader_slow.lib tr_reader_typical.lib tr_reader_fast.lib)
+HANDOFF_tr_top = $(addprefix $(BUILD)/tr_top/,final.gds final.v final.spef scan_chains.json)
+
+.PHONY: handoff
+handoff: $(HANDOFF_tr_reader) $(HANDOFF_tr_top)
+	@rm -rf $(HANDOFF)
+	@for level in $(LEVELS); do mkdir -p $(HANDOFF)/$$level; done
+	cp $(HANDOFF_tr_reader) constraints/tr_reader_*.sdc $(HANDOFF)/tr_reader/
+	cp $(HANDOFF_tr_top) constraints/tr_top_*.sdc $(HANDOFF)/tr_top/
+	@ls -l $(HANDOFF)/*
