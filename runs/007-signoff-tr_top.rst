@@ -43,4 +43,18 @@ is open.
           fail drop/VSS: 8.723 % (at most 1.8), 61.1 mV at u_reader1 (99.979, 126.018)
   figures: power_mw=297.39
 
+A trial in a scratch copy then halved the M8 and M9 pitch (2 um straps every
+10 um in place of 1.6 um every 20 um). It took the drop to 7.06% on VDD and
+5.43% on VSS, still worst in the middle of the partitions, and cost 12 ps of
+setup slack at the top (+7.1 ps in the flow's report). The upper mesh is
+therefore not the main resistance; the path from the M6 and M7 straps into
+the partitions' M5 pins is the next thing to study. The trial was not adopted.
+
+=========================  ===========  ===========
+M8 and M9 straps           VDD drop     VSS drop
+=========================  ===========  ===========
+1.6 um every 20 um         9.55%        8.72%
+2.0 um every 10 um         7.06%        5.43%
+=========================  ===========  ===========
+
 Not run at the top yet: gatesim, and a whole run in one piece.
