@@ -21,6 +21,7 @@ record                 level      stage reached       WNS (ps)  TNS (ps)  hold (
 006-signoff-tr_reader  tr_reader  sign-off (whole)    +13.2     0         +9.4       --        0      5,233 um2
 007-signoff-tr_top     tr_top     sign-off timing     +17.9     0         +6.7       --        0      --
 008-own-checks         both       own checks          +8.71     0         +5.92      --        --     --
+009-signoff-tr_top     tr_top     sign-off (whole)    +15.7     0         +7.5       --        1      1,344 um2
 =====================  =========  ==================  ========  ========  =========  ========  =====  ============
 
 Runs 003 and 004 had the replay buffer stood in by its ports and macros; their
