@@ -1,4 +1,5 @@
 +incdir+rtl
++incdir+tb
 rtl/tr_pkg.sv
 rtl/sram_128x64.sv
 rtl/clock_gate.sv

@@ -45,7 +45,9 @@
       "tb/stream_agent.sv",
       "tb/tr_reader_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -75,7 +75,9 @@
       "tb/stream_agent.sv",
       "tb/tr_top_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -209,8 +209,11 @@ bench replays in its case run of the group given.
        section Link packer and FIFO), and after a stall ``dl_ready`` must
        stay high until ``dl_valid`` falls.
      - partition bench, run test=stall (stalls of 24 cycles back to back
-       under the rule, no loss, and stalls of 40 cycles with overflow
-       flagged); case reader_stall24 (group 5)
+       under the rule with no loss, then stalls of 40 cycles and stalls of
+       24 cycles one high cycle apart, each at four phases of the beat
+       rhythm, with overflow flagged and whole beats lost); cases
+       reader_stall24 and reader_stall24_split (group 5), the second
+       compared with the model in every cycle
    * - DR18
      - A reset of one clock domain alone, while a command is pending,
        returns that side's toggle to 0 and leaves the other side's at 1.

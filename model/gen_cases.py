@@ -558,12 +558,31 @@ class StallPolicy:
         return 1
 
 
-def case_stall(lanes, length, name, starts, description, drop=False):
+class SplitStallPolicy(StallPolicy):
+    """Two stalls of `length` cycles from each start with one high cycle
+    between them, which the link's rule does not allow, then high until
+    dl_valid falls."""
+
+    def __init__(self, starts, length):
+        super().__init__(starts, length)
+        self.open_at = -1
+
+    def __call__(self, cycle, out):
+        if cycle == self.open_at:
+            return 1
+        ready = super().__call__(cycle, out)
+        if self.taken and self.taken[-1] == cycle:
+            self.open_at = cycle + self.length
+            self.low_until = cycle + 2 * self.length + 1
+        return ready
+
+
+def case_stall(lanes, length, name, starts, description, drop=False, policy=StallPolicy):
     sectors = ch.back_to_back(40, 300, 40, 4)
     case = reader_setup(name, lanes, 1420, description, ch.ZONE_PR2, 0.004, sectors, seed=14)
     if drop:
         starts = choose_stalls(case, [(s, s + 12) for s in starts], length)
-    case.policy = StallPolicy(starts, length)
+    case.policy = policy(starts, length)
     case.meta["stall_cycles"] = length
     case.meta["stall_starts"] = " ".join(str(s) for s in starts)
     case.stim.clear(1300)
@@ -638,6 +657,9 @@ def reader_cases(lanes):
                    "dl_ready low for 24 cycles, then high until dl_valid falls"),
         case_stall(lanes, 40, "stall40", [200, 760],
                    "dl_ready low for 40 cycles, overflow and whole beats dropped", drop=True),
+        case_stall(lanes, 24, "stall24_split", [200, 560, 900, 1000],
+                   "dl_ready low for 24 cycles, high for one and low for 24 again, against the rule; "
+                   "overflow and whole beats dropped", policy=SplitStallPolicy),
         case_zone_late_replay(lanes),
         case_replay_twice(lanes),
         case_reset_alone(lanes),

@@ -305,6 +305,16 @@ def test_stall_of_24_loses_nothing():
     assert max(out["st_drops"] for out, known in trace if known) == 0
 
 
+def test_split_stall_overflows():
+    case = gen.case_stall(5, 24, "stall", [200], "", policy=gen.SplitStallPolicy)
+    trace = case.run()
+    ports = case.stim.ports
+    assert [ports[c]["dl_ready"] for c in range(199, 250)] == [1] + [0] * 24 + [1] + [0] * 24 + [1]
+    # one beat leaves between the stalls, and the second one overflows
+    assert trace[224][0]["dl_valid"]
+    assert max(out["st_drops"] for out, known in trace if known) > 0
+
+
 def test_top_reset_release_timing():
     """First core cycle out of reset is cycle 4 after the pin's release,
     and the AXI readies rise at clk_cfg edge 3."""

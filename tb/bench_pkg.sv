@@ -19,6 +19,20 @@ package bench_pkg;
   // sums exactly zero and the loop stays at phase 0 with one slot per sample
   localparam int CLEAN_LEVEL = 20;
 
+  // data modes of the stream agent
+  localparam int CLEAN = 0;
+  localparam int SMOOTH = 1;
+
+  // dl_ready patterns of the stream agent
+  localparam int READY_HIGH = 0;
+  localparam int READY_RULE = 1;
+  localparam int READY_HOLD = 2;
+
+  // replayed flag expected of a sector instance on the link
+  localparam int LIVE = 0;
+  localparam int REPLAYED = 1;
+  localparam int EITHER = 2;
+
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL_STATUS = 12'h004;
@@ -83,6 +97,21 @@ package bench_pkg;
     return param_entry(64'd64, 16, 0, 0, 8, 12, 0, 0);
   endfunction
 
+  // sets with every equalizer tap and both detector levels in use, for
+  // constant samples of about +-10 (0 and 1) and +-12 (2 and 3)
+  function automatic logic [ENTRY_BITS-1:0] all_taps_entry(input int index);
+    case (index)
+      0: return param_entry({-8'd30, 8'd26, 8'd25, 8'd24, 8'd23, 8'd22, 8'd21, 8'd20},
+                            16, 3, -2, 8, 12, 8'h47, 8'h47);
+      1: return param_entry({8'd50, 8'd30, 8'd2, -8'd3, 8'd40, 8'd5, -8'd7, 8'd9},
+                            16, -4, 6, 8, 12, 8'h48, 8'h48);
+      2: return param_entry({-8'd60, 8'd50, -8'd40, 8'd64, -8'd70, 8'd90, -8'd100, 8'd100},
+                            20, 1, 0, 8, 12, 8'h4a, 8'h4a);
+      default: return param_entry({-8'd20, 8'd70, -8'd97, 8'd96, -8'd33, 8'd33, -8'd128, 8'd127},
+                                  20, -3, 2, 8, 12, 8'h4b, 8'h4b);
+    endcase
+  endfunction
+
   // equalized entry of a clean sample at phase 0 with c_e = {c0, 0, ...}
   function automatic int clean_z(input int x, input int c0);
     int y;
@@ -114,6 +143,37 @@ package bench_pkg;
     return s;
   endfunction
 
+  // xorshift32 never leaves state 0
+  function automatic int unsigned random_start(input int unsigned value);
+    return value == 0 ? 1 : value;
+  endfunction
+
+  function automatic int random_draw(inout int unsigned state, input int low, input int high);
+    state = next_random(state);
+    return low + int'(state % (high - low + 1));
+  endfunction
+
+  // Random taps whose sum is at least 24 away from zero, and the constant
+  // sample level that gives entries of about 12 with them
+  function automatic void draw_taps(inout int unsigned state, output logic [63:0] taps, output int level);
+    int sum;
+    sum = 0;
+    while (sum > -24 && sum < 24) begin
+      sum = 0;
+      for (int m = 0; m < 8; m++) begin
+        taps[8*m +: 8] = 8'(random_draw(state, 0, 255));
+        sum = sum + $signed(taps[8*m +: 8]);
+      end
+    end
+    level = 1536 / sum;
+    if (level > 63)
+      level = 63;
+    if (level < -64)
+      level = -64;
+    if (level == 0)
+      level = 1;
+  endfunction
+
   // window cycle (edge after the set's port cycle) at which sample s of the
   // stream is an own sample; s counts from the first set taken after reset
   function automatic int own_cycle_offset(input int lane);
@@ -143,6 +203,15 @@ package bench_pkg;
     if (r < 0)
       r = r + LANES;
     return r;
+  endfunction
+
+  // the first sample from `from` on that is the first own sample of a window cycle
+  function automatic int first_slot_from(input int from);
+    int index;
+    index = from;
+    while ((index - own_slot0_residue()) % LANES != 0)
+      index++;
+    return index;
   endfunction
 
 endpackage

@@ -20,11 +20,6 @@ module link_monitor
   localparam int ALIGN = 4;
   int acquire = 64;
 
-  // replayed flag expectations
-  localparam int LIVE = 0;
-  localparam int REPLAYED = 1;
-  localparam int EITHER = 2;
-
   // sectors as driven at the port
   logic [ENTRY_W-1:0] entry_store[$];
   int sector_base[$];

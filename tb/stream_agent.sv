@@ -16,20 +16,6 @@ module stream_agent
   input  logic                      replaying
 );
 
-  // data modes
-  localparam int CLEAN = 0;
-  localparam int SMOOTH = 1;
-
-  // ready patterns
-  localparam int READY_HIGH = 0;
-  localparam int READY_RULE = 1;
-  localparam int READY_HOLD = 2;
-
-  // expected replayed flag
-  localparam int LIVE = 0;
-  localparam int REPLAYED = 1;
-  localparam int EITHER = 2;
-
   // smooth waveform: raised-cosine pulses
   localparam int PULSE_SPAN = 16;
   localparam int PULSE_STEPS = 256;
@@ -91,6 +77,7 @@ module stream_agent
   bit stall_wait_fall;
   int hold_from;
   int hold_to;
+  int open_at;
 
   // smooth waveform
   real pulse_table[0:2*PULSE_SPAN*PULSE_STEPS];
@@ -113,15 +100,9 @@ module stream_agent
   endfunction
 
   function automatic void setup(input int seed, input int data_seed);
-    random_state = 32'h1234_5678 ^ (seed * 2654435761) ^ (STREAM * 40503);
-    if (random_state == 0)
-      random_state = 1;
-    bit_state = 32'h9e37_79b9 ^ (data_seed * 7919);
-    if (bit_state == 0)
-      bit_state = 1;
-    data_state = 32'h7f4a_7c15 ^ (data_seed * 104729);
-    if (data_state == 0)
-      data_state = 1;
+    random_state = random_start(32'h1234_5678 ^ (seed * 2654435761) ^ (STREAM * 40503));
+    bit_state = random_start(32'h9e37_79b9 ^ (data_seed * 7919));
+    data_state = random_start(32'h7f4a_7c15 ^ (data_seed * 104729));
     cycle = 0;
     errors = 0;
     data_mode = CLEAN;
@@ -131,6 +112,7 @@ module stream_agent
     stall_length = 0;
     stall_left = 0;
     stall_wait_fall = 0;
+    open_at = -1;
     constant_level = 0;
     pattern_start = -100;
     shape_from = 0;
@@ -153,8 +135,7 @@ module stream_agent
   endfunction
 
   function automatic int random_range(input int low, input int high);
-    random_state = next_random(random_state);
-    return low + int'(random_state % (high - low + 1));
+    return random_draw(random_state, low, high);
   endfunction
 
   function automatic int clean_sample();
@@ -341,7 +322,7 @@ module stream_agent
         return 1;
       end
       READY_HOLD:
-        return !(cycle >= hold_from && cycle < hold_to);
+        return !(cycle >= hold_from && cycle < hold_to) || cycle == open_at;
       default:
         return 1;
     endcase
@@ -447,9 +428,42 @@ module stream_agent
     end
   endfunction
 
-  // entries of the current sector past the shaped samples follow the loop
-  function automatic void free_after_shape();
-    monitor.sector_free_from[monitor.sector_base.size() - 1] = shape_from - sector_start;
+  // An error impulse in the window cycle whose first own sample is base: its
+  // four gated slots give an error of +2604, and the proportional step moves
+  // the phase by 2/64. With shaped set, the next 24 windows are shaped so that
+  // their first slot shows any phase above 1/64, and the entries of the
+  // current sector from there on follow the loop.
+  function automatic void error_impulse(input int base, input bit shaped);
+    pattern_start = base - 1;
+    pattern_values.delete();
+    pattern_values.push_back(CLEAN_LEVEL);
+    pattern_values.push_back(62);
+    pattern_values.push_back(-CLEAN_LEVEL);
+    pattern_values.push_back(-62);
+    pattern_values.push_back(CLEAN_LEVEL);
+    for (int j = 4; j < LANES; j++)
+      pattern_values.push_back(CLEAN_LEVEL);
+    if (shaped) begin
+      shape_from = base + LANES;
+      shape_to = base + LANES + 24 * LANES;
+      monitor.sector_free_from[monitor.sector_base.size() - 1] = shape_from - sector_start;
+    end
+  endfunction
+
+  function automatic void clear_pattern();
+    pattern_values.delete();
+    shape_from = 0;
+    shape_to = 0;
+  endfunction
+
+  // loop latency of the last sector: window cycles from an impulse at base to
+  // the first entry that the phase step moved, or -1 if none moved
+  function automatic int impulse_latency(input int base);
+    int deviation;
+    deviation = monitor.sector_deviation[monitor.sector_base.size() - 1];
+    if (deviation < 0)
+      return -1;
+    return own_window(sector_start + deviation) - own_window(base) + 1;
   endfunction
 
   // inputs from a case file, with the scoreboard off

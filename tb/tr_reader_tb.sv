@@ -4,57 +4,11 @@ module tr_reader_tb;
   import tr_pkg::*;
   import bench_pkg::*;
 
-  // ready patterns and data modes of the agent
-  localparam int READY_HIGH = 0;
-  localparam int READY_RULE = 1;
-  localparam int READY_HOLD = 2;
-  localparam int CLEAN = 0;
-  localparam int SMOOTH = 1;
+  logic clk_core;
+  logic rst_n;
+  `include "tr_reader_dut.svh"
 
-  logic                       clk_core;
-  logic                       rst_n;
-  logic [SAMPLE_W*LANES-1:0]  fe_sample;
-  logic                       fe_gate;
-  logic [BEAT_W-1:0]          dl_data;
-  logic                       dl_valid;
-  logic                       dl_ready;
-  logic                       dl_replay;
-  logic                       prm_valid;
-  logic [1:0]                 prm_beat;
-  logic [31:0]                prm_data;
-  logic                       st_clear;
-  logic                       st_overflow;
-  logic [7:0]                 st_drops;
-  logic                       st_refused;
-  logic                       st_replaying;
-  logic [F_W-1:0]             st_freq;
-  logic                       scan_en;
-  logic [7:0]                 scan_in;
-  logic [7:0]                 scan_out;
-  logic                       armed = 0;
-
-  tr_reader dut (
-    .clk_core     (clk_core),
-    .rst_n        (rst_n),
-    .fe_sample    (fe_sample),
-    .fe_gate      (fe_gate),
-    .dl_data      (dl_data),
-    .dl_valid     (dl_valid),
-    .dl_ready     (dl_ready),
-    .dl_replay    (dl_replay),
-    .prm_valid    (prm_valid),
-    .prm_beat     (prm_beat),
-    .prm_data     (prm_data),
-    .st_clear     (st_clear),
-    .st_overflow  (st_overflow),
-    .st_drops     (st_drops),
-    .st_refused   (st_refused),
-    .st_replaying (st_replaying),
-    .st_freq      (st_freq),
-    .scan_en      (scan_en),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out)
-  );
+  logic armed = 0;
 
   stream_agent #(.STREAM(0)) agent (
     .clk       (clk_core),
@@ -114,23 +68,10 @@ module tr_reader_tb;
     end
   end
 
-  // watchdog
-  initial begin
-    int limit_cycles;
-    #1;
-    if (!$value$plusargs("watchdog=%d", limit_cycles))
-      limit_cycles = 30000;
-    #(period_ns * limit_cycles);
-    $display("ERROR watchdog after %0d cycles", limit_cycles);
-    $display("BENCH FAIL");
-    $finish;
-  end
-
-  function automatic void fail(input string text);
-    errors++;
-    if (errors <= 30)
-      $display("ERROR cycle %0d: %s", cycle, text);
-  endfunction
+  // run control
+  localparam int WATCHDOG_CYCLES = 30000;
+  localparam int ERRORS_SHOWN = 30;
+  `include "bench_control.svh"
 
   // per-cycle driver
 
@@ -248,9 +189,6 @@ module tr_reader_tb;
   // Inputs change and outputs are read at the falling edge, half a period
   // away from the sampling edge, so that no simulator orders the bench's
   // assignments against the design's flops. The test steps run after it.
-  event cycle_done;
-  bit running = 0;
-
   always @(negedge clk_core) begin
     if (running && case_mode) begin
       cycle++;
@@ -269,15 +207,6 @@ module tr_reader_tb;
       ->cycle_done;
     end
   end
-
-  task automatic tick();
-    @(cycle_done);
-  endtask
-
-  task automatic run(input int cycles);
-    repeat (cycles)
-      tick();
-  endtask
 
   // test steps
 
@@ -447,60 +376,36 @@ module tr_reader_tb;
   // loop latency from a perturbation, and replay latency from every start offset
   task automatic test_latency();
     int base;
-    int index;
-    int deviation;
     int measured;
     int link_delay;
-    int live_id;
     int offsets_seen;
     int worst;
     int worst_collision;
     int collisions;
     agent.data_mode = CLEAN;
 
-    // loop: four gated slots of one window cycle give an error of +2604, the
-    // proportional step moves the phase by 2/64, and the next windows are
-    // shaped so that their first slot shows any phase above 1/64
+    // loop: an error impulse, then windows shaped to show the phase step
     load_params(param_entry(64'd64, 31, 0, 0, 0, 15, 7, 7));
     run(10);
     agent.gate_next = 1;
-    run(1);
-    live_id = agent.monitor.order_sector[agent.monitor.order_sector.size() - 1];
-    run(30);
-    base = agent.sample_index + 2 * LANES;
-    while ((base - own_slot0_residue()) % LANES != 0)
-      base++;
-    agent.pattern_start = base - 1;
-    agent.pattern_values.delete();
-    agent.pattern_values.push_back(CLEAN_LEVEL);
-    agent.pattern_values.push_back(62);
-    agent.pattern_values.push_back(-CLEAN_LEVEL);
-    agent.pattern_values.push_back(-62);
-    agent.pattern_values.push_back(CLEAN_LEVEL);
-    for (int j = 4; j < LANES; j++)
-      agent.pattern_values.push_back(CLEAN_LEVEL);
-    agent.shape_from = base + LANES;
-    agent.shape_to = base + LANES + 24 * LANES;
-    agent.monitor.sector_free_from[live_id] = agent.shape_from - agent.sector_start;
+    run(31);
+    base = first_slot_from(agent.sample_index + 2 * LANES);
+    agent.error_impulse(base, 1);
     run(40);
     agent.gate_next = 0;
     run(30);
     drain(200);
-    deviation = agent.monitor.sector_deviation[live_id];
-    if (deviation < 0) begin
+    measured = agent.impulse_latency(base);
+    if (measured < 0) begin
       fail("loop: no entry shows the phase step");
     end else begin
-      index = agent.sector_start + deviation;
-      measured = agent.own_window(index) - agent.own_window(base) + 1;
-      $display("loop: perturbation own in window cycle %0d, first moved slot (sample %0d) in window cycle %0d",
-               agent.own_window(base), index, agent.own_window(index));
+      $display("loop: impulse own in window cycle %0d, first moved entry own in window cycle %0d",
+               agent.own_window(base), agent.own_window(base) + measured - 1);
       $display("FIGURE loop_latency %0d", measured);
       if (measured != LOOP_LATENCY)
         fail($sformatf("loop latency %0d cycles, design value %0d (limit %0d)", measured, LOOP_LATENCY, LOOP_LIMIT));
     end
-    agent.pattern_values.delete();
-    agent.shape_from = 0;
-    agent.shape_to = 0;
+    agent.clear_pattern();
 
     // replay: fresh loop, then sixteen sectors at successive start offsets
     reset_for(3);
@@ -591,18 +496,8 @@ module tr_reader_tb;
     run(10);
     agent.gate_next = 1;
     run(30);
-    base = agent.sample_index + LANES;
-    while ((base - own_slot0_residue()) % LANES != 0)
-      base++;
-    agent.pattern_start = base - 1;
-    agent.pattern_values.delete();
-    agent.pattern_values.push_back(CLEAN_LEVEL);
-    agent.pattern_values.push_back(62);
-    agent.pattern_values.push_back(-CLEAN_LEVEL);
-    agent.pattern_values.push_back(-62);
-    agent.pattern_values.push_back(CLEAN_LEVEL);
-    for (int j = 4; j < LANES; j++)
-      agent.pattern_values.push_back(CLEAN_LEVEL);
+    base = first_slot_from(agent.sample_index + LANES);
+    agent.error_impulse(base, 0);
     while (agent.sample_index + LANES <= base + LANES - 1)
       run(1);
     agent.request_replay(1);
@@ -612,7 +507,7 @@ module tr_reader_tb;
     wait_live(400);
     run(20);
     drain(300);
-    agent.pattern_values.delete();
+    agent.clear_pattern();
     reset_for(3);
     run(8);
 
@@ -650,7 +545,45 @@ module tr_reader_tb;
     check_status(0, 0, "offset");
   endtask
 
-  // link stalls: 24 cycles lose nothing, 40 cycles drop whole beats
+  // One hold of dl_ready at each of four phases of the beat rhythm, inside a
+  // long sector. With open_after at 0 or more, ready is high for that one
+  // cycle of the hold, and exactly one beat must leave in it.
+  task automatic stall_phases(input int length, input int open_after, input string what, inout int drops);
+    for (int k = 0; k < 4; k++) begin
+      int skipped_before;
+      int beats_before;
+      int lost;
+      skipped_before = agent.monitor.skipped;
+      agent.gate_next = 1;
+      run(20);
+      while (agent.last_transfer != cycle)
+        run(1);
+      agent.ready_mode = READY_HOLD;
+      agent.hold_from = cycle + 1 + k;
+      agent.hold_to = agent.hold_from + length;
+      agent.open_at = open_after < 0 ? -1 : agent.hold_from + open_after;
+      run(1 + k);
+      beats_before = agent.monitor.beats;
+      run(length);
+      if (open_after >= 0 && agent.monitor.beats - beats_before != 1)
+        fail($sformatf("%s, phase %0d: %0d beats left during the hold, expected one", what, k,
+                       agent.monitor.beats - beats_before));
+      run(59 - k - length);
+      agent.gate_next = 0;
+      agent.ready_mode = READY_HIGH;
+      agent.open_at = -1;
+      run(10);
+      drain(200);
+      lost = agent.monitor.skipped - skipped_before;
+      $display("%s, phase %0d: %0d beats lost", what, k, lost);
+      if (open_after >= 0 && lost == 0)
+        fail($sformatf("%s, phase %0d: no beat lost", what, k));
+      drops = drops + lost;
+      check_status(drops > 0, drops, what);
+    end
+  endtask
+
+  // link stalls: 24 cycles lose nothing, 40 cycles and a split stall drop whole beats
   task automatic test_stall();
     int drops;
     agent.data_mode = CLEAN;
@@ -667,31 +600,10 @@ module tr_reader_tb;
     if (agent.monitor.longest_stall < 24)
       fail($sformatf("longest stall only %0d cycles", agent.monitor.longest_stall));
 
-    // stalls of 40 cycles inside a long sector, each starting at another
-    // phase of the beat rhythm
+    // stalls of 40 cycles
     agent.monitor.drops_allowed = 1;
     drops = 0;
-    for (int k = 0; k < 4; k++) begin
-      int skipped_before;
-      int lost;
-      skipped_before = agent.monitor.skipped;
-      agent.gate_next = 1;
-      run(20);
-      while (agent.last_transfer != cycle)
-        run(1);
-      agent.ready_mode = READY_HOLD;
-      agent.hold_from = cycle + 1 + k;
-      agent.hold_to = agent.hold_from + 40;
-      run(60);
-      agent.gate_next = 0;
-      agent.ready_mode = READY_HIGH;
-      run(10);
-      drain(200);
-      lost = agent.monitor.skipped - skipped_before;
-      $display("stall of 40 cycles, phase %0d: %0d beats lost", k, lost);
-      drops = drops + lost;
-      check_status(drops > 0, drops, "stall of 40 cycles");
-    end
+    stall_phases(40, -1, "stall of 40 cycles", drops);
     if (drops == 0)
       fail("no stall of 40 cycles lost a beat");
     clear_status();
@@ -713,6 +625,13 @@ module tr_reader_tb;
     if (drops < 256)
       fail($sformatf("only %0d beats lost in a stall of 1100 cycles", drops));
     check_status(1, 255, "saturated drop count");
+    clear_status();
+    check_status(0, 0, "after st_clear");
+
+    // Against the rule, 24 cycles low, one high and 24 low again let one beat
+    // out between the stalls, so the second stall overflows.
+    drops = 0;
+    stall_phases(49, 24, "stalls of 24 cycles one cycle apart", drops);
     clear_status();
     check_status(0, 0, "after st_clear");
     agent.monitor.drops_allowed = 0;
@@ -869,15 +788,13 @@ module tr_reader_tb;
     // every equalizer tap and both detector levels, with constant samples
     agent.constant_level = 10;
     run(4);
-    load_params(param_entry({8'(-30), 8'd26, 8'd25, 8'd24, 8'd23, 8'd22, 8'd21, 8'd20}, 16, 3, -2, 8, 12,
-                            8'h47, 8'h47));
+    load_params(all_taps_entry(0));
     run(12);
     sector(20);
     run(20);
     agent.constant_level = -10;
     run(4);
-    load_params(param_entry({8'd50, 8'd30, 8'd2, -8'd3, 8'd40, 8'd5, -8'd7, 8'd9}, 16, -4, 6, 8, 12,
-                            8'h48, 8'h48));
+    load_params(all_taps_entry(1));
     run(12);
     sector(20);
     run(20);
@@ -887,14 +804,12 @@ module tr_reader_tb;
     // entries stay clear of the detector's thresholds, so that only one run
     // of decisions fits them
     agent.constant_level = 12;
-    load_params(param_entry({-8'd60, 8'd50, -8'd40, 8'd64, -8'd70, 8'd90, -8'd100, 8'd100}, 20, 1, 0, 8, 12,
-                            8'h4a, 8'h4a));
+    load_params(all_taps_entry(2));
     run(12);
     sector(20);
     run(20);
     agent.constant_level = -12;
-    load_params(param_entry({-8'd20, 8'd70, -8'd97, 8'd96, -8'd33, 8'd33, -8'd128, 8'd127}, 20, -3, 2, 8, 12,
-                            8'h4b, 8'h4b));
+    load_params(all_taps_entry(3));
     run(12);
     sector(20);
     run(20);
@@ -903,23 +818,8 @@ module tr_reader_tb;
     // random taps, with the level chosen for an entry of about 12
     for (int k = 0; k < 8; k++) begin
       logic [63:0] taps;
-      int sum;
       int level;
-      sum = 0;
-      while (sum > -24 && sum < 24) begin
-        sum = 0;
-        for (int m = 0; m < 8; m++) begin
-          taps[8*m +: 8] = 8'(agent.random_range(0, 255));
-          sum = sum + $signed(taps[8*m +: 8]);
-        end
-      end
-      level = 1536 / sum;
-      if (level > 63)
-        level = 63;
-      if (level < -64)
-        level = -64;
-      if (level == 0)
-        level = 1;
+      draw_taps(agent.random_state, taps, level);
       agent.constant_level = (k % 2 == 0) ? level : -level;
       load_params(param_entry(taps, 20, agent.random_range(-2, 2), agent.random_range(-1, 1), 8, 12,
                               8'h50 + k, 8'h50 + k));
@@ -1002,18 +902,8 @@ module tr_reader_tb;
   task automatic play_case(input string name);
     int errors_before;
     int compared_before;
-    case_name = name;
-    for (int i = 0; i < CASE_LINES; i++)
-      case_exp[i] = '1;
-    $readmemh({"tests/cases/", name, ".stim.hex"}, case_stim);
-    $readmemh({"tests/cases/", name, ".exp.hex"}, case_exp);
-    case_lines = 0;
-    while (case_lines < CASE_LINES && case_exp[case_lines] !== '1)
-      case_lines++;
-    if (case_lines == 0) begin
-      fail($sformatf("case %s has no lines", name));
+    if (!read_case(name))
       return;
-    end
     errors_before = case_errors;
     compared_before = case_compared;
     case_line = 0;
@@ -1076,6 +966,7 @@ module tr_reader_tb;
       5: begin
         play_case("reader_stall24");
         play_case("reader_stall40");
+        play_case("reader_stall24_split");
         play_case("reader_reset_alone");
       end
       default: fail($sformatf("unknown case group %0d", group));
@@ -1085,26 +976,18 @@ module tr_reader_tb;
 
   // main
   initial begin
-    errors = 0;
-    cycle = 0;
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
+    begin_run();
     if (!$value$plusargs("trace_from=%d", trace_from))
       trace_from = -1;
     if (!$value$plusargs("trace_to=%d", trace_to))
       trace_to = -1;
     #0;
     if (test == "cases") begin
-      int group;
-      if (!$value$plusargs("group=%d", group))
-        group = 0;
       agent.setup(seed, seed);
       scan_en = 0;
       scan_in = 0;
       armed = 0;
-      play_group(group);
+      play_group(case_group());
     end else begin
       start_run();
     end
@@ -1123,11 +1006,7 @@ module tr_reader_tb;
     errors = errors + agent.total_errors();
     $display("test %s: %0d cycles, %0d beats, %0d entries, %0d errors", test, cycle, agent.monitor.beats,
              agent.monitor.entries, errors);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL");
-    $finish;
+    finish_run();
   end
 
 endmodule

@@ -7,17 +7,19 @@
     agent3.statement; \
   end
 
+// the agent of stream n, as in `ON_AGENT(n, return, idle())
+`define ON_AGENT(n, head, tail) \
+  case (n) \
+    0: head agent0.tail; \
+    1: head agent1.tail; \
+    2: head agent2.tail; \
+    default: head agent3.tail; \
+  endcase
+
 module tr_top_tb;
 
   import tr_pkg::*;
   import bench_pkg::*;
-
-  // ready patterns and data modes of the agents
-  localparam int READY_HIGH = 0;
-  localparam int READY_RULE = 1;
-  localparam int READY_HOLD = 2;
-  localparam int CLEAN = 0;
-  localparam int SMOOTH = 1;
 
   // reset pipeline depths from the pins, in cycles of each clock
   localparam int CORE_RESET_DEPTH = 3;
@@ -29,101 +31,16 @@ module tr_top_tb;
   localparam int CANCELLED = -3;
   localparam int AXI_TIMEOUT = 400;
 
-  logic                      clk_core;
-  logic                      rst_core_n;
-  logic                      clk_cfg;
-  logic                      rst_cfg_n;
-  logic                      clk_buf;
-  logic                      rst_buf_n;
-  logic [SAMPLE_W*LANES-1:0] fe_sample [4];
-  logic                      fe_gate [4];
-  logic [BEAT_W-1:0]         dl_data [4];
-  logic                      dl_valid [4];
-  logic                      dl_ready [4];
-  logic                      dl_replay [4];
-  logic [11:0]               s_axi_awaddr;
-  logic                      s_axi_awvalid;
-  logic                      s_axi_awready;
-  logic [31:0]               s_axi_wdata;
-  logic [3:0]                s_axi_wstrb;
-  logic                      s_axi_wvalid;
-  logic                      s_axi_wready;
-  logic [1:0]                s_axi_bresp;
-  logic                      s_axi_bvalid;
-  logic                      s_axi_bready;
-  logic [11:0]               s_axi_araddr;
-  logic                      s_axi_arvalid;
-  logic                      s_axi_arready;
-  logic [31:0]               s_axi_rdata;
-  logic [1:0]                s_axi_rresp;
-  logic                      s_axi_rvalid;
-  logic                      s_axi_rready;
-  logic [287:0]              bm_in_data;
-  logic                      bm_in_valid;
-  logic [287:0]              bm_out_data;
-  logic                      bm_out_valid;
-  logic                      scan_en;
-  logic [35:0]               scan_in;
-  logic [35:0]               scan_out;
-  logic                      armed = 0;
-  logic                      replaying_seen [4];
+  logic clk_core;
+  logic rst_core_n;
+  logic clk_cfg;
+  logic rst_cfg_n;
+  logic clk_buf;
+  logic rst_buf_n;
+  `include "tr_top_dut.svh"
 
-  tr_top dut (
-    .clk_core      (clk_core),
-    .rst_core_n    (rst_core_n),
-    .clk_cfg       (clk_cfg),
-    .rst_cfg_n     (rst_cfg_n),
-    .clk_buf       (clk_buf),
-    .rst_buf_n     (rst_buf_n),
-    .fe_s0_sample  (fe_sample[0]),
-    .fe_s0_gate    (fe_gate[0]),
-    .fe_s1_sample  (fe_sample[1]),
-    .fe_s1_gate    (fe_gate[1]),
-    .fe_s2_sample  (fe_sample[2]),
-    .fe_s2_gate    (fe_gate[2]),
-    .fe_s3_sample  (fe_sample[3]),
-    .fe_s3_gate    (fe_gate[3]),
-    .dl_s0_data    (dl_data[0]),
-    .dl_s0_valid   (dl_valid[0]),
-    .dl_s0_ready   (dl_ready[0]),
-    .dl_s0_replay  (dl_replay[0]),
-    .dl_s1_data    (dl_data[1]),
-    .dl_s1_valid   (dl_valid[1]),
-    .dl_s1_ready   (dl_ready[1]),
-    .dl_s1_replay  (dl_replay[1]),
-    .dl_s2_data    (dl_data[2]),
-    .dl_s2_valid   (dl_valid[2]),
-    .dl_s2_ready   (dl_ready[2]),
-    .dl_s2_replay  (dl_replay[2]),
-    .dl_s3_data    (dl_data[3]),
-    .dl_s3_valid   (dl_valid[3]),
-    .dl_s3_ready   (dl_ready[3]),
-    .dl_s3_replay  (dl_replay[3]),
-    .s_axi_awaddr  (s_axi_awaddr),
-    .s_axi_awvalid (s_axi_awvalid),
-    .s_axi_awready (s_axi_awready),
-    .s_axi_wdata   (s_axi_wdata),
-    .s_axi_wstrb   (s_axi_wstrb),
-    .s_axi_wvalid  (s_axi_wvalid),
-    .s_axi_wready  (s_axi_wready),
-    .s_axi_bresp   (s_axi_bresp),
-    .s_axi_bvalid  (s_axi_bvalid),
-    .s_axi_bready  (s_axi_bready),
-    .s_axi_araddr  (s_axi_araddr),
-    .s_axi_arvalid (s_axi_arvalid),
-    .s_axi_arready (s_axi_arready),
-    .s_axi_rdata   (s_axi_rdata),
-    .s_axi_rresp   (s_axi_rresp),
-    .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (s_axi_rready),
-    .bm_in_data    (bm_in_data),
-    .bm_in_valid   (bm_in_valid),
-    .bm_out_data   (bm_out_data),
-    .bm_out_valid  (bm_out_valid),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
+  logic armed = 0;
+  logic replaying_seen [4];
 
   stream_agent #(.STREAM(0)) agent0 (
     .clk (clk_core), .armed (armed), .fe_sample (fe_sample[0]), .fe_gate (fe_gate[0]),
@@ -293,94 +210,61 @@ module tr_top_tb;
     end
   end
 
-  // watchdog
-  initial begin
-    int limit_cycles;
-    #1;
-    if (!$value$plusargs("watchdog=%d", limit_cycles))
-      limit_cycles = 40000;
-    #(period_ns * limit_cycles);
-    $display("ERROR watchdog after %0d cycles", limit_cycles);
-    $display("BENCH FAIL");
-    $finish;
-  end
-
-  function automatic void fail(input string text);
-    errors++;
-    if (errors <= 40)
-      $display("ERROR cycle %0d: %s", cycle, text);
-  endfunction
+  // run control
+  localparam int WATCHDOG_CYCLES = 40000;
+  localparam int ERRORS_SHOWN = 40;
+  `include "bench_control.svh"
 
   function automatic int random_range(input int low, input int high);
-    random_state = next_random(random_state);
-    return low + int'(random_state % (high - low + 1));
+    return random_draw(random_state, low, high);
   endfunction
 
   // per-stream access by number
 
   function automatic bit stream_idle(input int n);
-    case (n)
-      0: return agent0.idle();
-      1: return agent1.idle();
-      2: return agent2.idle();
-      default: return agent3.idle();
-    endcase
+    `ON_AGENT(n, return, idle())
   endfunction
 
   function automatic int stream_f0(input int n);
-    case (n)
-      0: return agent0.f0_active;
-      1: return agent1.f0_active;
-      2: return agent2.f0_active;
-      default: return agent3.f0_active;
-    endcase
+    `ON_AGENT(n, return, f0_active)
   endfunction
 
   function automatic bit stream_refused(input int n);
-    case (n)
-      0: return agent0.refused_expected;
-      1: return agent1.refused_expected;
-      2: return agent2.refused_expected;
-      default: return agent3.refused_expected;
-    endcase
+    `ON_AGENT(n, return, refused_expected)
+  endfunction
+
+  function automatic int stream_lost(input int n);
+    `ON_AGENT(n, return, monitor.skipped)
+  endfunction
+
+  function automatic int stream_instance(input int n);
+    `ON_AGENT(n, return, monitor.select_instance)
+  endfunction
+
+  function automatic int stream_first_cycle(input int n, input int instance_index);
+    `ON_AGENT(n, return, monitor.order_first_cycle[instance_index])
+  endfunction
+
+  function automatic int stream_impulse_latency(input int n, input int base);
+    `ON_AGENT(n, return, impulse_latency(base))
   endfunction
 
   function automatic void stream_load(input int n, input logic [ENTRY_BITS-1:0] entry);
-    case (n)
-      0: agent0.shadow_load(entry);
-      1: agent1.shadow_load(entry);
-      2: agent2.shadow_load(entry);
-      default: agent3.shadow_load(entry);
-    endcase
+    `ON_AGENT(n, , shadow_load(entry))
   endfunction
 
   function automatic void stream_busy(input int n, input bit busy);
-    case (n)
-      0: agent0.load_busy = busy;
-      1: agent1.load_busy = busy;
-      2: agent2.load_busy = busy;
-      default: agent3.load_busy = busy;
-    endcase
+    `ON_AGENT(n, , load_busy = busy)
   endfunction
 
   function automatic void stream_request(input int n, input bit accept);
     if (accept)
       replaying_seen[n] = 1;
-    case (n)
-      0: agent0.request_replay(accept);
-      1: agent1.request_replay(accept);
-      2: agent2.request_replay(accept);
-      default: agent3.request_replay(accept);
-    endcase
+    `ON_AGENT(n, , request_replay(accept))
   endfunction
 
   function automatic void stream_clear_refused(input int n);
-    case (n)
-      0: agent0.refused_expected = 0;
-      1: agent1.refused_expected = 0;
-      2: agent2.refused_expected = 0;
-      default: agent3.refused_expected = 0;
-    endcase
+    `ON_AGENT(n, , refused_expected = 0)
   endfunction
 
   // AXI master, stepped in the middle of every clk_cfg cycle
@@ -659,9 +543,6 @@ module tr_top_tb;
   // Inputs change and outputs are read at the falling edge of clk_core, half
   // a period away from every clk_core and clk_cfg edge. The test steps run
   // after it.
-  event cycle_done;
-  bit running = 0;
-
   always @(negedge clk_core) begin
     if (running && case_mode) begin
       cycle++;
@@ -694,15 +575,6 @@ module tr_top_tb;
       ->cycle_done;
     end
   end
-
-  task automatic tick();
-    @(cycle_done);
-  endtask
-
-  task automatic run(input int cycles);
-    repeat (cycles)
-      tick();
-  endtask
 
   // pass-through, on its own clock
 
@@ -916,9 +788,7 @@ module tr_top_tb;
   endtask
 
   task automatic start_run();
-    random_state = 32'h0bad_5eed ^ (seed * 2654435761);
-    if (random_state == 0)
-      random_state = 1;
+    random_state = random_start(32'h0bad_5eed ^ (seed * 2654435761));
     core_rst_log.delete();
     core_rst_log.push_back(0);
     cfg_rst_log.delete();
@@ -1039,42 +909,17 @@ module tr_top_tb;
     run(10);
     `EACH_AGENT(gate_next = 1)
     run(31);
-    base = agent0.sample_index + 2 * LANES;
-    while ((base - own_slot0_residue()) % LANES != 0)
-      base++;
-    `EACH_AGENT(pattern_start = base - 1)
-    `EACH_AGENT(pattern_values.push_back(CLEAN_LEVEL))
-    `EACH_AGENT(pattern_values.push_back(62))
-    `EACH_AGENT(pattern_values.push_back(-CLEAN_LEVEL))
-    `EACH_AGENT(pattern_values.push_back(-62))
-    `EACH_AGENT(pattern_values.push_back(CLEAN_LEVEL))
-    for (int j = 4; j < LANES; j++)
-      `EACH_AGENT(pattern_values.push_back(CLEAN_LEVEL))
-    `EACH_AGENT(shape_from = base + LANES)
-    `EACH_AGENT(shape_to = base + LANES + 24 * LANES)
-    `EACH_AGENT(free_after_shape())
+    base = first_slot_from(agent0.sample_index + 2 * LANES);
+    `EACH_AGENT(error_impulse(base, 1))
     run(40);
     `EACH_AGENT(gate_next = 0)
     run(30);
     drain(200);
     for (int n = 0; n < 4; n++) begin
-      int deviation;
-      int own_base;
-      int own_moved;
-      case (n)
-        0: begin deviation = agent0.monitor.sector_deviation[agent0.monitor.sector_deviation.size() - 1];
-                 own_base = agent0.own_window(base); own_moved = agent0.own_window(agent0.sector_start + deviation); end
-        1: begin deviation = agent1.monitor.sector_deviation[agent1.monitor.sector_deviation.size() - 1];
-                 own_base = agent1.own_window(base); own_moved = agent1.own_window(agent1.sector_start + deviation); end
-        2: begin deviation = agent2.monitor.sector_deviation[agent2.monitor.sector_deviation.size() - 1];
-                 own_base = agent2.own_window(base); own_moved = agent2.own_window(agent2.sector_start + deviation); end
-        default: begin deviation = agent3.monitor.sector_deviation[agent3.monitor.sector_deviation.size() - 1];
-                 own_base = agent3.own_window(base); own_moved = agent3.own_window(agent3.sector_start + deviation); end
-      endcase
-      if (deviation < 0) begin
+      measured = stream_impulse_latency(n, base);
+      if (measured < 0) begin
         fail($sformatf("loop: no entry of stream %0d shows the phase step", n));
       end else begin
-        measured = own_moved - own_base + 1;
         $display("loop, stream %0d: latency %0d cycles", n, measured);
         if (n == 0)
           $display("FIGURE loop_latency %0d", measured);
@@ -1082,8 +927,7 @@ module tr_top_tb;
           fail($sformatf("stream %0d: loop latency %0d cycles, design value %0d", n, measured, LOOP_LATENCY));
       end
     end
-    `EACH_AGENT(pattern_values.delete())
-    `EACH_AGENT(shape_to = 0)
+    `EACH_AGENT(clear_pattern())
 
     // replay: fresh loops at the default set, one sector per word offset on every stream
     core_reset(4);
@@ -1109,12 +953,10 @@ module tr_top_tb;
       `EACH_AGENT(gate_next = 1)
       run(23 + r % 4);
       request = cycle + 1;
-      for (int n = 0; n < 4; n++)
+      for (int n = 0; n < 4; n++) begin
         stream_request(n, 1);
-      replay_instance[0] = agent0.monitor.select_instance;
-      replay_instance[1] = agent1.monitor.select_instance;
-      replay_instance[2] = agent2.monitor.select_instance;
-      replay_instance[3] = agent3.monitor.select_instance;
+        replay_instance[n] = stream_instance(n);
+      end
       run(9);
       `EACH_AGENT(gate_next = 0)
       run(2);
@@ -1132,13 +974,7 @@ module tr_top_tb;
             && ((i / WORD_SAMPLES) % 4 == word % 4 || (i / WORD_SAMPLES) % 4 == (word + 1) % 4))
           meets_write = 1;
       for (int n = 0; n < 4; n++) begin
-        case (n)
-          0: from_link = agent0.monitor.order_first_cycle[replay_instance[0]];
-          1: from_link = agent1.monitor.order_first_cycle[replay_instance[1]];
-          2: from_link = agent2.monitor.order_first_cycle[replay_instance[2]];
-          default: from_link = agent3.monitor.order_first_cycle[replay_instance[3]];
-        endcase
-        from_link = from_link - request - replay_beat_delay();
+        from_link = stream_first_cycle(n, replay_instance[n]) - request - replay_beat_delay();
         $display("replay %0d, stream %0d: start offset %0d, latency %0d%s", r, n, agent0.sector_start % WORD_SAMPLES,
                  from_link, meets_write ? ", the first read meets a write" : "");
         if (n == 0 && r == 0)
@@ -1156,18 +992,8 @@ module tr_top_tb;
     zone_load(1, 5);
     `EACH_AGENT(gate_next = 1)
     run(30);
-    base = agent0.sample_index + LANES;
-    while ((base - own_slot0_residue()) % LANES != 0)
-      base++;
-    `EACH_AGENT(pattern_start = base - 1)
-    `EACH_AGENT(pattern_values.delete())
-    `EACH_AGENT(pattern_values.push_back(CLEAN_LEVEL))
-    `EACH_AGENT(pattern_values.push_back(62))
-    `EACH_AGENT(pattern_values.push_back(-CLEAN_LEVEL))
-    `EACH_AGENT(pattern_values.push_back(-62))
-    `EACH_AGENT(pattern_values.push_back(CLEAN_LEVEL))
-    for (int j = 4; j < LANES; j++)
-      `EACH_AGENT(pattern_values.push_back(CLEAN_LEVEL))
+    base = first_slot_from(agent0.sample_index + LANES);
+    `EACH_AGENT(error_impulse(base, 0))
     while (agent0.sample_index < base)
       run(1);
     for (int n = 0; n < 4; n++)
@@ -1178,7 +1004,7 @@ module tr_top_tb;
     wait_live(600);
     run(20);
     drain(300);
-    `EACH_AGENT(pattern_values.delete())
+    `EACH_AGENT(clear_pattern())
     check_streams("latency");
   endtask
 
@@ -1330,6 +1156,17 @@ module tr_top_tb;
       fail($sformatf("only %0d pass-through beats checked", bm_beats));
   endtask
 
+  // table index k of the register map test, the ends of both heads first
+  function automatic int spread_index(input int k);
+    case (k)
+      0: return 0;
+      1: return 127;
+      2: return 128;
+      3: return 255;
+      default: return (k * 37 + (k > 5 ? 128 : 0)) % 256;
+    endcase
+  endfunction
+
   // register map, table access, and table access against zone loads
   task automatic test_axi();
     logic [31:0] data;
@@ -1356,22 +1193,11 @@ module tr_top_tb;
     // entries at both ends of both heads and a spread between
     for (int k = 0; k < 12; k++) begin
       int index;
-      index = (k * 37 + (k > 5 ? 128 : 0)) % 256;
-      if (k == 0) index = 0;
-      if (k == 1) index = 127;
-      if (k == 2) index = 128;
-      if (k == 3) index = 255;
+      index = spread_index(k);
       table_write(index, {32'(index * 3 + 1), 32'hc0de_0000 | index, 32'h5a5a_0000 | index, 32'(~index)});
     end
-    for (int k = 0; k < 12; k++) begin
-      int index;
-      index = (k * 37 + (k > 5 ? 128 : 0)) % 256;
-      if (k == 0) index = 0;
-      if (k == 1) index = 127;
-      if (k == 2) index = 128;
-      if (k == 3) index = 255;
-      table_check(index, "table");
-    end
+    for (int k = 0; k < 12; k++)
+      table_check(spread_index(k), "table");
 
     // table accesses after a zone load, swept across the load's beats, with
     // the core reset released at either phase of clk_cfg
@@ -1452,14 +1278,10 @@ module tr_top_tb;
     axi_read(REG_ST_CLEAR, data, RESP_SLVERR);
 
     // every equalizer tap of every stream, with constant samples
-    table_write(6, param_entry({-8'd60, 8'd50, -8'd40, 8'd64, -8'd70, 8'd90, -8'd100, 8'd100}, 20, 1, 0, 8, 12,
-                               8'h4a, 8'h4a));
-    table_write(134, param_entry({-8'd20, 8'd70, -8'd97, 8'd96, -8'd33, 8'd33, -8'd128, 8'd127}, 20, -3, 2, 8, 12,
-                                 8'h4b, 8'h4b));
-    table_write(7, param_entry({-8'd30, 8'd26, 8'd25, 8'd24, 8'd23, 8'd22, 8'd21, 8'd20}, 16, 3, -2, 8, 12,
-                               8'h47, 8'h47));
-    table_write(135, param_entry({8'd50, 8'd30, 8'd2, -8'd3, 8'd40, 8'd5, -8'd7, 8'd9}, 16, -4, 6, 8, 12,
-                                 8'h48, 8'h48));
+    table_write(6, all_taps_entry(2));
+    table_write(134, all_taps_entry(3));
+    table_write(7, all_taps_entry(0));
+    table_write(135, all_taps_entry(1));
     agent0.constant_level = 12;
     agent1.constant_level = 12;
     agent2.constant_level = -12;
@@ -1483,23 +1305,8 @@ module tr_top_tb;
     for (int k = 0; k < 6; k++) begin
       for (int head = 0; head < 2; head++) begin
         logic [63:0] taps;
-        int sum;
         int level;
-        sum = 0;
-        while (sum > -24 && sum < 24) begin
-          sum = 0;
-          for (int m = 0; m < 8; m++) begin
-            taps[8*m +: 8] = 8'(random_range(0, 255));
-            sum = sum + $signed(taps[8*m +: 8]);
-          end
-        end
-        level = 1536 / sum;
-        if (level > 63)
-          level = 63;
-        if (level < -64)
-          level = -64;
-        if (level == 0)
-          level = 1;
+        draw_taps(random_state, taps, level);
         if (head == 0) begin
           agent0.constant_level = level;
           agent1.constant_level = -level;
@@ -1589,12 +1396,7 @@ module tr_top_tb;
     drain(300);
     for (int n = 0; n < 4; n++) begin
       int lost;
-      case (n)
-        0: lost = agent0.monitor.skipped;
-        1: lost = agent1.monitor.skipped;
-        2: lost = agent2.monitor.skipped;
-        default: lost = agent3.monitor.skipped;
-      endcase
+      lost = stream_lost(n);
       axi_read(REG_ST + 16 * n, status, RESP_OKAY);
       $display("stream %0d: %0d beats lost, ST_S%0d %h", n, lost, n, status);
       if (status[0] !== (lost > 0) || status[15:8] !== 8'(lost > 255 ? 255 : lost))
@@ -1609,18 +1411,8 @@ module tr_top_tb;
   task automatic play_case(input string name);
     int errors_before;
     int compared_before;
-    case_name = name;
-    for (int i = 0; i < CASE_LINES; i++)
-      case_exp[i] = '1;
-    $readmemh({"tests/cases/", name, ".stim.hex"}, case_stim);
-    $readmemh({"tests/cases/", name, ".exp.hex"}, case_exp);
-    case_lines = 0;
-    while (case_lines < CASE_LINES && case_exp[case_lines] !== '1)
-      case_lines++;
-    if (case_lines == 0) begin
-      fail($sformatf("case %s has no lines", name));
+    if (!read_case(name))
       return;
-    end
     case_phases();
     errors_before = case_errors;
     compared_before = case_compared;
@@ -1658,17 +1450,9 @@ module tr_top_tb;
 
   // main
   initial begin
-    errors = 0;
-    cycle = 0;
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
+    begin_run();
     #0;
     if (test == "cases") begin
-      int group;
-      if (!$value$plusargs("group=%d", group))
-        group = 0;
       agent0.setup(seed, seed);
       agent1.setup(seed, seed);
       agent2.setup(seed, seed);
@@ -1676,7 +1460,7 @@ module tr_top_tb;
       scan_en = 0;
       scan_in = '0;
       armed = 0;
-      play_group(group);
+      play_group(case_group());
     end else begin
       start_run();
     end
@@ -1697,13 +1481,10 @@ module tr_top_tb;
     $display("test %s: %0d cycles, beats %0d %0d %0d %0d, %0d pass-through beats, %0d errors", test, cycle,
              agent0.monitor.beats, agent1.monitor.beats, agent2.monitor.beats, agent3.monitor.beats, bm_beats,
              errors);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL");
-    $finish;
+    finish_run();
   end
 
 endmodule
 
 `undef EACH_AGENT
+`undef ON_AGENT

@@ -192,6 +192,7 @@ hung bus. A clk_cfg reset drops the master's transactions in flight.
 | `reader_replay_after_reset` | replay in the first cycle out of reset (refused); a sector that starts at index 15, before word 0 is written, and a request for it (refused); requests at lag 60 (refused) and 65 (accepted) for a sector that follows a gap of two cycles, shorter than the window's history, so the replay begins in the previous sector's tail with a new parameter set waiting: no entry before the sector, no activation until the live sector at line 420; a second replay of it after `st_clear` of `st_refused` |
 | `reader_stall24` | `dl_ready` low for 24 cycles, then high until `dl_valid` falls, four times; nothing dropped |
 | `reader_stall40` | `dl_ready` low for 40 cycles under the same rule; whole beats dropped, `st_overflow`, `st_drops`, then `st_clear` |
+| `reader_stall24_split` | `dl_ready` low for 24 cycles, high for one and low for 24 again, which breaks the rule, four times (the last across a sector end); one beat leaves between the stalls, whole beats dropped, `st_overflow`, `st_drops`, then `st_clear` |
 | `reader_zone_late_replay` | replay late in a sector with a zone load for the next sector during it; the replayed sector keeps its set, the next sector takes the new one; the replay skips the gap and returns to live at the cycle the model gives |
 | `reader_replay_twice` | a second request restarts the same sector; a third, after a live sector began, still restarts the sector behind the select |
 | `reader_reset_alone` | reset in mid-traffic with a beat waiting, then a sample set, a replay request and a parameter beat in the first cycle out of reset |
