@@ -5,6 +5,7 @@ rtl/sram_128x64.sv
 rtl/clock_gate.sv
 rtl/tr_window.sv
 rtl/interp_rom.sv
+rtl/filter_sum.sv
 rtl/interp_lane.sv
 rtl/equalizer_history.sv
 rtl/equalizer_lane.sv

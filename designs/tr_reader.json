@@ -6,6 +6,7 @@
     "rtl/clock_gate.sv",
     "rtl/tr_window.sv",
     "rtl/interp_rom.sv",
+    "rtl/filter_sum.sv",
     "rtl/interp_lane.sv",
     "rtl/equalizer_history.sv",
     "rtl/equalizer_lane.sv",

@@ -80,7 +80,11 @@ bench replays in its case run of the group given.
        until it is returned. No one-cycle strobe crosses.
      - top bench, run test=axi (table accesses right behind zone loads,
        core reset released at both phases of clk_cfg); cases
-       top_axi_zone_p0 and top_axi_zone_p1 (group 2)
+       top_axi_zone_p0 and top_axi_zone_p1 (group 2); in every run of the
+       top bench, the assertions of ``cfg_core_link``: ``a_request_held``
+       (a request keeps its toggle, kind and data until the core
+       acknowledges it, unless either side is in reset) and
+       ``a_ack_answers`` (the core acknowledges only a waiting request)
    * - DR6
      - Shadow parameters applied at the port's rising ``fe_gate`` change the
        equalizer in the middle of a replayed sector, because the loop runs

@@ -136,4 +136,14 @@ module cfg_core_link
   assign table_read = table_read_q;
   assign status_clear = status_clear_q;
 
+  // handshake checks, simulation only
+`ifndef SYNTHESIS
+  a_request_held: assert property (@(posedge clk_cfg)
+                                   (req_q != ack_q) && cfg_rst_n && core_up |=> $stable({req_q, kind_q, data_q}))
+    else $error("request to the core changed or withdrawn before its acknowledge");
+  a_ack_answers: assert property (@(posedge clk_core)
+                                  (req_q == ack_q) && core_rst_n && !blocked |=> $stable(ack_q))
+    else $error("core acknowledge toggled with no request waiting");
+`endif
+
 endmodule

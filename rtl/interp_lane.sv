@@ -27,9 +27,6 @@ module interp_lane
 
   localparam int PROD_W = SAMPLE_W + COEF_W;
   localparam int SUM_W = PROD_W + 3;
-  localparam int ROUND = 1 << 5;
-  localparam int Y_MAX = (1 << (INTERP_W - 1)) - 1;
-  localparam int Y_MIN = -(1 << (INTERP_W - 1));
 
   // the table and its tap formats, each reader taking what it needs
   /* verilator lint_off UNUSEDPARAM */
@@ -109,9 +106,7 @@ module interp_lane
 
       always_comb begin
         for (int r = 0; r < DIGITS; r++) begin
-          coef[3*r] = value_bits[2*r+1] ^ value_bits[2*r];
-          coef[3*r+1] = (value_bits[2*r +: 3] == 3'b100) || (value_bits[2*r +: 3] == 3'b011);
-          coef[3*r+2] = value_bits[2*r+2];
+          coef[3*r +: 3] = booth_digit(value_bits[2*r +: 3]);
         end
       end
 
@@ -135,18 +130,8 @@ module interp_lane
         end
       end
 
-      // product, an inverted row takes its +1 as a separate bit
-      logic signed [SAMPLE_W:0] magnitude [DIGITS];
-      logic signed [SAMPLE_W:0] row [DIGITS];
-
-      always_comb begin
-        prod = '0;
-        for (int r = 0; r < DIGITS; r++) begin
-          magnitude[r] = coef_q[3*r] ? (SAMPLE_W + 1)'(sample_q) : coef_q[3*r+1] ? {sample_q, 1'b0} : '0;
-          row[r] = coef_q[3*r+2] ? ~magnitude[r] : magnitude[r];
-          prod = prod + (TAP_W'(row[r]) <<< (2 * r)) + (TAP_W'(coef_q[3*r+2]) << (2 * r));
-        end
-      end
+      // product
+      assign prod = TAP_W'(booth_product((3 * BOOTH_DIGITS)'(coef_q), (BOOTH_W - 1)'(sample_q)));
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -177,57 +162,20 @@ module interp_lane
     end
   end
 
-  // sum with the rounding constant
-  logic signed [SUM_W-1:0] total;
-  logic signed [SUM_W-1:0] sum_q;
-  logic sum_valid_q;
-  logic sum_gate_q;
-
-  always_comb begin
-    total = SUM_W'(ROUND);
-    for (int m = 0; m < TAPS; m++) begin
-      total = total + term[m];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sum_q <= '0;
-      sum_valid_q <= 1'b0;
-      sum_gate_q <= 1'b0;
-    end else begin
-      sum_q <= total;
-      sum_valid_q <= prod_valid_q;
-      sum_gate_q <= prod_gate_q;
-    end
-  end
-
-  // scaling and saturation
-  logic signed [SUM_W-1:0] scaled;
-  logic signed [INTERP_W-1:0] y;
-
-  assign scaled = sum_q >>> 6;
-
-  always_comb begin
-    if (scaled > SUM_W'(Y_MAX)) begin
-      y = INTERP_W'(Y_MAX);
-    end else if (scaled < SUM_W'(Y_MIN)) begin
-      y = INTERP_W'(Y_MIN);
-    end else begin
-      y = INTERP_W'(scaled);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      y_q <= '0;
-      yv_q <= 1'b0;
-      yg_q <= 1'b0;
-    end else begin
-      y_q <= y;
-      yv_q <= sum_valid_q;
-      yg_q <= sum_gate_q;
-    end
-  end
+  // sum, scaling and saturation
+  filter_sum #(
+    .SUM_W (SUM_W),
+    .SHIFT (6),
+    .OUT_W (INTERP_W)
+  ) u_sum (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .term        (term),
+    .term_valid  (prod_valid_q),
+    .term_gate   (prod_gate_q),
+    .out_q       (y_q),
+    .out_valid_q (yv_q),
+    .out_gate_q  (yg_q)
+  );
 
 endmodule

@@ -32,14 +32,10 @@ module param_regs
   // equalizer's first stage starts from the digits.
   function automatic logic [TAPS-1:0][3*BOOTH_DIGITS-1:0] booth_code(input logic [TAPS*COEF_W-1:0] coef);
     logic [COEF_W:0] bits;
-    logic [2:0] group;
     for (int m = 0; m < TAPS; m++) begin
       bits = {coef[COEF_W*m +: COEF_W], 1'b0};
       for (int r = 0; r < BOOTH_DIGITS; r++) begin
-        group = bits[2*r +: 3];
-        booth_code[m][3*r] = group[1] ^ group[0];
-        booth_code[m][3*r+1] = (group == 3'b100) || (group == 3'b011);
-        booth_code[m][3*r+2] = group[2];
+        booth_code[m][3*r +: 3] = booth_digit(bits[2*r +: 3]);
       end
     end
   endfunction
@@ -47,13 +43,9 @@ module param_regs
   // Booth digits of the three targets, for the error stage's products
   function automatic logic [3*TARGET_DIGITS-1:0] target_code(input logic [TARGET_W-1:0] target);
     logic [TARGET_W:0] bits;
-    logic [2:0] group;
     bits = {target, 1'b0};
     for (int r = 0; r < TARGET_DIGITS; r++) begin
-      group = bits[2*r +: 3];
-      target_code[3*r] = group[1] ^ group[0];
-      target_code[3*r+1] = (group == 3'b100) || (group == 3'b011);
-      target_code[3*r+2] = group[2];
+      target_code[3*r +: 3] = booth_digit(bits[2*r +: 3]);
     end
   endfunction
 

@@ -158,20 +158,11 @@ module timing_error
   logic signed [ERR_W-1:0] err;
 
   always_comb begin
-    logic signed [U_W_TED:0] magnitude;
-    logic signed [U_W_TED:0] row;
     err = ERR_W'(lead_term_q);
     for (int k = 0; k < 3; k++) begin
       for (int r = 0; r < TARGET_DIGITS; r++) begin
-        if (act_g_booth[k][3*r]) begin
-          magnitude = (U_W_TED + 1)'(target_sum_q[k]);
-        end else if (act_g_booth[k][3*r+1]) begin
-          magnitude = {target_sum_q[k], 1'b0};
-        end else begin
-          magnitude = '0;
-        end
-        row = act_g_booth[k][3*r+2] ? ~magnitude : magnitude;
-        err = err + (ERR_W'(row) <<< (2 * r)) + (ERR_W'(act_g_booth[k][3*r+2]) << (2 * r));
+        err = err + (ERR_W'(booth_row(act_g_booth[k][3*r +: 3], (BOOTH_W - 1)'(target_sum_q[k]))) <<< (2 * r))
+                  + (ERR_W'(act_g_booth[k][3*r+2]) << (2 * r));
       end
     end
   end

@@ -52,4 +52,33 @@ package tr_pkg;
   localparam int PRM_USED = 108;
   localparam logic [PRM_USED-1:0] PRM_DEFAULT = 108'h000_0188_0010_0000_0000_0000_0040;
 
+  // Radix-4 Booth recoding. A digit is {neg, two, one}, taken from the bit group
+  // {b[2r+1], b[2r], b[2r-1]} of the multiplier.
+  localparam int BOOTH_W = 16;
+
+  function automatic logic [2:0] booth_digit(input logic [2:0] group);
+    return {group[2], (group == 3'b100) || (group == 3'b011), group[1] ^ group[0]};
+  endfunction
+
+  // One row of a product: the multiplicand or twice it, inverted for a negative
+  // digit. The +1 of an inverted row is added as a separate bit at its weight.
+  function automatic logic signed [BOOTH_W-1:0] booth_row(input logic [2:0] digit,
+                                                          input logic signed [BOOTH_W-2:0] value);
+    logic signed [BOOTH_W-1:0] magnitude;
+    magnitude = digit[0] ? BOOTH_W'(value) : digit[1] ? {value, 1'b0} : '0;
+    return digit[2] ? ~magnitude : magnitude;
+  endfunction
+
+  // Whole product, in BOOTH_W bits. A caller with fewer digits pads the code
+  // with zeros and keeps the low bits it needs.
+  function automatic logic signed [BOOTH_W-1:0] booth_product(input logic [3*BOOTH_DIGITS-1:0] code,
+                                                              input logic signed [BOOTH_W-2:0] value);
+    logic signed [BOOTH_W-1:0] sum;
+    sum = '0;
+    for (int r = 0; r < BOOTH_DIGITS; r++) begin
+      sum = sum + (booth_row(code[3*r +: 3], value) <<< (2 * r)) + (BOOTH_W'(code[3*r+2]) << (2 * r));
+    end
+    return sum;
+  endfunction
+
 endpackage

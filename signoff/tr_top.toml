@@ -109,6 +109,12 @@ patch = "tests/faults/withdrawn_shape.patch"
 command = "make check-withdrawn"
 says = "names the withdrawn"
 
+# Bench fault: a configuration request withdrawn before the core acknowledges it
+# must fail the bench on the handshake assertion inside the RTL.
+[[fault]]
+patch = "tests/faults/request_dropped.patch"
+fails = "bench"
+
 # The registers are 32-bit words at word addresses, so the byte offset within a
 # word is not decoded.
 [[allow]]
