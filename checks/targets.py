@@ -65,7 +65,13 @@ def read_def(path):
         place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \) (\S+)", match.group(3))
         location = (int(place.group(1)) / units, int(place.group(2)) / units, place.group(3)) if place else None
         components[match.group(1)] = (match.group(2), location)
-    return {"width": box[2] - box[0], "height": box[3] - box[1], "components": components}
+    nets = {}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    for match in re.finditer(r"^\s*- (\S+)(.*?);", section.group(1) if section else "", re.M | re.S):
+        pins = re.findall(r"\( (\S+) (\S+) \)", match.group(2).split("+")[0])
+        nets[match.group(1)] = [(name.replace("\\", ""), pin) for name, pin in pins if name != "PIN"]
+    components = {name.replace("\\", ""): value for name, value in components.items()}
+    return {"width": box[2] - box[0], "height": box[3] - box[1], "components": components, "nets": nets}
 
 
 def latest_def(build, level):
@@ -169,6 +175,58 @@ def check_chains(report, build, placed):
                    bool(flops) and not unchained and not repeated and set(listed) <= flops)
 
 
+# Pass-through crossing
+# Every bit runs from its first stage in the west column to its second in the east
+# column across the readers, with a repeater in each channel and none in the strips.
+BUS_FIRST = re.compile(r"u_bm_stage1\.data_q\[(\d+)\]")
+BUS_SECOND = re.compile(r"u_bm_stage2\.data_q\[(\d+)\]")
+REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
+
+
+def check_bus(report, placed):
+    top = placed[TOP]
+    components = top["components"]
+    copies = sorted((location[0], location[1]) for master, location in components.values()
+                    if master == PARTITION and location)
+    if not copies:
+        report.missing("pass-through crossing", f"{PARTITION} instances in the top DEF")
+        return
+    width, height = placed[PARTITION]["width"], placed[PARTITION]["height"]
+    south, north = copies[0][1], copies[0][1] + height
+    channels = [(left + width, right) for (left, _), (right, _) in zip(copies, copies[1:])]
+
+    pin_net = {}
+    driver = {}
+    for net, pins in top["nets"].items():
+        for name, pin in pins:
+            pin_net[name, pin] = net
+            if name in components and pin in ("Y", "Q", "QN"):
+                driver[net] = name
+
+    # Each second-stage input is followed back through repeaters to the first stage.
+    bits = 0
+    crossing = 0
+    in_strips = 0
+    for name in components:
+        if not BUS_SECOND.search(name):
+            continue
+        repeaters = []
+        source = driver.get(pin_net.get((name, "D")))
+        while source and REPEATER.match(components[source][0]) and len(repeaters) < 64:
+            repeaters.append(source)
+            source = driver.get(pin_net.get((source, "A")))
+        if not source or not BUS_FIRST.search(source):
+            continue
+        bits += 1
+        places = [components[name][1][:2] for name in repeaters]
+        in_strips += any(y < south or y > north for _, y in places)
+        crossing += all(any(left - 1.0 <= x <= right for x, _ in places) for left, right in channels)
+    report.row("pass-through bits reaching the second stage", "288", str(bits), bits == 288)
+    report.row("pass-through repeaters in every channel", f"{bits} bits", f"{crossing} bits", crossing == bits,
+               key="targets-bus")
+    report.row("pass-through repeaters in the strips", "none", f"{in_strips} bits", in_strips == 0, key="targets-bus")
+
+
 # Clock arrival at the port registers, counted flat
 # The top's own port registers run on clk_cfg and clk_buf, the partitions' on clk_core.
 # clk_cfg is related to clk_core, so its registers must meet the partitions' insertion delay.
@@ -232,6 +290,7 @@ def main():
         check_outline(report, build, placed)
         check_vt(report, placed)
         check_chains(report, build, placed)
+        check_bus(report, placed)
     check_port_registers(report, Path(args.reports), clock_periods(args.limits))
 
     misses = report.misses
