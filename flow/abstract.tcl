@@ -27,4 +27,13 @@ if {![info exists ::env(ABSTRACT_CORNER)]} {
   set_propagated_clock [all_clocks]
   read_spef $results/final.spef
   write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+
+  # Port register latency
+  # The mean clock arrival at the registers behind the functional ports, for the top's
+  # tree to balance its own port registers against.
+  set arrivals [lmap pin [port_register_clock_pins] { clock_pin_arrival $pin }]
+  set file [open $views/${level}_$corner.latency w]
+  puts $file [format "port_register_latency_ps %.2f %d" \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+  close $file
 }

@@ -3,25 +3,14 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/$level.route.tcl
 
-# Slow and fast corners
-define_corners {*}$repair_corners
-foreach corner $repair_corners {
-  foreach lib [library_files $corner] {
-    read_liberty -corner $corner $lib
-  }
-}
+read_corner_libraries
 read_db $results/7_detail_place.odb
 read_timing_setup $::env(SDC_FILE)
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set cts_tool_options {}
 
-# Settings of the tool's own
-# A hook in the tools folder can add options and settings that only the installed
-# router knows; the flow runs without it.
-if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
-  source $::env(PNR_HOOK)
-}
+source_tool_hook
 
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -65,15 +54,6 @@ proc loads_of {net} {
     }
   }
   return $loads
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
 }
 
 # Nets below a clock net, through buffers alone, that drive registers or blocks
@@ -163,6 +143,49 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Partitions' port registers
+# The tree reaches the partitions' clock pins early, since it sees only their pins. Each
+# pin gets delay buffers until the latency to the partition's port registers, its own
+# view's figure on top of the arrival at the pin's driver, is within half a buffer of
+# the mean latency of the top's own registers on the same clock. The timer's arrival at
+# the pin itself already takes off the view's insertion delay, so the driver is read.
+proc partition_pin_arrival {inst} {
+  set driver [driver_of [[$inst findITerm $::partition_clock_pin] getNet]]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [clock_pin_arrival [get_pins [$driver getName]/[[$iterm getMTerm] getName]] slow]
+    }
+  }
+}
+
+if {[info exists partition_clock_pin]} {
+  set file [open $::env(PARTITION_VIEWS)/${partition}_slow.latency]
+  set inside [lindex [read $file] 1]
+  close $file
+  set target [mean_clock_arrival $partition_clock slow]
+  foreach inst [instances_of $partition] {
+    set pin_name [$inst getName]/$partition_clock_pin
+    set added 0
+    set step 0.0
+    while {$added < $clock_delay_limit} {
+      set gap [expr {$target - $inside - [partition_pin_arrival $inst]}]
+      if {$gap < $step / 2} {
+        break
+      }
+      lassign [[driver_of [[$inst findITerm $partition_clock_pin] getNet]] getLocation] x y
+      set name [regsub -all {\W+} $pin_name _]_delay_[incr added]
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list $pin_name] \
+        -buffer_name $name -net_name ${name}_net -location [list [microns $x] [microns $y]]
+      estimate_parasitics -placement
+      set step [expr {$gap - ($target - $inside - [partition_pin_arrival $inst])}]
+    }
+    puts [format "%s: %d buffers, port registers at %.1f against %.1f" $pin_name $added \
+      [expr {$inside + [partition_pin_arrival $inst]}] $target]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Related clocks
 # A clock whose registers the tree reaches early gets buffers at its root until its mean

@@ -26,6 +26,61 @@ if {[info exists column_cells]} {
     }
   }
 }
+
+# Pass-through repeaters
+# Each bit gets one repeater in every channel, at the height midway between its two
+# stages, so that it crosses the readers on M6. Its nets are then kept from the
+# resizer, which would otherwise rebuffer them through the strips.
+if {[info exists bus_second_stage]} {
+  set block [ord::get_db_block]
+  set readers [lsort -integer -index 0 [lmap inst [instances_of $partition] {
+    list [[$inst getBBox] xMin] $inst
+  }]]
+  set channels {}
+  foreach left [lrange $readers 0 end-1] right [lrange $readers 1 end] {
+    lappend channels [expr {([[[lindex $left 1] getBBox] xMax] + [lindex $right 0]) / 2}]
+  }
+  set repeaters 0
+  foreach inst [$block getInsts] {
+    if {![string match $bus_second_stage [$inst getName]]} {
+      continue
+    }
+
+    # The inverters between the stages move to the first stage and join its column, even
+    # those of the second stage's module.
+    set between {}
+    set source [driver_of [[$inst findITerm D] getNet]]
+    while {$source ne "NULL" && [regexp $bus_between_cells [[$source getMaster] getName]]} {
+      lappend between $source
+      set source [driver_of [[$source findITerm A] getNet]]
+    }
+    lassign [$source getLocation] first_x first_y
+    set column [$source getRegion]
+    foreach cell $between {
+      $cell setLocation $first_x $first_y
+      if {[$cell getRegion] ne $column} {
+        if {[$cell getRegion] ne "NULL"} {
+          [$cell getRegion] removeInst $cell
+        }
+        $column addInst $cell
+      }
+    }
+    set y [expr {([lindex [$inst getLocation] 1] + $first_y) / 2}]
+    set load_name [$inst getName]/D
+    foreach x [lreverse $channels] {
+      set name bus_repeater_[incr repeaters]
+      set buffer [insert_buffer -buffer_cell $bus_repeater -load_pins [list $load_name] \
+        -buffer_name $name -net_name ${name}_net -location [list [microns $x] [microns $y]]]
+      set repeater [$block findInst [get_full_name $buffer]]
+      [[$repeater findITerm Y] getNet] setDoNotTouch 1
+      set load_name [$repeater getName]/A
+    }
+    [[$repeater findITerm A] getNet] setDoNotTouch 1
+  }
+  puts "pass-through repeaters: $repeaters in [llength $channels] channels"
+  detailed_placement
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -3,23 +3,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/$level.route.tcl
 
-define_corners {*}$repair_corners
-foreach corner $repair_corners {
-  foreach lib [library_files $corner] {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $results/9_global_route.odb
-set ::clock_tree_built 1
-read_timing_setup $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
-# Settings of the tool's own
-# A hook in the tools folder can add options and settings that only the installed
-# router knows; the flow runs without it.
-if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
-  source $::env(PNR_HOOK)
-}
+open_routing_stage 9_global_route.odb
+source_tool_hook
 
 # Route
 lassign [split $signal_layers -] bottom_layer top_layer

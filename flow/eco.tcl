@@ -3,25 +3,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/$level.route.tcl
 
-define_corners {*}$repair_corners
-foreach corner $repair_corners {
-  foreach lib [library_files $corner] {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $results/10_detail_route.odb
-set ::clock_tree_built 1
-read_timing_setup $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+open_routing_stage 10_detail_route.odb
+source_tool_hook
 set_dont_use $dont_use
 set block [ord::get_db_block]
-
-# Settings of the tool's own
-# A hook in the tools folder can add options and settings that only the installed
-# router knows; the flow runs without it.
-if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
-  source $::env(PNR_HOOK)
-}
 
 # Routed timing
 # Parasitics come from the route's own extraction, since extracting here would drop

@@ -25,18 +25,19 @@ set_routing_layers -signal $signal_layers
 source $flow_dir/macros.tcl
 
 # Column fences
-# The pass-through's two stages stand in the west and east columns, so that the bus
-# crosses the readers between them. A region for each column takes the stage's cells
-# and the buffers and inverters between them and the column's pins.
+# The pass-through's two stages stand in the west and east columns beside the readers,
+# so that the bus crosses the readers between them. A region for each column takes the
+# stage's cells and the buffers and inverters between them and the column's pins.
 if {[info exists column_cells]} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set span [expr {round($column_width * $dbu)}]
+  set reader [[lindex [instances_of $partition] 0] getBBox]
   foreach {side pattern} $column_cells {
     set region [odb::dbRegion_create $block ${side}_column]
     set x0 [expr {$side eq "west" ? [$die xMin] : [$die xMax] - $span}]
-    odb::dbBox_create $region $x0 [$die yMin] [expr {$x0 + $span}] [$die yMax]
+    odb::dbBox_create $region $x0 [$reader yMin] [expr {$x0 + $span}] [$reader yMax]
     $region setRegionType INCLUSIVE
     set members [pin_chain_cells [set ${side}_pins]]
     foreach inst [$block getInsts] {

@@ -68,6 +68,9 @@ if {$level ne $partition_name} {
   foreach layer {M6 M7 M8 M9} {
     add_straps core $layer [set [string tolower $layer]_strap]
   }
+  if {[info exists m6_south_pair]} {
+    add_straps core M6 $m6_south_pair
+  }
   add_connect core M5 M6
   add_connect core M6 M7
   add_connect core M7 M8
@@ -84,18 +87,22 @@ add_connect sram M4 M5
 
 # Straps short of the readers' pin edges
 # The top's M5 straps in the strips would stand right over some of the readers' north and
-# south pins, which the router then cannot reach. A band along each of those edges is
-# closed to M5 while the grid is built, and opened again for the router.
+# south pins, which the router then cannot reach. Its M3 straps, at a pitch a little off
+# the readers' own, would meet the readers' M3 straps corner to corner at those edges.
+# A band along each of those edges is closed to M5, and a narrower one to M3, while the
+# grid is built, and opened again for the router.
 set bands {}
 if {$level ne $partition_name} {
-  set m5 [[ord::get_db_tech] findLayer M5]
-  set depth [expr {round($pin_edge_band * [[ord::get_db_block] getDbUnitsPerMicron])}]
-  foreach inst $readers {
-    set box [$inst getBBox]
-    lappend bands [odb::dbObstruction_create [ord::get_db_block] $m5 \
-      [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
-    lappend bands [odb::dbObstruction_create [ord::get_db_block] $m5 \
-      [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
+  foreach {layer_name band} $strap_edge_bands {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set depth [expr {round($band * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    foreach inst $readers {
+      set box [$inst getBBox]
+      lappend bands [odb::dbObstruction_create [ord::get_db_block] $layer \
+        [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
+      lappend bands [odb::dbObstruction_create [ord::get_db_block] $layer \
+        [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
+    }
   }
 }
 

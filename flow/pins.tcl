@@ -42,8 +42,13 @@ if {$level eq $partition_name} {
   set own_out [lmap {chain clock} $scan_chains { set pin "scan_out\[$chain\]" }]
   pins_at bottom $from $to [concat $south_pins $own_in]
   pins_at top $from $to [concat $north_pins $own_out]
-  set_io_pin_constraint -region left:* -pin_names $west_pins
-  set_io_pin_constraint -region right:* -pin_names $east_pins
+
+  # The pass-through enters and leaves alongside the readers only, so that it crosses
+  # them on M6 and its repeaters stand in the channels rather than in the strips.
+  set south [microns [[[lindex [instances_of $partition] 0] getBBox] yMin]]
+  set north [microns [[[lindex [instances_of $partition] 0] getBBox] yMax]]
+  pins_at left [expr {$south + $bus_edge_margin}] [expr {$north - $bus_edge_margin}] $west_pins
+  pins_at right [expr {$south + $bus_edge_margin}] [expr {$north - $bus_edge_margin}] $east_pins
 }
 
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers

@@ -38,6 +38,43 @@ proc open_stage {odb {corner slow} {sdc ""}} {
   read_timing_setup [expr {$sdc eq "" ? $::env(SDC_FILE) : $sdc}]
 }
 
+# Slow and fast corners of the stages from the clock tree on
+proc read_corner_libraries {} {
+  define_corners {*}$::repair_corners
+  foreach corner $::repair_corners {
+    foreach lib [library_files $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc open_routing_stage {odb} {
+  read_corner_libraries
+  read_db $::results/$odb
+  set ::clock_tree_built 1
+  read_timing_setup $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+# Settings of the tool's own
+# A hook in the tools folder can add options and settings that only the installed
+# router knows; the flow runs without it.
+proc source_tool_hook {} {
+  if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
+    uplevel #0 [list source $::env(PNR_HOOK)]
+  }
+}
+
+# Instance that drives a net
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
@@ -152,6 +189,25 @@ proc feed_points {net_name} {
 # The outer supply rails lie on the die's edge, and their vias and straps reach past it,
 # so the blocked layers would cover the pins at the edge and stand in the top's way. The
 # obstructions are cut back to the die.
+# Supply pin straps of the abstract, cut into pieces one grid square long
+# The top's drop analysis draws a block's current at the middle of each pin shape. Cut
+# this way, each piece stands for the cells of its own square, so the current is drawn
+# along the straps as the cells draw it, rather than at the partition's middle row.
+proc supply_pin_segments {head x1 y1 x2 y2} {
+  set rects {}
+  set step $::supply_pin_segment
+  if {$y2 - $y1 >= $x2 - $x1} {
+    for {set y $y1} {$y < $y2 - 1e-6} {set y [expr {$y + $step}]} {
+      lappend rects [format "%s%.3f %.3f %.3f %.3f ;" $head $x1 $y $x2 [expr {min($y + $step, $y2)}]]
+    }
+  } else {
+    for {set x $x1} {$x < $x2 - 1e-6} {set x [expr {$x + $step}]} {
+      lappend rects [format "%s%.3f %.3f %.3f %.3f ;" $head $x $y1 [expr {min($x + $step, $x2)}] $y2]
+    }
+  }
+  return $rects
+}
+
 proc write_partition_abstract {path} {
   write_abstract_lef -bloat_occupied_layers $path
   set die [[ord::get_db_block] getDieArea]
@@ -161,21 +217,69 @@ proc write_partition_abstract {path} {
   set lines [split [read $channel] \n]
   close $channel
   set obstruction 0
+  set supply 0
+  set layer ""
   set clipped {}
   foreach line $lines {
-    if {[regexp {^\s*OBS\s*$} $line]} {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin_name]} {
+      set supply [expr {$pin_name in {VDD VSS}}]
+    } elseif {[regexp {^\s*OBS\s*$} $line]} {
+      set supply 0
       set obstruction 1
     } elseif {$obstruction && [regexp {^\s*END\s*$} $line]} {
       set obstruction 0
-    } elseif {$obstruction && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> head x1 y1 x2 y2]} {
-      set line [format "%s%.3f %.3f %.3f %.3f ;" $head [expr {max($x1, 0)}] [expr {max($y1, 0)}] \
-        [expr {min($x2, $width)}] [expr {min($y2, $height)}]]
+    } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    } elseif {[regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> head x1 y1 x2 y2]} {
+      if {$obstruction} {
+        set line [format "%s%.3f %.3f %.3f %.3f ;" $head [expr {max($x1, 0)}] [expr {max($y1, 0)}] \
+          [expr {min($x2, $width)}] [expr {min($y2, $height)}]]
+      } elseif {$supply && $layer eq $::supply_pin_layer} {
+        lappend clipped {*}[supply_pin_segments $head $x1 $y1 $x2 $y2]
+        continue
+      }
     }
     lappend clipped $line
   }
   set channel [open $path w]
   puts -nonewline $channel [join $clipped \n]
   close $channel
+}
+
+# Clock pins of the registers that a functional port reaches, either way
+proc port_register_clock_pins {} {
+  set registers {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {![regexp {^(clk_|rst_|scan_)} [get_full_name $port]]} {
+      foreach pin [get_fanout -from $port -flat -endpoints_only] {
+        dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+  }
+  foreach port [get_ports -filter "direction == output"] {
+    if {![regexp {^scan_} [get_full_name $port]]} {
+      foreach pin [get_fanin -to $port -flat -startpoints_only] {
+        dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+  }
+  set pins {}
+  foreach register [lsort [dict keys $registers]] {
+    set pin [get_pins -quiet $register/CLK]
+    if {$pin ne ""} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Rising clock arrival at a pin, midway between early and late, in ps
+proc clock_pin_arrival {pin {corner ""}} {
+  set options [expr {$corner eq "" ? {} : [list -scene $corner]}]
+  with_output_to_variable text [list report_arrival {*}$options -digits 2 $pin]
+  if {![regexp {\^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
 }
 
 proc save_stage {odb} {

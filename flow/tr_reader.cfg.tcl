@@ -39,6 +39,7 @@ set rail_width 0.018
 set m3_strap {width 0.090 pitch 5.4 offset 0.675}
 set m5_strap {width 0.312 pitch 5.4 offset 2.025}
 set upper_cut_pitch {}
+set supply_pin_segment 5.4
 
 # Scan
 set scan_chains {

@@ -40,6 +40,12 @@ set south_pins {clk_core rst_core_n scan_en}
 set north_pins {s_axi_* clk_cfg rst_cfg_n}
 set west_pins {clk_buf rst_buf_n bm_in_*}
 set east_pins {bm_out_*}
+set bus_edge_margin 2.0
+
+# Pass-through repeaters, one in each channel
+set bus_second_stage {*u_bm_stage2.data_q*}
+set bus_repeater BUFx4_ASAP7_75t_R
+set bus_between_cells {^(BUF|INV|CKINV|HB)}
 
 # Power grid
 # M3 and M5 pairs repeat at the partition pitch divided to near strap_pitch, centred
@@ -48,15 +54,19 @@ set rail_width 0.018
 set strap_pitch 5.4
 set m3_strap {width 0.090 spacing 0.81}
 set m5_strap {width 0.312}
-set pin_edge_band 1.08
+set strap_edge_bands {M3 0.135 M5 1.08}
 
 # Upper grid
-# Via arrays above M6 need wider cut pitches than pdngen's own, or they break the
-# cut spacing rules.
+# The kit gives M6 to M9 the same sheet resistance, so the M8 and M9 mesh is dense and
+# at its widest, and M7 repeats at the readers' strap pitch. Via arrays above M6 need
+# wider cut pitches than pdngen's own, or they break the cut spacing rules.
 set m6_strap {width 0.288 pitch 5.4 offset 1.35}
-set m7_strap {width 0.544 pitch 10.8 offset 2.7}
-set m8_strap {width 1.6 pitch 20.0 offset 5.0}
-set m9_strap {width 1.6 pitch 20.0 offset 5.0}
+# One more M6 pair in the south strip, below the band closed to M5 at the readers' south
+# edges, ties the strip's M5 straps to the grid above.
+set m6_south_pair {width 0.288 pitch 200.0 offset 0.3 spacing 0.252}
+set m7_strap {width 0.544 pitch 5.4 offset 2.7}
+set m8_strap {width 2.0 pitch 10.0 offset 5.0}
+set m9_strap {width 2.0 pitch 10.0 offset 5.0}
 set upper_cut_pitch {M6 0.078 M7 0.078 M8 0.114}
 
 # Feed points

@@ -14,6 +14,11 @@ set clock_max_slew 60
 set clock_sink_cluster 24
 set sram_clock_pin clk
 
+# The partitions' port registers are brought to the mean latency of the top's clk_core
+# registers by delay buffers at their clock pins.
+set partition_clock clk_core
+set partition_clock_pin clk_core
+
 # clk_cfg is divided from clk_core outside the block with aligned edges, so its registers
 # are brought to the mean latency of clk_core's, in steps of one root buffer.
 set clock_balance {clk_cfg clk_core}
