@@ -26,7 +26,7 @@ help:
 	@echo "make early-synth        the same on each level's synthesized netlist"
 	@echo "make route              both levels through routing to GDS"
 	@echo "make checks             the own checks: scan shift, four-state, flat timing, targets"
-	@echo "make handoff            gather each level's GDS, netlist, SPEF, SDC and the partition's LEF and Liberty"
+	@echo "make handoff            gather each level's GDS, DEF, netlist, SPEF, SDC, LEF, Liberty and latencies"
 	@echo "make ci                 every CI step"
 	@echo "Stages are redone when the content of their inputs changes; see $(BUILD)/LEVEL/*.inputs."
 
@@ -141,9 +141,11 @@ ci:
 
 # Hand-off views of both levels, gathered in one folder
 HANDOFF := $(BUILD)/handoff
-HANDOFF_tr_reader = $(addprefix $(BUILD)/tr_reader/,final.gds final.v final.spef scan_chains.json) \
-  $(addprefix $(BUILD)/tr_reader/abstract/,tr_reader.lef tr_reader_slow.lib tr_reader_typical.lib tr_reader_fast.lib)
-HANDOFF_tr_top = $(addprefix $(BUILD)/tr_top/,final.gds final.v final.spef scan_chains.json)
+HANDOFF_CORNERS := slow typical fast
+handoff_views = $(addprefix $(BUILD)/$(1)/,final.gds final.def final.v final.spef scan_chains.json) \
+  $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(BUILD)/$(1)/abstract/$(1)_$(corner),.lib .latency))
+HANDOFF_tr_reader = $(call handoff_views,tr_reader)
+HANDOFF_tr_top = $(call handoff_views,tr_top) doc/bank_map.rst
 
 .PHONY: handoff
 handoff: $(HANDOFF_tr_reader) $(HANDOFF_tr_top)

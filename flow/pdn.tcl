@@ -48,11 +48,7 @@ if {$level ne $partition_name} {
 
 # Standard cell grid
 # Rails on M1 and M2, with M3 and M5 straps where the level has its own cells.
-if {$level eq $partition_name} {
-  define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
-} else {
-  define_pdn_grid -name core -voltage_domains CORE
-}
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_straps core M3 $m3_strap

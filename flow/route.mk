@@ -76,6 +76,25 @@ $(ROUTED_VIEWS)/$(LAYOUT_PARTITION)_%.lib: $(LAYOUT_DIR)/$(LAYOUT_PARTITION)/fin
 	$(call layout_run,$(LAYOUT_PARTITION),14_timing_view_$*,abstract,ABSTRACT_DIR=$(ROUTED_VIEWS) \
 	  ABSTRACT_CORNER=$* ABSTRACT_SDC=$(PARTITION_VIEWS)/sdc/$(notdir $(SDC_$(LAYOUT_PARTITION))))
 
+# The port register latency is written with each timing view.
+$(ROUTED_VIEWS)/%.latency: $(ROUTED_VIEWS)/%.lib ;
+
+# Top views, for the SoC
+# The same script as the partition's, one corner a session, from copies of the top's
+# constraints without set_driving_cell.
+TOP_VIEWS := $(LAYOUT_DIR)/tr_top/abstract
+TOP_VIEW_SDCS := $(addprefix $(PARTITION_VIEWS)/sdc/,tr_top_func.sdc tr_top_common.sdc)
+TOP_VIEW_FILES := $(TOP_VIEWS)/tr_top.lef $(foreach corner,$(LAYOUT_CORNERS),$(TOP_VIEWS)/tr_top_$(corner).lib)
+
+$(TOP_VIEWS)/tr_top.lef: $(LAYOUT_DIR)/tr_top/final.odb flow/abstract.tcl $(LAYOUT_COMMON)
+	$(call layout_run,tr_top,14_abstract,abstract,ABSTRACT_DIR=$(TOP_VIEWS))
+
+$(TOP_VIEWS)/tr_top_%.lib: $(LAYOUT_DIR)/tr_top/final.odb flow/abstract.tcl $(LAYOUT_COMMON) $(TOP_VIEW_SDCS)
+	$(call layout_run,tr_top,14_timing_view_$*,abstract,ABSTRACT_DIR=$(TOP_VIEWS) \
+	  ABSTRACT_CORNER=$* ABSTRACT_SDC=$(PARTITION_VIEWS)/sdc/tr_top_func.sdc)
+
+$(TOP_VIEWS)/%.latency: $(TOP_VIEWS)/%.lib ;
+
 # Pictures
 $(LAYOUT_DIR)/%/routed.png: $(LAYOUT_DIR)/%/final.def flow/picture.tcl $$(call route_gds_lefs,$$*)
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ \
@@ -91,7 +110,7 @@ route: $(addprefix route-,$(LAYOUT_LEVELS))
 
 route-tr_reader: $(addprefix $(LAYOUT_DIR)/tr_reader/,final.def final.gds routed.png) $(ROUTED_VIEW_FILES)
 
-route-tr_top: $(addprefix $(LAYOUT_DIR)/tr_top/,final.def final.gds routed.png)
+route-tr_top: $(addprefix $(LAYOUT_DIR)/tr_top/,final.def final.gds routed.png) $(TOP_VIEW_FILES)
 
 # Slack and electrical checks of a routed level, the short sign-off run between layouts
 route-signoff-%: $(LAYOUT_DIR)/%/final.def $(LAYOUT_DIR)/%/final.gds

@@ -233,7 +233,7 @@ proc write_partition_abstract {path} {
       if {$obstruction} {
         set line [format "%s%.3f %.3f %.3f %.3f ;" $head [expr {max($x1, 0)}] [expr {max($y1, 0)}] \
           [expr {min($x2, $width)}] [expr {min($y2, $height)}]]
-      } elseif {$supply && $layer eq $::supply_pin_layer} {
+      } elseif {$supply && [info exists ::supply_pin_segment] && $layer eq $::supply_pin_layer} {
         lappend clipped {*}[supply_pin_segments $head $x1 $y1 $x2 $y2]
         continue
       }

@@ -68,6 +68,8 @@ set m7_strap {width 0.544 pitch 5.4 offset 2.7}
 set m8_strap {width 2.0 pitch 10.0 offset 5.0}
 set m9_strap {width 2.0 pitch 10.0 offset 5.0}
 set upper_cut_pitch {M6 0.078 M7 0.078 M8 0.114}
+# The M9 straps are the top's supply pins, which the SoC's grid lands on.
+set supply_pin_layer M9
 
 # Feed points
 set feed_pitch 40.0
