@@ -40,6 +40,13 @@ uncertainty that the block is signed off with (20 ps on clk_core, 40 ps on
 clk_cfg). Which clk_core edge is aligned does not matter, because every
 crossing inside the block is a level or a held toggle.
 
+The top's tree brings the partitions' port registers, its own clk_core
+registers and its clk_cfg registers to one mean latency from the clock pins,
+234 ps at the slow corner and 145 ps at the fast corner (run 010, written with
+the top's timing views as ``tr_top_CORNER.latency``). The SoC's clock tree
+should treat the block's clk_core and clk_cfg pins as sinks with that
+insertion delay.
+
 In scan shift the tester drives all three clock ports at 5 ns (200 MHz) with
 ``scan_en`` at 1. The block has 36 chains, eight per partition and four at
 the top, and every chain inverts.
@@ -126,8 +133,9 @@ wires and buffers on each side.
 Power
 =====
 
-The block takes its supplies on M9, with an M8 and M9 mesh, and uses M1 to M7
-for signals. It is checked with the SoC's grid standing in as groups of feed
+The block takes its supplies on M9, where its LEF gives the M9 straps of VDD
+and VSS as supply pins, with an M8 and M9 mesh below, and uses M1 to M7 for
+signals. It is checked with the SoC's grid standing in as groups of feed
 points, one group every 40 um in each direction spread along 16 um of an M9
 strap, so the SoC's grid must provide via arrays at least that dense. The
 block's static IR drop stays within 2.5% per rail, 0.7% in the partitions and
@@ -158,8 +166,12 @@ from a clean checkout.
      - extracted parasitics of each level
    * - SDC
      - constraints of each level, per mode (``func``, ``shift``)
-   * - pin orders
-     - the pin order of each level, by edge
+   * - DEF
+     - routed design of each level, with the placement of every pin
+   * - latency
+     - mean clock latency to the port registers of each level, per corner
+   * - scan chains
+     - the flops of every chain of each level, in shift order
    * - bank map
      - the map from the old 256x128 banks to the new 128x64 banks
 

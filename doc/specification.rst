@@ -179,10 +179,14 @@ by two clk_core edges. Every transfer between the two domains is therefore a
 level, or a toggle that its sender holds until the other side has returned it.
 No one-cycle strobe crosses. clk_buf shares no path with the other clocks.
 
-The top's clock tree brings the clk_cfg sinks to the mean latency of the
-clk_core sinks, and the top's clk_core latency is balanced to the latency that
-the partitions' timing views give, so that the top's port registers and the
-partitions' registers agree.
+The top's clock tree sees only the partitions' clock pins, and reaches them
+far earlier than its own registers. Each partition's abstract therefore states
+the mean latency from its clock pin to its port registers (229.9 ps at the slow
+corner in run 010), and the top adds delay buffers at each partition's clock
+pin until that latency, on top of the pin's arrival, is within half a buffer of
+the mean latency of the top's own clk_core registers. The clk_cfg sinks are
+then brought to the same mean, so that the top's AXI port registers and the
+partitions' port registers agree within the port skew limit.
 
 In ``func`` the three clocks run at their own periods. In ``shift`` the tester
 drives all three clock ports at 5 ns (200 MHz) with ``scan_en`` = 1.
@@ -1281,9 +1285,14 @@ are, and the floorplan check reports them as a miss.
      - ``dl_*``, ``prm_*``, ``st_*``, ``scan_out``
      - 188
 
-The bus enters on M6 and M4 over a band of the west edge, crosses the
-partitions on M6 and is buffered in each channel. At every second M6 track
-(0.128 um) its 288 bits take a band of about 37 um of the partitions' 161.19 um.
+The bus enters on M6 and M4 at the west edge beside the partitions, crosses
+them on M6 and is buffered in each channel. Its pins, and the columns that hold
+the two stages, reach only as far north and south as the partitions, so that
+no bit is routed through a strip. Each bit has one repeater in each of the
+three channels, at the height midway between its two stages, and the nets
+between the repeaters are kept from the resizer, which would otherwise buffer
+them through the strips. At every second M6 track (0.128 um) the 288 bits need
+about 37 um of the partitions' 161.19 um.
 
 Power
 -----
@@ -1297,6 +1306,61 @@ fed at groups of points, a group every 40 um in each direction spread along
 top carries the whole block's current through M9 and M8 to the partitions'
 pins.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Layer
+     - Width
+     - Pitch, each net
+     - Where
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails on every row
+   * - M3
+     - 0.09 um
+     - 5.4 um
+     - partitions; top cells, stopped 0.135 um short of the partitions'
+       north and south edges
+   * - M5
+     - 0.312 um
+     - 5.4 um
+     - partitions (their supply pins); top cells, stopped 1.08 um short of
+       the partitions' pin edges
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - top, with one more pair in the south strip
+   * - M7
+     - 0.544 um
+     - 5.4 um
+     - top
+   * - M8, M9
+     - 2.0 um
+     - 10 um
+     - top
+
+The kit gives M6 to M9 the same sheet resistance (about 0.4 ohm a square), so
+the thick-metal mesh that a top grid would usually rely on is not there. At
+about 300 mW in 0.05 mm² the current density is some four times what the plan
+assumed, so M7 repeats at the partitions' own strap pitch and M8 and M9 are as
+wide as the rules allow, at a 10 um pitch.
+
+The top's drop analysis reads a partition as its abstract and draws the
+partition's current at the middle of each of its supply pin shapes. Written as
+one shape per M5 strap, that puts each partition's 67 mW on its middle row,
+which the partition's cells never do: the top then read 9.55%. The abstract
+therefore writes each M5 supply strap as pieces one grid square (5.4 um) long,
+each standing for the cells under it, so that the current is drawn along the
+straps as the cells draw it. The partition's own drop, 0.7% at most, is
+checked on its full layout.
+
+The south strip is only 2.16 um tall, and the M5 band at the partitions'
+south pins leaves its M5 straps 1.08 um long. The extra M6 pair ties them to
+the grid above, since otherwise the strip's cells are fed only along their
+rails.
+
 Test
 ====
 
@@ -1307,3 +1371,12 @@ The top has 4, so that no chain mixes clocks: chains 32 and 33 on clk_core,
 34 on clk_cfg and 35 on clk_buf. Top scan bits 8n to 8n + 7 are partition n's
 chains. Clock gates are ICG cells behind the ``clock_gate`` wrapper, with their
 test enable on ``scan_en``, and ``scan_en`` has a buffer tree.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 36486fb, the last change to ``rtl/``: the
+handshake assertions of the cfg/core link and the shared Booth and filter-sum
+logic. From there on, a change to ``rtl/`` needs a reason from a sign-off or
+check report, a review case or a failing test, and its commit names that
+reason. Benches, constraints and layout scripts are not frozen.
