@@ -177,7 +177,8 @@ def check_chains(report, build, placed):
 
 # Pass-through crossing
 # Every bit runs from its first stage in the west column to its second in the east
-# column across the readers, with a repeater in each channel and none in the strips.
+# column across the readers, with a repeater in each channel and none in the strips
+# north and south of the readers. The columns run the die's full height.
 BUS_FIRST = re.compile(r"u_bm_stage1\.data_q\[(\d+)\]")
 BUS_SECOND = re.compile(r"u_bm_stage2\.data_q\[(\d+)\]")
 REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
@@ -193,6 +194,7 @@ def check_bus(report, placed):
         return
     width, height = placed[PARTITION]["width"], placed[PARTITION]["height"]
     south, north = copies[0][1], copies[0][1] + height
+    west, east = copies[0][0], copies[-1][0] + width
     channels = [(left + width, right) for (left, _), (right, _) in zip(copies, copies[1:])]
 
     pin_net = {}
@@ -219,7 +221,7 @@ def check_bus(report, placed):
             continue
         bits += 1
         places = [components[name][1][:2] for name in repeaters]
-        in_strips += any(y < south or y > north for _, y in places)
+        in_strips += any(west <= x <= east and not south <= y <= north for x, y in places)
         crossing += all(any(left - 1.0 <= x <= right for x, _ in places) for left, right in channels)
     report.row("pass-through bits reaching the second stage", "288", str(bits), bits == 288)
     report.row("pass-through repeaters in every channel", f"{bits} bits", f"{crossing} bits", crossing == bits,
