@@ -253,6 +253,7 @@ class ReaderCase:
             meta["replay_latency"] = " ".join(str(v) for v in replay)
             meta["replay_start_offsets"] = " ".join(str(i % tm.WORD_SAMPLES)
                                                     for i in reader.replay_indices)
+            meta["replay_start_lanes"] = " ".join(str(j) for j in reader.replay_start_lanes)
             to_beat = []
             for request in reader.requests:
                 later = [c for c, f in beats if c > request and f["replayed"]]
@@ -266,6 +267,8 @@ class ReaderCase:
             meta["activation_edges"] = " ".join(str(c) for c in reader.activations)
         if reader.refusals:
             meta["refused_requests"] = " ".join(str(c) for c in reader.refusals)
+        if reader.double_closes:
+            meta["double_closes"] = " ".join(str(c) for c in reader.double_closes)
 
         # a sample set to the beat that it completes, with the FIFO empty
         direct = [visible - tag for visible, tag, _ in reader.link_events if tag >= 0]
@@ -646,6 +649,39 @@ def case_gate_mid_load(lanes):
     return case
 
 
+def replay_chain_plan():
+    """Sectors and dl_replay lines of the replay chains. Every request
+    replays the latest sector behind the select: the first one the sector at
+    line 40, and each later one the last sector of the chain that started
+    during the replay before it. The replay reaches a chain's sectors after
+    gap skips, which move its stream off the set boundaries, and at
+    LANES = 5 these gaps put the four chains' last starts in lanes 1, 2, 3
+    and 4 of a replayed set."""
+    chains = [
+        (147, [(153, 20), (196, 22), (232, 16), (251, 44), (302, 25), (353, 50)]),
+        (553, [(560, 30), (598, 19), (641, 27), (672, 28), (718, 19), (767, 22)]),
+        (931, [(939, 41), (1000, 45), (1050, 18), (1085, 33)]),
+        (1261, [(1268, 45), (1336, 16), (1371, 28)]),
+    ]
+    sectors = [(40, 100)] + [s for _, chain in chains for s in chain]
+    requests = [request for request, _ in chains] + [1554]
+    return sectors, requests
+
+
+def case_replay_chain(lanes):
+    # At 1% offset the replayed sector at 1371 also closes a full beat and
+    # its own last beat of three entries in one cycle (see double_closes).
+    sectors, requests = replay_chain_plan()
+    case = reader_setup("replay_chain", lanes, 1760,
+                        "sectors that start during replays, replayed from starts recorded in every "
+                        "lane of a replayed set, at 1% offset",
+                        ch.ZONE_PR2, 0.01, sectors, seed=61)
+    for line in requests:
+        case.stim.replay(line)
+    case.latency_cycle = 60
+    return case
+
+
 def reader_cases(lanes):
     return [
         case_workload(lanes),
@@ -665,6 +701,7 @@ def reader_cases(lanes):
         case_reset_alone(lanes),
         case_gate_mid_load(lanes),
         case_replay_lag(lanes),
+        case_replay_chain(lanes),
     ]
 
 
@@ -1122,9 +1159,31 @@ def case_top_workload(lanes):
     return case
 
 
+def case_top_replay_chain(lanes):
+    case = TopCase("replay_chain", lanes, 2060,
+                   "the partition's replay chains on all four streams")
+    top_start(case)
+    # The partitions take sample index 0 seven lines later than in the
+    # partition's case, and 18 x 16 lines more keep every word boundary.
+    shift = 7 + 18 * 16
+    sectors, requests = replay_chain_plan()
+    sectors = [(first + shift, length) for first, length in sectors]
+    offsets = (0.002, 0.004, 0.006, 0.008)
+    case.streams([(ch.ZONE_PR2, offsets[n], sectors, 120 + n) for n in range(tm.STREAMS)])
+    for n in range(tm.STREAMS):
+        for line in requests:
+            case.ports[line + shift]["dl_s%d_replay" % n] = 1
+    case.buffer_traffic(20, 2040, 12)
+    script = setup_script(16)
+    script += [axi_read(tm.ADDR_STATUS + 16 * n, 2000) for n in range(tm.STREAMS)]
+    case.script = script
+    return case
+
+
 def top_cases(lanes):
     return [case_top_axi_zone(lanes, 0), case_top_axi_zone(lanes, 1),
-            case_top_core_reset(lanes), case_top_cfg_buf_reset(lanes), case_top_workload(lanes)]
+            case_top_core_reset(lanes), case_top_cfg_buf_reset(lanes), case_top_workload(lanes),
+            case_top_replay_chain(lanes)]
 
 
 def top_figures(case):
@@ -1144,6 +1203,7 @@ def top_figures(case):
         if reader.requests:
             meta["s%d_replay_latency" % n] = " ".join(
                 str(s - r) for r, s in zip(reader.requests, reader.replay_starts))
+            meta["s%d_replay_start_lanes" % n] = " ".join(str(j) for j in reader.replay_start_lanes)
         if reader.refusals:
             meta["s%d_refused_requests" % n] = " ".join(str(c) for c in reader.refusals)
         direct = [v - t for v, t, _ in reader.link_events if t >= 0]

@@ -285,6 +285,30 @@ def test_replay_cutover_history_and_return():
     assert 32 in steps
 
 
+def test_replay_chain_starts_and_double_close():
+    """Starts recorded in lanes 1 to 4 of a replayed set are replayed from
+    their own sector's first sample, and one cycle closes a full beat and the
+    sector's last beat, which holds entries."""
+    lanes = 5
+    case = gen.case_replay_chain(lanes)
+    case.run()
+    reader = case.reader
+    sectors, requests = gen.replay_chain_plan()
+    assert reader.requests == requests
+    assert reader.replay_start_lanes == [0, 1, 2, 3, 4]
+    replayed = [40, 353, 767, 1085, 1371]
+    assert reader.replay_indices == [gen.sector_rp(lanes, line) % tm.INDEX_MOD for line in replayed]
+    assert reader.double_closes
+
+
+def test_top_replay_chain_on_every_stream():
+    case = gen.case_top_replay_chain(5)
+    case.run()
+    for reader in case.top.readers:
+        assert reader.replay_start_lanes == [0, 1, 2, 3, 4]
+        assert len(reader.replay_starts) == 5
+
+
 def test_fifo_drops_whole_beats():
     case = gen.case_stall(5, 40, "stall", [200, 760], "", drop=True)
     trace = case.run()

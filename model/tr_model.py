@@ -180,6 +180,7 @@ class ReplayBuffer:
         self.replay_start = 0
         self.sel_start = 0
         self.sel_start_ok = 0
+        self.sel_start_lane = 0
         self.prev_replay = 0
         self.prev_gate = 0
         self.pending = None
@@ -223,10 +224,10 @@ class ReplayBuffer:
 
         # rising gate flags behind the select
         previous = 0 if switch else self.prev_gate
-        rise, rise_index = 0, 0
+        rise, rise_index, rise_lane = 0, 0, 0
         for i in range(lanes):
             if gates[i] and not previous:
-                rise, rise_index = 1, indices[i]
+                rise, rise_index, rise_lane = 1, indices[i], i
             previous = gates[i]
         activate = int(rise and not (replay and rise_index == self.replay_start))
 
@@ -362,11 +363,13 @@ class ReplayBuffer:
 
         # sector start record behind the select
         sel_start, sel_start_ok = self.sel_start, self.sel_start_ok
+        sel_start_lane = self.sel_start_lane
         if rise:
-            sel_start, sel_start_ok = rise_index, self.filled
+            sel_start, sel_start_ok, sel_start_lane = rise_index, self.filled, rise_lane
         elif sel_start_ok and self.lag() >= MAX_LAG:
             sel_start_ok = 0
         n["sel_start"], n["sel_start_ok"] = sel_start, sel_start_ok
+        n["sel_start_lane"] = sel_start_lane
 
         n["active"], n["cut"] = active, cut
         n["fresh"] = int(load_start)
@@ -376,7 +379,8 @@ class ReplayBuffer:
         return {"sample": samples, "gate": gates, "replay": replay, "switch": switch,
                 "activate": activate, "restart": restart, "refused": refused,
                 "accepted": accepted, "start": int(self.fresh and self.active),
-                "start_index": (self.sel_start - win) % INDEX_MOD, "indices": indices}
+                "start_index": (self.sel_start - win) % INDEX_MOD,
+                "start_lane": self.sel_start_lane, "indices": indices}
 
     def commit(self):
         n = self.pending
@@ -385,8 +389,8 @@ class ReplayBuffer:
             self.memory[word] = (samples, flags, word)
         for key in ("current", "next", "current_word", "offset", "stream_index", "replay_start",
                     "write_a", "hold", "start_pending", "read_a", "read_m", "write_index",
-                    "last_gap", "filled", "sel_start", "sel_start_ok", "active", "cut",
-                    "fresh", "prev_replay", "prev_gate"):
+                    "last_gap", "filled", "sel_start", "sel_start_ok", "sel_start_lane", "active",
+                    "cut", "fresh", "prev_replay", "prev_gate"):
             setattr(self, key, n[key])
         self.pack_samples, self.pack_flags = n["pack"]
 
@@ -409,6 +413,8 @@ class Reader:
         self.requests = []
         self.activations = []
         self.replay_indices = []
+        self.replay_start_lanes = []
+        self.double_closes = []
         self.refusals = []
         self.replay_starts = []
         self.clamped_steps = 0
@@ -721,6 +727,7 @@ class Reader:
         if sel["accepted"]:
             self.requests.append(self.cycle - 1)
             self.replay_indices.append(sel["start_index"])
+            self.replay_start_lanes.append(sel["start_lane"])
         if sel["start"]:
             self.replay_starts.append(self.cycle + 1)
         if abs(lf_du) == STEP_MAX:
@@ -800,6 +807,8 @@ class Reader:
                                    dq["tag"]))
                 self.pk_entries, self.pk_active, self.pk_first = [], 0, 0
                 after_full = False
+        if len(closed) == 2 and beat_fields(closed[1][0])["count"]:
+            self.double_closes.append(self.cycle)
         return closed
 
 

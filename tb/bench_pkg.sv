@@ -112,6 +112,16 @@ package bench_pkg;
     endcase
   endfunction
 
+  // Sets whose targets have a nonzero radix-4 Booth digit in every place, for constant
+  // samples of +-20 (entries of +-10). The entries stay beyond the thresholds met on the
+  // way to the all-ones or all-zeros state, so the decisions stay alike and the error
+  // sums zero, and the low shifts would turn any error into a frequency change.
+  function automatic logic [ENTRY_BITS-1:0] target_digits_entry(input int index);
+    if (index == 0)
+      return param_entry(64'd64, 21, -21, 13, 2, 4, 8'h4c, 8'h4c);
+    return param_entry(64'd64, 26, -10, 11, 2, 4, 8'h4d, 8'h4d);
+  endfunction
+
   // equalized entry of a clean sample at phase 0 with c_e = {c0, 0, ...}
   function automatic int clean_z(input int x, input int c0);
     int y;

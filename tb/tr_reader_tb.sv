@@ -815,6 +815,16 @@ module tr_reader_tb;
     run(20);
     check_freq("large equalizer taps");
 
+    // every Booth digit of the targets, checked on st_freq after each sector
+    for (int k = 0; k < 4; k++) begin
+      agent.constant_level = (k % 2 == 0) ? CLEAN_LEVEL : -CLEAN_LEVEL;
+      load_params(target_digits_entry(k / 2));
+      run(12);
+      sector(20);
+      run(20);
+      check_freq("targets in every Booth digit");
+    end
+
     // random taps, with the level chosen for an entry of about 12
     for (int k = 0; k < 8; k++) begin
       logic [63:0] taps;
@@ -956,6 +966,7 @@ module tr_reader_tb;
       3: begin
         play_case("reader_replay_offsets");
         play_case("reader_replay_lag");
+        play_case("reader_replay_chain");
       end
       4: begin
         play_case("reader_replay_after_reset");

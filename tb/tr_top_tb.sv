@@ -1324,6 +1324,23 @@ module tr_top_tb;
     end
     drain(100);
     check_streams("random equalizer taps");
+
+    // every Booth digit of the targets on every stream, checked on FREQ_S<n> after each
+    // sector, because the next activation sets the frequency to f0 again
+    for (int k = 0; k < 2; k++) begin
+      table_write(9, target_digits_entry(k));
+      table_write(137, target_digits_entry(1 - k));
+      agent0.constant_level = CLEAN_LEVEL;
+      agent1.constant_level = -CLEAN_LEVEL;
+      agent2.constant_level = CLEAN_LEVEL;
+      agent3.constant_level = -CLEAN_LEVEL;
+      zone_load(0, 9);
+      zone_load(1, 9);
+      all_sector(20);
+      run(30);
+      check_streams($sformatf("targets in every Booth digit, set %0d on head 0", k));
+    end
+    drain(100);
     zone_load(0, 0);
     zone_load(1, 0);
     all_sector(20);
@@ -1434,7 +1451,10 @@ module tr_top_tb;
     cfg_rst_log.push_back(0);
     cfg_cycle = 0;
     case (group)
-      1: play_case("top_workload");
+      1: begin
+        play_case("top_workload");
+        play_case("top_replay_chain");
+      end
       2: begin
         play_case("top_axi_zone_p0");
         play_case("top_axi_zone_p1");
