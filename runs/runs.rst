@@ -22,6 +22,8 @@ record                 level      stage reached       WNS (ps)  TNS (ps)  hold (
 007-signoff-tr_top     tr_top     sign-off timing     +17.9     0         +6.7       --        0      --
 008-own-checks         both       own checks          +8.71     0         +5.92      --        --     --
 009-signoff-tr_top     tr_top     sign-off (whole)    +15.7     0         +7.5       --        1      1,344 um2
+010-top-closure        tr_reader  sign-off (whole)    +14.5     0         +9.4       --        0      5,251 um2
+010-top-closure        tr_top     sign-off (whole)    +51.0     0         +8.8       --        0      1,207 um2
 =====================  =========  ==================  ========  ========  =========  ========  =====  ============
 
 Runs 003 and 004 had the replay buffer stood in by its ports and macros; their

@@ -17,3 +17,21 @@ tr_reader,setup_slack_ns,0.014527
 tr_reader,synth_cells,31694
 tr_reader,timed_endpoints,22834
 tr_reader,wire_length_um,193960
+tr_top,bench_lanes,5
+tr_top,bench_loop_latency,14
+tr_top,bench_reader_gsps,7.25005
+tr_top,bench_replay_latency,5
+tr_top,cell_area_um2,1207.12
+tr_top,core_area_um2,50275.1
+tr_top,die_area_um2,50275.1
+tr_top,excepted_endpoints,12
+tr_top,exceptions,6
+tr_top,hold_slack_ns,0.008773
+tr_top,lane_gsps,1.45001
+tr_top,max_delays_ns,8.06895
+tr_top,period_ns,0.68965
+tr_top,power_mw,297.034
+tr_top,setup_slack_ns,0.051032
+tr_top,synth_cells,4084
+tr_top,timed_endpoints,8868
+tr_top,wire_length_um,185092
