@@ -125,8 +125,10 @@ bench replays in its case run of the group given.
      - The 2.5% are split 0.7% to the partitions and 1.8% to the top, and
        the feeds are modelled as groups of points along 16 um of M9 strap,
        one group every 40 um.
-     - run 006 (partition sign-off): 0.56%, limit 0.7%; run 007 (top
-       sign-off): 9.55% against 1.8%, open
+     - run 010 (sign-off of both levels): partition 0.53%, limit 0.7%;
+       top 1.25%, limit 1.8%, with the partitions' supply pins drawn along
+       their straps and a denser M7 to M9 grid (specification, section
+       Power)
    * - DR10
      - A north strip of 20 um can not hold a table macro, which is 21.6 um
        tall, or its hold buffers.
@@ -169,9 +171,11 @@ bench replays in its case run of the group given.
        target for balancing them.
      - minor
      - The top's clock tree brings the clk_cfg sinks to the mean latency of
-       the clk_core sinks.
-     - run 007 (top sign-off): clk_cfg's mean arrival 352.7 ps against
-       clk_core's 338.6 ps at the slow corner
+       the clk_core sinks, after delay buffers at the partitions' clock pins
+       have brought their port registers to the same mean.
+     - run 010 (flat timing and targets): the top's AXI port registers at
+       365.3 ps and the partitions' port registers at 375.8 ps at the slow
+       corner, 10.5 ps apart against 34.5 ps
    * - DR15
      - A sector is read live with zone A's parameters, and firmware then
        loads zone B for the next sector. When the sector is replayed, the
