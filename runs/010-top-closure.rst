@@ -130,8 +130,20 @@ cells, all levels              31,694 synth.   130,795
   PASS  levels       1 of 1 items passed, 0 s
   SIGNOFF FAIL tr_top (not signed off): 30 passed; failed: drc; not applicable: frozen, antenna, record
 
-The mutant draw of that run left three survivors that pass the bar but still
+The second whole run of the top, with the row removed and the figures just
+recorded, says SIGNOFF PASS:
+
+::
+
+  PASS  drc          3 of 3 items passed, 1541 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS tr_top: 32 passed; not applicable: frozen, antenna
+
+The mutant draw of the first run left three survivors that pass the bar but still
 need a test or an argument: ``replay_writer.sv`` line 66 and
 ``replay_reader.sv`` line 96, both in the bench's table of mutants that cannot
 reach a port, and a new one, bit 1 of ``group_q[lane]`` in ``link_packer.sv``
 line 203.
+The second run's draw also left ``param_regs.sv`` line 128,
+``shd_complete`` stuck at 1 in ``u_reader3`` (control draw).
