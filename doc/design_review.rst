@@ -244,7 +244,9 @@ bench replays in its case run of the group given.
        and waits for the next rising gate flag.
      - partition bench, run test=params (a gate rising inside a load, an
        incomplete load); case reader_gate_mid_load (group 4), with the gate
-       rising one, two and three cycles into a load and just after it
+       rising one, two and three cycles into a load and just after it; top
+       bench, run test=axi, the gates of all four streams rising 0 to 15
+       cycles after a zone write that follows a complete load still waiting
 
 For DR15 the design differs from one obvious fix, which is to hold a further
 zone load until the pending set has been activated. A held load would need a

@@ -548,8 +548,10 @@ Where requests meet
        after the response.
    * - A rising gate flag and a zone load whose last beat is not yet in the
        shadow
-     - The active set stays as it is, and the complete load is activated at
-       the next rising gate flag. A mix of two entries is never active.
+     - Before the load's first beat is in the shadow, a complete earlier load
+       that is still waiting is activated. From that beat on, the active set
+       stays as it is, and the new load is activated at the next rising gate
+       flag once it is complete. A mix of two entries is never active.
    * - A second zone load before the first was activated
      - The latest complete load wins, and the first one is never activated.
    * - A zone load during a replay

@@ -1167,6 +1167,97 @@ module tr_top_tb;
     endcase
   endfunction
 
+  // The gates of all four streams rise a given number of cycles after the
+  // handshake of a zone write to the head, while an earlier load of the head
+  // is complete and pending. FREQ_S<n> names the set that the sector took by
+  // its f0 tag: the pending one (P) until beat 0 is in the shadow, the one
+  // already active (O) while beats 0 to 2 are in and beat 3 is not, which is
+  // exactly three offsets, and the new one (N) after. A mix of two entries
+  // reads as none of them (X), or as P where it should read O.
+  task automatic gate_across_load(input int head, input int offsets);
+    logic [7:0] tags [3];
+    int active;
+    int pending;
+    int loading;
+    string seen [2];
+    tags = '{8'h15, 8'h6a, 8'hbf};
+    for (int k = 0; k < 3; k++)
+      table_write(128 * head + 10 + k, simple_entry(64, 16, 8, 12, tags[k]));
+    zone_load(head, 10);
+    all_sector(12);
+    run(20);
+    active = 0;
+    pending = 1;
+    loading = 2;
+    seen = '{"", ""};
+    for (int offset = 0; offset < offsets; offset++) begin
+      int id;
+      int swap;
+      zone_load(head, 10 + pending);
+      id = issue_write(head == 0 ? REG_ZONE_H0 : REG_ZONE_H1, 10 + loading, 4'hf);
+      while (!(write_current == id && aw_done && w_done))
+        tick();
+      run(offset);
+      `EACH_AGENT(gate_next = 1)
+      run(16);
+      `EACH_AGENT(gate_next = 0)
+      wait_write(id, RESP_OKAY, "zone load under a rising gate");
+      run(20);
+      for (int s = 0; s < 2; s++) begin
+        logic [31:0] freq;
+        axi_read(REG_FREQ + 16 * (2 * head + s), freq, RESP_OKAY);
+        if (freq[17:0] == tags[pending])
+          seen[s] = {seen[s], "P"};
+        else if (freq[17:0] == tags[active])
+          seen[s] = {seen[s], "O"};
+        else if (freq[17:0] == tags[loading])
+          seen[s] = {seen[s], "N"};
+        else
+          seen[s] = {seen[s], "X"};
+      end
+
+      // the new load takes over at the next sector
+      stream_load(2 * head, table_model[128 * head + 10 + loading]);
+      stream_load(2 * head + 1, table_model[128 * head + 10 + loading]);
+      run(8);
+      all_sector(12);
+      run(20);
+      swap = active;
+      active = loading;
+      loading = pending;
+      pending = swap;
+    end
+    drain(100);
+
+    // P, O and N in that order, each at least once, and exactly three O
+    for (int s = 0; s < 2; s++) begin
+      int old_count;
+      bit ordered;
+      old_count = 0;
+      ordered = seen[s][0] == "P" && seen[s][offsets - 1] == "N";
+      for (int k = 0; k < offsets; k++) begin
+        if (seen[s][k] == "O")
+          old_count++;
+        if (seen[s][k] == "X")
+          ordered = 0;
+        if (k > 0 && set_rank(seen[s][k]) < set_rank(seen[s][k - 1]))
+          ordered = 0;
+      end
+      $display("gate across a zone load, stream %0d: %s", 2 * head + s, seen[s]);
+      if (!ordered || old_count != 3)
+        fail($sformatf("stream %0d: sets taken at gate offsets 0 to %0d are %s, expected P, then OOO, then N",
+                       2 * head + s, offsets - 1, seen[s]));
+    end
+  endtask
+
+  function automatic int set_rank(input byte letter);
+    case (letter)
+      "P": return 0;
+      "O": return 1;
+      default: return 2;
+    endcase
+  endfunction
+
   // register map, table access, and table access against zone loads
   task automatic test_axi();
     logic [31:0] data;
@@ -1250,6 +1341,10 @@ module tr_top_tb;
       table_check(131, "after the sweep");
     end
     drain(200);
+
+    // gates rising across a zone load, one sector per offset
+    for (int head = 0; head < 2; head++)
+      gate_across_load(head, 16);
 
     // status clear per stream, after a refused request on each
     `EACH_AGENT(gate_next = 1)
