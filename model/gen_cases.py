@@ -269,6 +269,7 @@ class ReaderCase:
             meta["refused_requests"] = " ".join(str(c) for c in reader.refusals)
         if reader.double_closes:
             meta["double_closes"] = " ".join(str(c) for c in reader.double_closes)
+            meta["second_beat_lanes"] = second_beat_text(reader)
 
         # a sample set to the beat that it completes, with the FIFO empty
         direct = [visible - tag for visible, tag, _ in reader.link_events if tag >= 0]
@@ -286,6 +287,13 @@ class ReaderCase:
             meta["bit_errors_span"] = min(1000, len(self.decisions))
         meta.update(self.meta)
         return meta
+
+
+def second_beat_text(reader):
+    """`line:lanes` for each double close, the lanes whose entries fill the
+    second beat from place 0 on."""
+    return " ".join("%d:%s" % (c, ",".join(str(j) for j in lanes))
+                    for c, lanes in zip(reader.double_closes, reader.second_beat_lanes))
 
 
 def reader_active(ports, cycle):
@@ -682,6 +690,31 @@ def case_replay_chain(lanes):
     return case
 
 
+DOUBLE_CLOSE_OFFSET = 0.01
+
+
+def double_close_plan():
+    """Sectors and the dl_replay line of a replay chain whose replayed
+    sectors end in lanes 2 to 4 of a set. At LANES = 5 and 1% offset five of
+    them close a full beat and their last beat in one cycle, with the full one
+    closed at lane 0, 1 or 2, so the second beats take every lane and place
+    that a second beat can take (lanes 1 to 3 at places 0 to lane - 1)."""
+    sectors = [(40, 100), (153, 88), (268, 73), (363, 85), (453, 64), (557, 91), (654, 40)]
+    return sectors, [147]
+
+
+def case_double_close(lanes):
+    sectors, requests = double_close_plan()
+    case = reader_setup("double_close", lanes, 1000,
+                        "a full beat and the sector's last beat closed in one cycle, with the "
+                        "full one closed at lanes 0, 1 and 2 of a replayed set, at 1% offset",
+                        ch.ZONE_PR2, DOUBLE_CLOSE_OFFSET, sectors, seed=62)
+    for line in requests:
+        case.stim.replay(line)
+    case.latency_cycle = 60
+    return case
+
+
 def reader_cases(lanes):
     return [
         case_workload(lanes),
@@ -702,6 +735,7 @@ def reader_cases(lanes):
         case_gate_mid_load(lanes),
         case_replay_lag(lanes),
         case_replay_chain(lanes),
+        case_double_close(lanes),
     ]
 
 
@@ -1023,11 +1057,14 @@ def stream_plans(first_sector, length, gap, count, seed):
     return plans
 
 
-def setup_script(at):
+def setup_script(at, entry=None):
+    """Table entries and zone loads of both heads, each head's own entry
+    unless `entry` is given for both."""
     script = []
     for head in (0, 1):
         index = head << 7 | HEAD_ZONES[head]
-        script += table_write_script(index, head_entry(head), at if head == 0 else 0)
+        value = head_entry(head) if entry is None else entry
+        script += table_write_script(index, value, at if head == 0 else 0)
     script.append(axi_write(tm.ADDR_ZONE_H0, HEAD_ZONES[0], note="zone head 0"))
     script.append(axi_write(tm.ADDR_ZONE_H1, HEAD_ZONES[1], note="zone head 1"))
     script.append(axi_read(tm.ADDR_ID, at))
@@ -1180,10 +1217,66 @@ def case_top_replay_chain(lanes):
     return case
 
 
+def case_top_double_close(lanes):
+    case = TopCase("double_close", lanes, 1300,
+                   "the partition's double closes on all four streams")
+    top_start(case)
+    # shifted as in top_replay_chain, with the table's f0 at the channel's offset
+    # so that the replay's restarted loop drops the slots that the partition's does
+    shift = 7 + 18 * 16
+    sectors, requests = double_close_plan()
+    sectors = [(first + shift, length) for first, length in sectors]
+    case.streams([(ch.ZONE_PR2, DOUBLE_CLOSE_OFFSET, sectors, 144 + n) for n in range(tm.STREAMS)])
+    for n in range(tm.STREAMS):
+        for line in requests:
+            case.ports[line + shift]["dl_s%d_replay" % n] = 1
+    case.buffer_traffic(20, 1280, 13)
+    script = setup_script(16, zone_entry(ch.ZONE_PR2, DOUBLE_CLOSE_OFFSET))
+    script += [axi_read(tm.ADDR_STATUS + 16 * n, 1240) for n in range(tm.STREAMS)]
+    case.script = script
+    return case
+
+
+GATE_MID_LOAD_LINES = (570, 572, 611, 610)
+
+
+def case_top_gate_mid_load(lanes):
+    # Zone 10 reaches each head's shadow in a gap and stays pending. The load of
+    # zone 11 then reaches the partitions' parameter ports in lines 569 (head 0)
+    # and 609 (head 1), and the streams' gates rise one to three lines after
+    # that, so their sectors keep the old set and the next ones take zone 11.
+    case = TopCase("gate_mid_load", lanes, 1100,
+                   "rising gates inside a zone load, behind a complete load that is still pending")
+    top_start(case)
+    plans = []
+    for n in range(tm.STREAMS):
+        offset = 0.003 if n < 2 else 0.007
+        second = GATE_MID_LOAD_LINES[n]
+        sectors = [(330 + 7 * n, 100), (second, 60), (second + 130, 60)]
+        plans.append((ch.ZONE_PR2, offset, sectors, 160 + n))
+    case.streams(plans)
+    case.buffer_traffic(20, 1080, 14)
+    pending = ch.Zone(target=(5, 12, 7), tail=(1.0, 0.22, -0.08), gain=1.4, kp_shift=2, ki_shift=5)
+    loading = ch.Zone(target=(6, 11, 6), tail=(1.0, 0.22, -0.08), gain=1.8, kp_shift=2, ki_shift=4)
+    script = setup_script(16)
+    for head in (0, 1):
+        offset = 0.003 if head == 0 else 0.007
+        script += table_write_script(head << 7 | 10, zone_entry(pending, offset), 200)
+        script += table_write_script(head << 7 | 11, zone_entry(loading, offset))
+    script += [axi_write(tm.ADDR_ZONE_H0, 10, 470, note="pending zone head 0"),
+               axi_write(tm.ADDR_ZONE_H1, 10, 480, note="pending zone head 1"),
+               axi_write(tm.ADDR_ZONE_H0, 11, 560, note="zone head 0 across the rising gates"),
+               axi_write(tm.ADDR_ZONE_H1, 11, 600, note="zone head 1 across the rising gates")]
+    script += [axi_read(tm.ADDR_FREQ + 16 * n, 1000) for n in range(tm.STREAMS)]
+    case.script = script
+    case.meta["second_sector_lines"] = " ".join(str(line) for line in GATE_MID_LOAD_LINES)
+    return case
+
+
 def top_cases(lanes):
     return [case_top_axi_zone(lanes, 0), case_top_axi_zone(lanes, 1),
             case_top_core_reset(lanes), case_top_cfg_buf_reset(lanes), case_top_workload(lanes),
-            case_top_replay_chain(lanes)]
+            case_top_replay_chain(lanes), case_top_double_close(lanes), case_top_gate_mid_load(lanes)]
 
 
 def top_figures(case):
@@ -1206,6 +1299,8 @@ def top_figures(case):
             meta["s%d_replay_start_lanes" % n] = " ".join(str(j) for j in reader.replay_start_lanes)
         if reader.refusals:
             meta["s%d_refused_requests" % n] = " ".join(str(c) for c in reader.refusals)
+        if reader.double_closes:
+            meta["s%d_second_beat_lanes" % n] = second_beat_text(reader)
         direct = [v - t for v, t, _ in reader.link_events if t >= 0]
         if direct:
             meta["s%d_sample_to_beat" % n] = min(direct)

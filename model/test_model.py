@@ -309,6 +309,45 @@ def test_top_replay_chain_on_every_stream():
         assert len(reader.replay_starts) == 5
 
 
+def second_beat_places(reader):
+    """Lane and place of every nonzero entry in a second beat; a zero entry
+    would look the same as one left out."""
+    places = set()
+    for lanes, beat in zip(reader.second_beat_lanes, reader.second_beats):
+        entries = tm.beat_fields(beat)["entries"]
+        places |= {(lane, place) for place, lane in enumerate(lanes) if entries[place]}
+    return places
+
+
+# A second beat starts after a full beat closed at a lower lane and ends at a sector
+# end in a higher one, so lane j fills only places 0 to j - 1 and lanes 0 and 4 none.
+SECOND_BEAT_PLACES = {(lane, place) for lane in range(1, 4) for place in range(lane)}
+
+
+def test_double_close_fills_every_second_beat_place():
+    case = gen.case_double_close(5)
+    case.run()
+    assert second_beat_places(case.reader) == SECOND_BEAT_PLACES
+
+
+def test_top_double_close_on_every_stream():
+    case = gen.case_top_double_close(5)
+    case.run()
+    for reader in case.top.readers:
+        assert second_beat_places(reader) == SECOND_BEAT_PLACES
+
+
+def test_top_gate_mid_load_keeps_the_old_set():
+    """Gates that rise inside a zone load, with a complete load still
+    pending, activate nothing; the next sector takes the new load."""
+    case = gen.case_top_gate_mid_load(5)
+    case.run()
+    for n, reader in enumerate(case.top.readers):
+        second = gen.GATE_MID_LOAD_LINES[n]
+        assert len(reader.activations) == 2
+        assert reader.activations[0] < second and reader.activations[1] > second + 130
+
+
 def test_fifo_drops_whole_beats():
     case = gen.case_stall(5, 40, "stall", [200, 760], "", drop=True)
     trace = case.run()

@@ -415,6 +415,8 @@ class Reader:
         self.replay_indices = []
         self.replay_start_lanes = []
         self.double_closes = []
+        self.second_beat_lanes = []
+        self.second_beats = []
         self.refusals = []
         self.replay_starts = []
         self.clamped_steps = 0
@@ -781,6 +783,7 @@ class Reader:
         design, which never meets one). Updates the packer's sector state."""
         closed = []
         after_full = False
+        second_lanes = []
         if self.pk_active and dq["r"] != self.pk_r:
             closed.append((make_beat(self.pk_entries, self.pk_first, self.pk_r, 1), dq["tag"]))
             self.pk_entries, self.pk_active, self.pk_first = [], 0, 0
@@ -790,6 +793,8 @@ class Reader:
             if dq["gate"][j]:
                 if not self.pk_active:
                     self.pk_active, self.pk_first, self.pk_r = 1, 1, dq["r"]
+                if len(closed) == 1:
+                    second_lanes.append(j)
                 self.pk_entries.append(((dq["value"][j] & 0x3F) << 1) | self.dec_b_q[j])
                 if len(self.pk_entries) == BEAT_ENTRIES:
                     if len(closed) < 2:
@@ -809,6 +814,8 @@ class Reader:
                 after_full = False
         if len(closed) == 2 and beat_fields(closed[1][0])["count"]:
             self.double_closes.append(self.cycle)
+            self.second_beat_lanes.append(tuple(second_lanes))
+            self.second_beats.append(closed[1][0])
         return closed
 
 

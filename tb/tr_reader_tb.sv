@@ -967,6 +967,7 @@ module tr_reader_tb;
         play_case("reader_replay_offsets");
         play_case("reader_replay_lag");
         play_case("reader_replay_chain");
+        play_case("reader_double_close");
       end
       4: begin
         play_case("reader_replay_after_reset");

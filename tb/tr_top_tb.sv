@@ -1549,10 +1549,12 @@ module tr_top_tb;
       1: begin
         play_case("top_workload");
         play_case("top_replay_chain");
+        play_case("top_double_close");
       end
       2: begin
         play_case("top_axi_zone_p0");
         play_case("top_axi_zone_p1");
+        play_case("top_gate_mid_load");
       end
       3: begin
         play_case("top_core_reset");

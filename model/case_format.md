@@ -170,6 +170,7 @@ hung bus. A clk_cfg reset drops the master's transactions in flight.
 | `replay_to_beat` | lines from each accepted `dl_replay` to the first transferred beat with the replayed bit |
 | `refused_requests` | lines of the refused `dl_replay` pulses |
 | `double_closes` | lines in which the packer closes two beats, the second holding entries: a full beat, then the sector's last one |
+| `second_beat_lanes` | `line:lanes` for each of those lines, the lanes whose entries the second beat holds, from place 0 on |
 | `activation_edges` | edges at which the active parameter set was loaded from the shadow |
 | `sample_to_beat` | lines from the sample set that completes a beat to that beat on `dl_data`, with the FIFO empty (13) |
 | `clamped_steps`, `dropped_slots`, `final_freq` | cycles with the proportional step at STEP_MAX, slots marked invalid, and `f_q` at the end |
@@ -201,9 +202,12 @@ hung bus. A clk_cfg reset drops the master's transactions in flight.
 | `reader_gate_mid_load` | rising gates one, two and three cycles into a zone load keep the old set; one just after the load takes the new set |
 | `reader_replay_lag` | requests at lag 8125 (accepted, its first read meets a write, latency 6) and 8130 (refused during the cutover, the replay goes on); the replay runs nearly a buffer behind the writer, replays a live sector that started meanwhile and returns to live in the long gap after it; a request after the lag has wrapped to 103 (refused, `sel_start_ok` stays cleared) |
 | `reader_replay_chain` | four chains of sectors that start during replays, at 1% offset; the request after each chain replays its last sector from a start recorded in lane 1, 2, 3 or 4 of a replayed set, and one replayed sector closes a full beat and its last beat of three entries in one cycle |
+| `reader_double_close` | a replay chain at 1% offset whose replayed sectors close a full beat and their last beat in one cycle with the full one closed at lane 0, 1 or 2, so that the second beats hold lanes 1 to 3 at every place below the lane's number |
 | `top_axi_zone_p0` | table read, write and write-then-read right behind zone loads of the same and the other head, plus writes without strobes, to unmapped and read-only addresses; clk_cfg rising with even lines |
 | `top_axi_zone_p1` | the same with clk_cfg rising with odd lines, so every core event meets the other clk_cfg phase |
+| `top_gate_mid_load` | each head's readers hold a complete load that no gate has taken yet when the next zone load reaches them, and their gates rise one to three lines into its beats (`second_sector_lines`); those sectors keep the old set and the next ones take the new load |
 | `top_core_reset` | core reset alone in mid-traffic: a zone write during it answers SLVERR, CTRL_STATUS shows it, and in the first cycle out of reset all four streams start a sector and request a replay (refused) |
 | `top_cfg_buf_reset` | clk_cfg reset alone with a table read in flight and an access on the first edge after it, then clk_buf reset alone with words arriving in its first cycle out |
 | `top_workload` | four streams back to back with replays, 24-cycle stalls, status and frequency reads and a status clear |
 | `top_replay_chain` | the replay chains of `reader_replay_chain` on all four streams at their own offsets, placed so that every start lies in the same lane as in the partition's case |
+| `top_double_close` | the chain of `reader_double_close` on all four streams at 1% offset, with the table's f0 at that offset so that each replay's restarted loop drops the same slots as in the partition's case |
