@@ -147,3 +147,29 @@ reach a port, and a new one, bit 1 of ``group_q[lane]`` in ``link_packer.sv``
 line 203.
 The second run's draw also left ``param_regs.sv`` line 128,
 ``shd_complete`` stuck at 1 in ``u_reader3`` (control draw).
+
+RTL changes of this pass
+------------------------
+
+Two RTL changes came before the rebuild, both in commit 36486fb, at which the
+RTL is frozen. The review's case DR5 asks that each cfg/core request holds
+until acknowledged, and the bench could not see inside; ``cfg_core_link`` now
+asserts it in simulation, and the fault ``request_dropped`` fails all ten top
+runs on the assertion. The code that repeated itself across the filter lanes
+(the Booth digits and the rounding and saturation stages) became shared
+functions and the module ``filter_sum``; each changed module was proved equal
+to its old version, and the partition went from 31,911 to 31,702 synthesized
+cells.
+
+Tests added after the sign-off runs
+-----------------------------------
+
+The survivors above got tests or a written argument after run 010, in the
+benches and the reference model only: the cases ``reader_double_close``,
+``top_double_close`` and ``top_gate_mid_load``, and a step of the top's axi
+run with gates rising across a zone load. Lock, design and bench pass at both
+levels with them. CI then ran bench, coverage and mutants again at commit
+53e3de6 and passed; the draw's survivors (detector.sv line 78,
+link_packer.sv line 203 bit 0, interp_lane.sv line 118 at the partition;
+replay_writer.sv line 66, replay_reader.sv line 96 at the top) are all rows of
+the bench's table of mutants that cannot reach a port.
