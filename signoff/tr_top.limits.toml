@@ -83,3 +83,10 @@ load_ff = 4.0
 figure = "lane_gsps"
 value = "bench_reader_gsps / bench_lanes"
 min = 1.45
+
+# Outline at 63% starting utilization of the frozen netlist, counted flat
+# (31,558 um2 of cells and macros): 62.5% to 63.5%.
+[[goal]]
+figure = "die_area_um2"
+min = 49700
+max = 50500
