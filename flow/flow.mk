@@ -58,6 +58,14 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
 
+# Pins come from each level's pin order file. pin-order-LEVEL writes that file again
+# from the placed pins, which is needed only if the pins were moved by other means.
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(LAYOUT_DIR)/$(level)/3_pins.odb: flow/$(level).pin_order.csv))
+
+.PHONY: $(addprefix pin-order-,$(LAYOUT_LEVELS))
+$(addprefix pin-order-,$(LAYOUT_LEVELS)): pin-order-%:
+	$(call layout_run,$*,pin_order,write_pin_order,PIN_ORDER_STAGE=3_pins.odb PIN_ORDER_FILE=flow/$*.pin_order.csv)
+
 # The floorplan places the replay macros, and the top's reads the partition's views.
 $(LAYOUT_DIR)/tr_reader/1_floorplan.odb: flow/macros.tcl
 $(LAYOUT_DIR)/tr_top/1_floorplan.odb: flow/macros.tcl \

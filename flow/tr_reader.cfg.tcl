@@ -27,10 +27,8 @@ set tap_distance 25
 set narrow_row_width 14
 
 # Pins
-set pin_hor_layers M4
-set pin_ver_layers M5
-set south_pins {clk_core rst_n fe_* scan_en scan_in*}
-set north_pins {dl_* prm_* st_* scan_out*}
+# Placed from tr_reader.pin_order.csv: the front end, clock, reset and scan inputs on the
+# south edge between the replay columns, the links, parameters and status on the north.
 
 # Power grid
 # M5 straps are the supply pins that the top's M6 lands on.

@@ -33,14 +33,9 @@ set tap_distance 25
 set narrow_row_width 14
 
 # Pins
-set pin_hor_layers {M4 M6}
-set pin_ver_layers {M5 M7}
-set shared_span 60.0
-set south_pins {clk_core rst_core_n scan_en}
-set north_pins {s_axi_* clk_cfg rst_cfg_n}
-set west_pins {clk_buf rst_buf_n bm_in_*}
-set east_pins {bm_out_*}
-set bus_edge_margin 2.0
+# Placed from tr_top.pin_order.csv: each stream's ports over its own reader, the shared
+# ones over the middle, and the pass-through on the west and east edges alongside the
+# readers only, so that it crosses them on M6 and its repeaters stand in the channels.
 
 # Pass-through repeaters, one in each channel
 set bus_second_stage {*u_bm_stage2.data_q*}
