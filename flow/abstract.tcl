@@ -9,7 +9,7 @@ if {![info exists ::env(ABSTRACT_CORNER)]} {
   # Abstract
   # The obstructions are cut back to the die, since the outer rails' vias reach past it.
   read_db $results/final.odb
-  write_partition_abstract $views/$level.lef
+  write_level_abstract $views/$level.lef
 
 } else {
 

@@ -42,6 +42,7 @@ write_verilog -remove_cells $fill_cells $results/final.v
 # A layout with shorts gets no extraction and no SPEF. Its reports then rest on the
 # global routes.
 file delete -force $results/final.spef
+set_cut_resistances
 if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
   puts "extraction failed, timing on global routes: $message"
   estimate_parasitics -global_routing

@@ -30,6 +30,19 @@ proc read_timing_setup {sdc} {
   set_upper_metal_rc
 }
 
+# Cut resistance for extraction
+# The technology LEF gives the cuts no resistance, so extraction would leave the vias
+# out. They take the figures that the platform gives the timer's estimates, in ohms.
+proc set_cut_resistances {} {
+  set channel [open $::rc_file]
+  set text [read $channel]
+  close $channel
+  set tech [ord::get_db_tech]
+  foreach {line layer kilohms} [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+    [$tech findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+  }
+}
+
 proc open_stage {odb {corner slow} {sdc ""}} {
   foreach lib [library_files $corner] {
     read_liberty $lib
@@ -185,10 +198,6 @@ proc feed_points {net_name} {
   return $points
 }
 
-# Abstract of a partition
-# The outer supply rails lie on the die's edge, and their vias and straps reach past it,
-# so the blocked layers would cover the pins at the edge and stand in the top's way. The
-# obstructions are cut back to the die.
 # Supply pin straps of the abstract, cut into pieces one grid square long
 # The top's drop analysis draws a block's current at the middle of each pin shape. Cut
 # this way, each piece stands for the cells of its own square, so the current is drawn
@@ -208,7 +217,15 @@ proc supply_pin_segments {head x1 y1 x2 y2} {
   return $rects
 }
 
-proc write_partition_abstract {path} {
+# Abstract of a level
+# The outer supply rails lie on the die's edge, and their vias and straps reach past it,
+# so the blocked layers would cover the pins at the edge and stand in the top's way. The
+# obstructions are cut back to the die.
+# Only the straps on the supply pin layer are supply pins. The writer also gives the
+# rails' and lower straps' ends at the die edge as pins, which a parent would take for
+# places to connect; those stay under the obstructions. The supply pin layer itself is
+# left open where it lies above the routing layers, since it holds nothing but the pins.
+proc write_level_abstract {path} {
   write_abstract_lef -bloat_occupied_layers $path
   set die [[ord::get_db_block] getDieArea]
   set width [microns [$die dx]]
@@ -220,6 +237,14 @@ proc write_partition_abstract {path} {
   set supply 0
   set layer ""
   set clipped {}
+  set routing_layers {}
+  foreach tech_layer [[ord::get_db_tech] getLayers] {
+    if {[$tech_layer getType] eq "ROUTING"} {
+      lappend routing_layers [$tech_layer getName]
+    }
+  }
+  set open_layer [expr {[lsearch $routing_layers $::supply_pin_layer] > [lsearch $routing_layers $::max_layer] \
+    ? $::supply_pin_layer : ""}]
   foreach line $lines {
     if {[regexp {^\s*PIN\s+(\S+)} $line -> pin_name]} {
       set supply [expr {$pin_name in {VDD VSS}}]
@@ -229,13 +254,28 @@ proc write_partition_abstract {path} {
     } elseif {$obstruction && [regexp {^\s*END\s*$} $line]} {
       set obstruction 0
     } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      if {($supply && $layer ne $::supply_pin_layer) || ($obstruction && $layer eq $open_layer)} {
+        continue
+      }
     } elseif {[regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> head x1 y1 x2 y2]} {
       if {$obstruction} {
+        if {$layer eq $open_layer} {
+          continue
+        }
         set line [format "%s%.3f %.3f %.3f %.3f ;" $head [expr {max($x1, 0)}] [expr {max($y1, 0)}] \
           [expr {min($x2, $width)}] [expr {min($y2, $height)}]]
-      } elseif {$supply && [info exists ::supply_pin_segment] && $layer eq $::supply_pin_layer} {
-        lappend clipped {*}[supply_pin_segments $head $x1 $y1 $x2 $y2]
+      } elseif {$supply && $layer ne $::supply_pin_layer} {
         continue
+      } elseif {$supply} {
+        set x1 [expr {max($x1, 0)}]
+        set y1 [expr {max($y1, 0)}]
+        set x2 [expr {min($x2, $width)}]
+        set y2 [expr {min($y2, $height)}]
+        if {[info exists ::supply_pin_segment]} {
+          lappend clipped {*}[supply_pin_segments $head $x1 $y1 $x2 $y2]
+          continue
+        }
+        set line [format "%s%.3f %.3f %.3f %.3f ;" $head $x1 $y1 $x2 $y2]
       }
     }
     lappend clipped $line

@@ -11,7 +11,7 @@ if {![info exists ::env(VIEW_CORNER)]} {
   write_verilog $results/placed.v
   if {$level eq $partition_name} {
     file mkdir $::env(PARTITION_VIEWS)
-    write_partition_abstract $::env(PARTITION_VIEWS)/$level.lef
+    write_level_abstract $::env(PARTITION_VIEWS)/$level.lef
   }
 
 } else {
