@@ -19,7 +19,7 @@ buffer_ports
 if {[info exists column_cells]} {
   foreach side {west east} {
     set region [[ord::get_db_block] findRegion ${side}_column]
-    foreach inst [pin_chain_cells [set ${side}_pins]] {
+    foreach inst [pin_chain_cells [pin_order_edge $side]] {
       if {[$inst getRegion] eq "NULL"} {
         $region addInst $inst
       }

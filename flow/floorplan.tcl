@@ -39,7 +39,7 @@ if {[info exists column_cells]} {
     set x0 [expr {$side eq "west" ? [$die xMin] : [$die xMax] - $span}]
     odb::dbBox_create $region $x0 [$reader yMin] [expr {$x0 + $span}] [$reader yMax]
     $region setRegionType INCLUSIVE
-    set members [pin_chain_cells [set ${side}_pins]]
+    set members [pin_chain_cells [pin_order_edge $side]]
     foreach inst [$block getInsts] {
       if {[string match $pattern [$inst getName]]} {
         lappend members $inst

@@ -52,16 +52,16 @@ endef
 define layout_stage
 $(LAYOUT_DIR)/$(1)/$(word 1,$(subst :, ,$(2))).odb: \
   $(if $(word 3,$(subst :, ,$(2))),$(LAYOUT_DIR)/$(1)/$(word 3,$(subst :, ,$(2))).odb,$(NETLIST_$(1))) \
-  flow/$(word 2,$(subst :, ,$(2))).tcl flow/$(1).cfg.tcl $(SDC_$(1)) $(SDC_DEPENDS_$(1)) $(LAYOUT_COMMON)
+  flow/$(word 2,$(subst :, ,$(2))).tcl flow/$(1).cfg.tcl flow/$(1).pin_order.csv $(SDC_$(1)) $(SDC_DEPENDS_$(1)) \
+  $(LAYOUT_COMMON)
 	$$(call layout_run,$(1),$(word 1,$(subst :, ,$(2))),$(word 2,$(subst :, ,$(2))))
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
 
-# Pins come from each level's pin order file. pin-order-LEVEL writes that file again
-# from the placed pins, which is needed only if the pins were moved by other means.
-$(foreach level,$(LAYOUT_LEVELS),$(eval $(LAYOUT_DIR)/$(level)/3_pins.odb: flow/$(level).pin_order.csv))
-
+# Pins come from each level's pin order file, which the stages before and after the pins
+# read as well. pin-order-LEVEL writes that file again from the placed pins, which is
+# needed only if the pins were moved by other means.
 .PHONY: $(addprefix pin-order-,$(LAYOUT_LEVELS))
 $(addprefix pin-order-,$(LAYOUT_LEVELS)): pin-order-%:
 	$(call layout_run,$*,pin_order,write_pin_order,PIN_ORDER_STAGE=3_pins.odb PIN_ORDER_FILE=flow/$*.pin_order.csv)

@@ -102,19 +102,26 @@ proc instances_of {master_name} {
   return [lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }]
 }
 
+# Pins on one edge of the level's pin order
+proc pin_order_edge {edge} {
+  set channel [open $::flow_dir/$::level.pin_order.csv]
+  set names {}
+  foreach line [split [read $channel] \n] {
+    lassign [split $line ,] name side
+    if {$side eq $edge} {
+      lappend names $name
+    }
+  }
+  close $channel
+  return $names
+}
+
 # Buffers and inverters between a pin and its first register, either way
-proc pin_chain_cells {patterns} {
+proc pin_chain_cells {names} {
   set block [ord::get_db_block]
   set found {}
   foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    set matched 0
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set matched 1
-      }
-    }
-    if {!$matched} {
+    if {[$bterm getName] ni $names} {
       continue
     }
     set nets [list [$bterm getNet]]
