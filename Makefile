@@ -7,6 +7,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
 include tools/tools.mk
+include tools/sim.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help versions srams check-withdrawn test-withdrawn model model-files bench early early-synth FORCE
@@ -22,6 +23,7 @@ help:
 	@echo "make synth-tr_top       synthesize the top, with tr_reader as a black box ($(BUILD)/tr_top/synth.v)"
 	@echo "make model              run the protocol models"
 	@echo "make bench              sign-off's lock, design and bench checks at both levels"
+	@echo "make sim-benches        every run of both benches in the simulator of tools/"
 	@echo "make early              sign-off's early checks on each level's placed DEF"
 	@echo "make early-synth        the same on each level's synthesized netlist"
 	@echo "make route              both levels through routing to GDS"

@@ -21,6 +21,7 @@ STEPS = [
     ("model-tests", "python3 -m pytest -q -p no:cacheprovider model flow/test_check_routed.py", []),
     ("bench-tr_reader", "make bench-tr_reader", []),
     ("bench-tr_top", "make bench-tr_top", []),
+    ("sim-benches", "make sim-benches", []),
     ("synth-tr_reader", "make synth-tr_reader", ["withdrawn"]),
     ("layout-tr_reader", "make layout-tr_reader", ["synth-tr_reader"]),
     ("early-tr_reader", "make early-tr_reader", ["layout-tr_reader"]),
