@@ -24,6 +24,9 @@ MAX_CHAINS = {PARTITION: 8, TOP: 4}
 SKEW_SHARE = 0.05
 SKEW_FLOOR_PS = 30.0
 RELATED = ("clk_core", "clk_cfg")
+# Each stage of the replay read path keeps a tenth of the period at the slow corner.
+REPLAY_SLACK_SHARE = 0.10
+REPLAY_STAGES = ("macro to read register", "reader to window")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
@@ -270,6 +273,26 @@ def check_port_registers(report, reports, periods):
                    key="targets-insertion")
 
 
+def check_replay_path(report, build, periods):
+    path = build / PARTITION / "reports" / "replay_path.rpt"
+    if not path.is_file():
+        report.missing("replay read path", str(path))
+        return
+    limit = REPLAY_SLACK_SHARE * periods["clk_core"]
+    rows = {}
+    for line in path.read_text().splitlines():
+        match = re.match(r"^(.+?)\s+(-?[\d.]+)\s+([\d.]+)\s+([\d.]+)\s+\S+ -> \S+$", line)
+        if match:
+            rows[match.group(1).strip()] = [float(value) for value in match.groups()[1:]]
+    for stage in REPLAY_STAGES:
+        if stage not in rows:
+            report.missing(f"replay read path, {stage}", f"its row in {path}")
+            continue
+        slack, wire, span = rows[stage]
+        report.row(f"replay read path, {stage}", f"slack >= {limit:.1f} ps",
+                   f"{slack:.1f} ps, {wire:.1f} um of wire, {span:.1f} um apart", slack >= limit)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build", help="folder with LEVEL/placed.def or final.def")
@@ -294,6 +317,7 @@ def main():
         check_chains(report, build, placed)
         check_bus(report, placed)
     check_port_registers(report, Path(args.reports), clock_periods(args.limits))
+    check_replay_path(report, build, clock_periods(args.limits))
 
     misses = report.misses
     if report.failed:

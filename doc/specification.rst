@@ -59,6 +59,14 @@ at 4 lanes, without its replay buffer, gave about 16,000 cells against the
 70,000 estimated, so LANES is 5, the value in the accepted range nearest the
 estimate.
 
+The planned size is the built one. Synthesis of the frozen RTL gives 31,694
+cells for a partition at LANES = 5 and 4,084 for the top's own logic, as
+sign-off counts them in run 010, or 130,795 counted flat over both levels. The
+sign-off limits give each level a cell count of 140,000 and 40,000, twice the
+requirements' estimates of about 70,000 and 20,000. That figure is a ceiling
+for the size check, not a planned size, and it is set that high because
+synthesis settings alone can move a cell count by about half.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 15 60
@@ -1208,6 +1216,15 @@ so samples enter at their south edges and links leave at their north edges.
 W and E are the top's columns for the two pass-through stages, and c are the
 channels for the bus's repeaters and the clock trunks.
 
+.. figure:: images/tr_top_density.png
+   :width: 600
+   :alt: placement density of the top
+
+   Placement density of the placed top, drawn by ``flow/picture.tcl`` from run
+   014. The partitions are blocks and read as full. The north strip holds the
+   table macros and the AXI and table logic, the columns and channels the
+   pass-through and its repeaters.
+
 The plan's first cut assumed about 70,000 cells of about 0.11 um² in each
 partition. The netlist has far fewer, so the die came out smaller:
 
@@ -1262,13 +1279,58 @@ are the lanes' interpolators and equalizers side by side, then the detector,
 error detector, loop filter and NCO, and at the north edge the link packer and
 the parameter and status registers.
 
-The plan puts the replay columns in the southern half of a partition, but at
-87.84 um of 161.19 um they reach 54.5% of its height, and bank 3 stands above
-the half. The partition came out shorter than planned because its cells need
-far less area than the plan assumed. A partition at least 175.7 um tall would
-keep the columns in the southern half, and at 63% flat that needs about 28%
-more cell area in each partition. The columns are therefore left where they
-are, and the floorplan check reports them as a miss.
+.. figure:: images/tr_reader_routed.png
+   :width: 250
+   :alt: routed partition with its macros and M5 supply straps
+
+   The routed partition of run 014, drawn by ``flow/picture.tcl`` with its
+   cells, the eight replay macros and the M3 and M5 supply straps, without
+   signal wires, rails or fill. The pins are too small to show at this scale.
+   The 47 south pins lie between the replay columns, from 17.9 to 43.1 um, and
+   the 188 north pins across the north edge (``flow/tr_reader.pin_order.csv``).
+
+.. figure:: images/tr_reader_density.png
+   :width: 250
+   :alt: placement density of the partition
+
+   Placement density of the placed partition, run 014. The cells between the
+   replay columns are the input stage, write packer and unpacker.
+
+The plan put the replay columns in the southern half of a partition, to keep
+the replay read wires from the macros to the interpolators short. A column of
+four macros is 87.84 um tall, 54.5% of the partition's 161.19 um, so bank 3
+reaches above the half and the rule can not hold as written. It stands instead
+for the path it was meant to protect. At the slow corner on the routed
+partition, each of the two stages from a macro to the window must keep at least
+a tenth of the clock period (69.0 ps) of setup slack. The flow reports both
+stages with their wire (``reports/replay_path.rpt``) and the targets check
+holds them to that margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Stage, worst path
+     - Slack
+     - Wire
+     - Span
+     - Start and end
+   * - macro clock to read register
+     - 156.4 ps
+     - 78.2 um
+     - 73.0 um
+     - bank 3 (lo) ``rd_out[23]`` to ``current_q[23]``
+   * - reader to window
+     - 73.6 ps
+     - 139.8 um
+     - 53.5 um
+     - ``pointer_q[0]`` to ``win_q[60]``
+
+The figures are those of run 014. The wire is the routed length of every net
+along the path, and the span the distance between its first and last cell. The
+first stage starts at the northernmost bank and still keeps more than twice the
+margin. The second stage is the tighter one, and its length comes from the
+unpacker's select across the window rather than from the macros' position.
 
 .. list-table::
    :header-rows: 1

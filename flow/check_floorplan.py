@@ -249,7 +249,6 @@ def check_partition_macros(result, placed, config, sizes):
     base = float(config["sram_base_y"])
     gap = float(config["sram_gap_y"])
     faults = []
-    northern = []
     for name, (_, x, y, orient) in srams.items():
         match = re.search(pattern, name.replace("\\", ""))
         if not match:
@@ -259,8 +258,6 @@ def check_partition_macros(result, placed, config, sizes):
         column = columns[half]
         if abs(y - (base + bank * (height + gap))) > 1e-3:
             faults.append(f"{name} at y {y:.3f}, not in row {bank}")
-        if y + height > placed.height / 2 + 1e-3:
-            northern.append(name)
         if column == "west" and (abs(x) > 1e-3 or orient != "FN"):
             faults.append(f"{name} at x {x:.3f} {orient}, planned flush west and mirrored (FN)")
         if column == "east" and (abs(x + width - placed.width) > 1e-3 or orient != "N"):
@@ -272,9 +269,6 @@ def check_partition_macros(result, placed, config, sizes):
     result.check("tr_reader replay macros", len(srams) == 8 and not faults,
                  f"{len(srams)} macros, two flush columns facing inward, bank b in row b"
                  if not faults else "; ".join(faults[:4]))
-    result.check("tr_reader replay macros in the southern half", not northern,
-                 f"{len(northern)} macros reach above {placed.height / 2:.2f} um: {', '.join(northern[:2])}",
-                 key="floorplan-replay-south")
 
 
 def check_top_macros(result, placed, config, sizes):

@@ -1,4 +1,4 @@
-# Picture of a placed level, drawn from its DEF
+# Picture of a level, drawn from its DEF
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/platform.tcl
@@ -11,9 +11,36 @@ if {[info exists ::env(PARTITION_LEF)]} {
   read_lef $::env(PARTITION_LEF)
 }
 read_def $::env(PICTURE_DEF)
-# Cells and macros in front of the grid
-set hidden {}
-foreach layer {M2 M3 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-  lappend hidden -display_option [list Layers/$layer false]
+
+set view [expr {[info exists ::env(PICTURE_VIEW)] ? $::env(PICTURE_VIEW) : "cells"}]
+set options {}
+switch $view {
+  cells {
+    # Cells and macros in front of the grid
+    foreach layer {M2 M3 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+      lappend options -display_option [list Layers/$layer false]
+    }
+  }
+  grid {
+    # Cells, macros and the supply straps, without signal wires, rails or fill
+    foreach layer {M1 M2 M4 V1 V2 V3 V4} {
+      lappend options -display_option [list Layers/$layer false]
+    }
+    lappend options -display_option [list Nets/Signal false] -display_option [list Nets/Clock false] \
+      -display_option [list "Instances/Physical/Fill cell" false]
+  }
+  density {
+    # Placement density of the standard cells, without wires
+    foreach net {Signal Clock Power Ground} {
+      lappend options -display_option [list Nets/$net false]
+    }
+    lappend options -display_option [list "Heat Maps/Placement Density" true]
+  }
+  default {
+    error "picture: unknown view $view"
+  }
 }
-save_image -width 1200 {*}$hidden $::env(PICTURE_FILE)
+# The longer side is 1200 pixels.
+set die [[ord::get_db_block] getDieArea]
+set width [expr {[$die dx] >= [$die dy] ? 1200 : round(1200.0 * [$die dx] / [$die dy])}]
+save_image -width $width {*}$options $::env(PICTURE_FILE)

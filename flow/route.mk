@@ -96,11 +96,36 @@ $(TOP_VIEWS)/tr_top_%.lib: $(LAYOUT_DIR)/tr_top/final.odb flow/abstract.tcl $(LA
 $(TOP_VIEWS)/%.latency: $(TOP_VIEWS)/%.lib ;
 
 # Pictures
+# $(1) level, $(2) DEF, $(3) view
+define route_picture
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(2) PICTURE_FILE=$@ PICTURE_VIEW=$(3) \
+	  $(if $(filter $(LAYOUT_PARTITION),$(1)),,PARTITION_LEF=$(ROUTED_VIEWS)/$(LAYOUT_PARTITION).lef) \
+	  $(OPENROAD_CMD) -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/$(1)/logs/$(notdir $(basename $@)).log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/$(1)/logs/$(notdir $(basename $@)).log; exit 1; }
+endef
+
 $(LAYOUT_DIR)/%/routed.png: $(LAYOUT_DIR)/%/final.def flow/picture.tcl $$(call route_gds_lefs,$$*)
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ \
-	  $(if $(filter $(LAYOUT_PARTITION),$*),,PARTITION_LEF=$(ROUTED_VIEWS)/$(LAYOUT_PARTITION).lef) \
-	  $(OPENROAD_CMD) -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/$*/logs/routed_picture.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/$*/logs/routed_picture.log; exit 1; }
+	$(call route_picture,$*,$<,cells)
+
+$(LAYOUT_DIR)/%/routed_grid.png: $(LAYOUT_DIR)/%/final.def flow/picture.tcl $$(call route_gds_lefs,$$*)
+	$(call route_picture,$*,$<,grid)
+
+$(LAYOUT_DIR)/%/placed_density.png: $(LAYOUT_DIR)/%/placed.def flow/picture.tcl $$(call route_gds_lefs,$$*)
+	$(call route_picture,$*,$<,density)
+
+# The pictures that the documents show, copied from the latest layouts
+DOC_PICTURES := tr_top/routed.png:tr_top_routed.png tr_reader/routed_grid.png:tr_reader_routed.png \
+  tr_reader/placed_density.png:tr_reader_density.png tr_top/placed_density.png:tr_top_density.png
+
+.PHONY: pictures
+pictures: $(foreach picture,$(DOC_PICTURES),$(LAYOUT_DIR)/$(word 1,$(subst :, ,$(picture))))
+	@$(foreach picture,$(DOC_PICTURES),cp $(LAYOUT_DIR)/$(word 1,$(subst :, ,$(picture))) doc/images/$(word 2,$(subst :, ,$(picture)));)
+	@ls -l doc/images
+
+# Replay read path of the routed partition
+$(LAYOUT_DIR)/$(LAYOUT_PARTITION)/reports/replay_path.rpt: $(LAYOUT_DIR)/$(LAYOUT_PARTITION)/final.odb \
+  flow/replay_path.tcl $(LAYOUT_COMMON)
+	$(call layout_run,$(LAYOUT_PARTITION),15_replay_path,replay_path)
 
 # Entry points
 .PHONY: route $(addprefix route-,$(LAYOUT_LEVELS)) $(addprefix route-clean-,$(LAYOUT_LEVELS)) \
@@ -108,7 +133,8 @@ $(LAYOUT_DIR)/%/routed.png: $(LAYOUT_DIR)/%/final.def flow/picture.tcl $$(call r
 
 route: $(addprefix route-,$(LAYOUT_LEVELS))
 
-route-tr_reader: $(addprefix $(LAYOUT_DIR)/tr_reader/,final.def final.gds routed.png) $(ROUTED_VIEW_FILES)
+route-tr_reader: $(addprefix $(LAYOUT_DIR)/tr_reader/,final.def final.gds routed.png reports/replay_path.rpt) \
+  $(ROUTED_VIEW_FILES)
 
 route-tr_top: $(addprefix $(LAYOUT_DIR)/tr_top/,final.def final.gds routed.png) $(TOP_VIEW_FILES)
 
