@@ -29,6 +29,7 @@ help:
 	@echo "make route              both levels through routing to GDS"
 	@echo "make checks             the own checks: scan shift, four-state, flat timing, targets"
 	@echo "make handoff            gather each level's GDS, DEF, netlist, SPEF, SDC, LEF, Liberty and latencies"
+	@echo "make signoff            both levels to GDS, the whole sign-off of each, then the own checks"
 	@echo "make ci                 every CI step"
 	@echo "Stages are redone when the content of their inputs changes; see $(BUILD)/LEVEL/*.inputs."
 
@@ -135,6 +136,21 @@ $(addprefix early-synth-,$(LEVELS)): early-synth-%: $(BUILD)/%/synth.v
 include tools/equiv.mk
 -include checks/checks.mk
 -include flow/route.mk
+
+# Whole sign-off of both levels from what make builds, the partition first, since the
+# top's levels check reads the partition's run; then the own checks. This is the
+# release run: SIGNOFF_FLAGS=--record renews runs/signoff.csv from it.
+SIGNOFF_FLAGS ?=
+.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+
+signoff: signoff-tr_top
+	$(MAKE) --no-print-directory checks
+
+signoff-tr_reader: route-tr_reader
+	$(SIGNOFF) run signoff/tr_reader.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-tr_top: route-tr_top signoff-tr_reader
+	$(SIGNOFF) run signoff/tr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # CI: every step, failing on any failure that the pending lists do not name
 .PHONY: ci
