@@ -52,6 +52,22 @@ if {[info exists column_cells]} {
   }
 }
 
+# Channel blockages
+# The channels between the readers carry the bus repeaters and the clock trunks. Soft
+# blockages keep the strips' logic out of them in global placement: without them the
+# status registers behind a reader's north pins drifted 40 um down a channel. Repair,
+# clock and repeater cells can still be legalized there.
+if {[info exists partition]} {
+  set block [ord::get_db_block]
+  set readers [lsort -integer -index 0 [lmap inst [instances_of $partition] { list [[$inst getBBox] xMin] $inst }]]
+  foreach left [lrange $readers 0 end-1] right [lrange $readers 1 end] {
+    set box [[lindex $left 1] getBBox]
+    set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [lindex $right 0] [$box yMax]]
+    $blockage setSoft
+  }
+  puts "channel blockages: [expr {[llength $readers] - 1}]"
+}
+
 # Rows and taps
 lassign $row_halo halo_x halo_y
 tapcell -distance $tap_distance -tapcell_master $tap_master \
