@@ -40,12 +40,26 @@ layout_env = LEVEL=$(1) RESULTS_DIR=$(LAYOUT_DIR)/$(1) NETLIST=$(NETLIST_$(1)) \
   SDC_FILE=$(SDC_$(1)) PARTITION_VIEWS=$(if $(filter $(LAYOUT_PARTITION),$(1)),$(PARTITION_VIEWS),$(LAYOUT_TOP_VIEWS)) \
   SRAM_LEF="$(LAYOUT_SRAM_LEF)" SRAM_LIB="$(LAYOUT_SRAM_LIB)"
 
+# Content of a stage's inputs
+# A stage whose output exists, and whose inputs and settings are as they were when it
+# last ran, is only marked up to date. A fresh checkout over a kept build then redoes
+# nothing, although every file in it is newer than the build.
+# The make files are left out, since the settings they pass are part of the stamp.
+# $(1) stamp file, $(2) settings
+stage_unchanged = $(PYTHON) scripts/stamp.py $(1) $(filter-out %.mk,$^) --text '$(2)' --unchanged $@
+stage_stamp = $(PYTHON) scripts/stamp.py $(1) $(filter-out %.mk,$^) --text '$(2)' > /dev/null
+
 # $(1) level, $(2) log name, $(3) script, $(4) extra environment
 define layout_run
-	@mkdir -p $(LAYOUT_DIR)/$(1)/logs
-	@echo "layout $(1): $(2)"
-	@$(call layout_env,$(1)) $(4) $(PNR_CMD) flow/$(3).tcl > $(LAYOUT_DIR)/$(1)/logs/$(2).log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/$(1)/logs/$(2).log; exit 1; }
+	@mkdir -p $(LAYOUT_DIR)/$(1)/logs $(LAYOUT_DIR)/$(1)/stamps
+	@if $(call stage_unchanged,$(LAYOUT_DIR)/$(1)/stamps/$(2).inputs,$(call layout_env,$(1)) $(4) $(PNR_CMD) $(3)); then \
+	  touch $@; echo "layout $(1): $(2) unchanged"; \
+	else \
+	  echo "layout $(1): $(2)"; \
+	  $(call layout_env,$(1)) $(4) $(PNR_CMD) flow/$(3).tcl > $(LAYOUT_DIR)/$(1)/logs/$(2).log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/$(1)/logs/$(2).log; exit 1; }; \
+	  $(call stage_stamp,$(LAYOUT_DIR)/$(1)/stamps/$(2).inputs,$(call layout_env,$(1)) $(4) $(PNR_CMD) $(3)); \
+	fi
 endef
 
 # $(1) level, $(2) stage:script:previous

@@ -58,12 +58,18 @@ route_gds_lefs = $(ROUTE_TECH_LEF) $(ROUTE_CELL_LEFS) $(ROUTE_SRAM_LEF) \
 
 .SECONDEXPANSION:
 $(LAYOUT_DIR)/%/final.gds: $(LAYOUT_DIR)/%/final.def flow/gds.py $$(call route_gds_blocks,$$*) $$(call route_gds_lefs,$$*)
-	@echo "layout $*: GDS"
-	@$(PYTHON) flow/gds.py --def $< --top $* --technology $(ROUTE_TECHNOLOGY) \
-	  $(addprefix --lef ,$(call route_gds_lefs,$*)) $(addprefix --gds ,$(ROUTE_CELL_GDS)) \
-	  $(addprefix --block $(LAYOUT_PARTITION)=,$(call route_gds_blocks,$*)) \
-	  --allow-empty 'fakeram.*' --out $@ > $(LAYOUT_DIR)/$*/logs/13_gds.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/$*/logs/13_gds.log; rm -f $@; exit 1; }
+	@mkdir -p $(LAYOUT_DIR)/$*/stamps
+	@if $(call stage_unchanged,$(LAYOUT_DIR)/$*/stamps/13_gds.inputs,gds $(ROUTE_CELL_GDS)); then \
+	  touch $@; echo "layout $*: GDS unchanged"; \
+	else \
+	  echo "layout $*: GDS"; \
+	  $(PYTHON) flow/gds.py --def $< --top $* --technology $(ROUTE_TECHNOLOGY) \
+	    $(addprefix --lef ,$(call route_gds_lefs,$*)) $(addprefix --gds ,$(ROUTE_CELL_GDS)) \
+	    $(addprefix --block $(LAYOUT_PARTITION)=,$(call route_gds_blocks,$*)) \
+	    --allow-empty 'fakeram.*' --out $@ > $(LAYOUT_DIR)/$*/logs/13_gds.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/$*/logs/13_gds.log; rm -f $@; exit 1; }; \
+	  $(call stage_stamp,$(LAYOUT_DIR)/$*/stamps/13_gds.inputs,gds $(ROUTE_CELL_GDS)); \
+	fi
 
 # Partition views
 # Each timing view has a session and a corner of its own, from the copy of the
