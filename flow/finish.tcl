@@ -39,16 +39,16 @@ write_def $results/final.def
 write_verilog -remove_cells $fill_cells $results/final.v
 
 # Extracted timing
-# A layout with shorts gets no extraction and no SPEF. Its reports then rest on the
-# global routes.
-file delete -force $results/final.spef
-set_cut_resistances
+# A layout with shorts gets no extraction. Its reports then rest on the global routes.
+# This extraction serves the stage's own report; the SPEF that later steps read is
+# extracted from the DEF (extract.tcl).
+file delete -force $results/12_finish.spef
 if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
   puts "extraction failed, timing on global routes: $message"
   estimate_parasitics -global_routing
 } else {
-  write_spef $results/final.spef
-  read_spef $results/final.spef
+  write_spef $results/12_finish.spef
+  read_spef $results/12_finish.spef
 }
 report_stage 12_finish
 set file [open $results/reports/12_finish.rpt a]

@@ -49,16 +49,16 @@ layout_env = LEVEL=$(1) RESULTS_DIR=$(LAYOUT_DIR)/$(1) NETLIST=$(NETLIST_$(1)) \
 stage_unchanged = $(PYTHON) scripts/stamp.py $(1) $(filter-out %.mk,$^) --text '$(2)' --unchanged $@
 stage_stamp = $(PYTHON) scripts/stamp.py $(1) $(filter-out %.mk,$^) --text '$(2)' > /dev/null
 
-# $(1) level, $(2) log name, $(3) script, $(4) extra environment
+# $(1) level, $(2) log name, $(3) script, $(4) extra environment, $(5) command if not the router
 define layout_run
 	@mkdir -p $(LAYOUT_DIR)/$(1)/logs $(LAYOUT_DIR)/$(1)/stamps
-	@if $(call stage_unchanged,$(LAYOUT_DIR)/$(1)/stamps/$(2).inputs,$(call layout_env,$(1)) $(4) $(PNR_CMD) $(3)); then \
+	@if $(call stage_unchanged,$(LAYOUT_DIR)/$(1)/stamps/$(2).inputs,$(call layout_env,$(1)) $(4) $(or $(5),$(PNR_CMD)) $(3)); then \
 	  touch $@; echo "layout $(1): $(2) unchanged"; \
 	else \
 	  echo "layout $(1): $(2)"; \
-	  $(call layout_env,$(1)) $(4) $(PNR_CMD) flow/$(3).tcl > $(LAYOUT_DIR)/$(1)/logs/$(2).log 2>&1 \
+	  $(call layout_env,$(1)) $(4) $(or $(5),$(PNR_CMD)) flow/$(3).tcl > $(LAYOUT_DIR)/$(1)/logs/$(2).log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/$(1)/logs/$(2).log; exit 1; }; \
-	  $(call stage_stamp,$(LAYOUT_DIR)/$(1)/stamps/$(2).inputs,$(call layout_env,$(1)) $(4) $(PNR_CMD) $(3)); \
+	  $(call stage_stamp,$(LAYOUT_DIR)/$(1)/stamps/$(2).inputs,$(call layout_env,$(1)) $(4) $(or $(5),$(PNR_CMD)) $(3)); \
 	fi
 endef
 

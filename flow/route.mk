@@ -48,7 +48,11 @@ $(LAYOUT_DIR)/%/final.odb: $(LAYOUT_DIR)/%/11_eco.odb flow/finish.tcl flow/%.rou
 
 $(LAYOUT_DIR)/%/final.def $(LAYOUT_DIR)/%/final.v: $(LAYOUT_DIR)/%/final.odb ;
 
-.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(addprefix $(LAYOUT_DIR)/$(level)/,final.odb final.def final.v))
+# Parasitics, extracted from the DEF by the open tools as sign-off extracts them
+$(LAYOUT_DIR)/%/final.spef: $(LAYOUT_DIR)/%/final.def flow/extract.tcl $(LAYOUT_COMMON) $$(call route_gds_lefs,$$*)
+	$(call layout_run,$*,12_extract,extract,,$(OPENROAD_CMD) -exit -no_splash -no_init)
+
+.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(addprefix $(LAYOUT_DIR)/$(level)/,final.odb final.def final.v final.spef))
 
 # GDS
 # The top takes the partition's own GDS in place of its abstract.
@@ -77,7 +81,8 @@ $(LAYOUT_DIR)/%/final.gds: $(LAYOUT_DIR)/%/final.def flow/gds.py $$(call route_g
 $(ROUTED_VIEWS)/$(LAYOUT_PARTITION).lef: $(LAYOUT_DIR)/$(LAYOUT_PARTITION)/final.odb flow/abstract.tcl $(LAYOUT_COMMON)
 	$(call layout_run,$(LAYOUT_PARTITION),14_abstract,abstract,ABSTRACT_DIR=$(ROUTED_VIEWS))
 
-$(ROUTED_VIEWS)/$(LAYOUT_PARTITION)_%.lib: $(LAYOUT_DIR)/$(LAYOUT_PARTITION)/final.odb flow/abstract.tcl \
+$(ROUTED_VIEWS)/$(LAYOUT_PARTITION)_%.lib: $(LAYOUT_DIR)/$(LAYOUT_PARTITION)/final.odb \
+  $(LAYOUT_DIR)/$(LAYOUT_PARTITION)/final.spef flow/abstract.tcl \
   $(LAYOUT_COMMON) $(addprefix $(PARTITION_VIEWS)/sdc/,$(notdir $(LAYOUT_VIEW_SDCS)))
 	$(call layout_run,$(LAYOUT_PARTITION),14_timing_view_$*,abstract,ABSTRACT_DIR=$(ROUTED_VIEWS) \
 	  ABSTRACT_CORNER=$* ABSTRACT_SDC=$(PARTITION_VIEWS)/sdc/$(notdir $(SDC_$(LAYOUT_PARTITION))))
@@ -95,7 +100,8 @@ TOP_VIEW_FILES := $(TOP_VIEWS)/tr_top.lef $(foreach corner,$(LAYOUT_CORNERS),$(T
 $(TOP_VIEWS)/tr_top.lef: $(LAYOUT_DIR)/tr_top/final.odb flow/abstract.tcl $(LAYOUT_COMMON)
 	$(call layout_run,tr_top,14_abstract,abstract,ABSTRACT_DIR=$(TOP_VIEWS))
 
-$(TOP_VIEWS)/tr_top_%.lib: $(LAYOUT_DIR)/tr_top/final.odb flow/abstract.tcl $(LAYOUT_COMMON) $(TOP_VIEW_SDCS)
+$(TOP_VIEWS)/tr_top_%.lib: $(LAYOUT_DIR)/tr_top/final.odb $(LAYOUT_DIR)/tr_top/final.spef flow/abstract.tcl \
+  $(LAYOUT_COMMON) $(TOP_VIEW_SDCS)
 	$(call layout_run,tr_top,14_timing_view_$*,abstract,ABSTRACT_DIR=$(TOP_VIEWS) \
 	  ABSTRACT_CORNER=$* ABSTRACT_SDC=$(PARTITION_VIEWS)/sdc/tr_top_func.sdc)
 
@@ -130,6 +136,7 @@ pictures: $(foreach picture,$(DOC_PICTURES),$(LAYOUT_DIR)/$(word 1,$(subst :, ,$
 
 # Replay read path of the routed partition
 $(LAYOUT_DIR)/$(LAYOUT_PARTITION)/reports/replay_path.rpt: $(LAYOUT_DIR)/$(LAYOUT_PARTITION)/final.odb \
+  $(LAYOUT_DIR)/$(LAYOUT_PARTITION)/final.spef \
   flow/replay_path.tcl $(LAYOUT_COMMON)
 	$(call layout_run,$(LAYOUT_PARTITION),15_replay_path,replay_path)
 
@@ -139,10 +146,10 @@ $(LAYOUT_DIR)/$(LAYOUT_PARTITION)/reports/replay_path.rpt: $(LAYOUT_DIR)/$(LAYOU
 
 route: $(addprefix route-,$(LAYOUT_LEVELS))
 
-route-tr_reader: $(addprefix $(LAYOUT_DIR)/tr_reader/,final.def final.gds routed.png reports/replay_path.rpt) \
+route-tr_reader: $(addprefix $(LAYOUT_DIR)/tr_reader/,final.def final.spef final.gds routed.png reports/replay_path.rpt) \
   $(ROUTED_VIEW_FILES)
 
-route-tr_top: $(addprefix $(LAYOUT_DIR)/tr_top/,final.def final.gds routed.png) $(TOP_VIEW_FILES)
+route-tr_top: $(addprefix $(LAYOUT_DIR)/tr_top/,final.def final.spef final.gds routed.png) $(TOP_VIEW_FILES)
 
 # Slack and electrical checks of a routed level, the short sign-off run between layouts
 route-signoff-%: $(LAYOUT_DIR)/%/final.def $(LAYOUT_DIR)/%/final.gds
