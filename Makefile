@@ -28,7 +28,7 @@ help:
 	@echo "make early-synth        the same on each level's synthesized netlist"
 	@echo "make route              both levels through routing to GDS"
 	@echo "make checks             the own checks: scan shift, four-state, flat timing, targets"
-	@echo "make handoff            gather each level's GDS, DEF, netlist, SPEF, SDC, LEF, Liberty and latencies"
+	@echo "make handoff            every hand-off view of both levels in $(BUILD)/handoff, with a manifest, read back"
 	@echo "make signoff            both levels to GDS, the whole sign-off of each, then the own checks"
 	@echo "make ci                 every CI step"
 	@echo "Stages are redone when the content of their inputs changes; see $(BUILD)/LEVEL/*.inputs."
@@ -136,6 +136,8 @@ $(addprefix early-synth-,$(LEVELS)): early-synth-%: $(BUILD)/%/synth.v
 include tools/equiv.mk
 -include checks/checks.mk
 -include flow/route.mk
+include checks/handoff_sdc.mk
+include checks/handoff.mk
 
 # Whole sign-off of both levels from what make builds, the partition first, since the
 # top's levels check reads the partition's run; then the own checks. This is the
@@ -157,18 +159,25 @@ signoff-tr_top: route-tr_top signoff-tr_reader
 ci:
 	$(PYTHON) scripts/ci.py
 
-# Hand-off views of both levels, gathered in one folder
-HANDOFF := $(BUILD)/handoff
+# Hand-off views of both levels, one folder a level, with a manifest of sizes and
+# checksums; each view is then read back in a fresh session.
+# Each entry is a built file and its name in the hand-off folder.
 HANDOFF_CORNERS := slow typical fast
-handoff_views = $(addprefix $(BUILD)/$(1)/,final.gds final.def final.v final.spef scan_chains.json) \
-  $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(BUILD)/$(1)/abstract/$(1)_$(corner),.lib .latency))
-HANDOFF_tr_reader = $(call handoff_views,tr_reader)
-HANDOFF_tr_top = $(call handoff_views,tr_top) doc/bank_map.rst
+handoff_entries = $(BUILD)/$(1)/final.gds:$(1).gds $(BUILD)/$(1)/abstract/$(1).lef:$(1).lef \
+  $(BUILD)/$(1)/final.v:$(1).v $(BUILD)/$(1)/final.spef:$(1).spef $(BUILD)/$(1)/final.def:$(1).def \
+  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib:$(1)_$(corner).lib \
+    $(BUILD)/$(1)/abstract/$(1)_$(corner).latency:$(1)_$(corner).latency) \
+  $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(call handoff_sdc_file,$(1),$(mode),$(corner)):$(1)_$(mode)_$(corner).sdc)) \
+  flow/$(1).pin_order.csv:$(1).pin_order.csv $(BUILD)/$(1)/scan_chains.json:$(1)_scan_chains.json
+HANDOFF_ENTRIES_tr_reader = $(call handoff_entries,tr_reader)
+HANDOFF_ENTRIES_tr_top = $(call handoff_entries,tr_top) doc/bank_map.rst:bank_map.rst
+handoff_sources = $(foreach entry,$(1),$(word 1,$(subst :, ,$(entry))))
 
 .PHONY: handoff
-handoff: $(HANDOFF_tr_reader) $(HANDOFF_tr_top)
+handoff: $(call handoff_sources,$(HANDOFF_ENTRIES_tr_reader) $(HANDOFF_ENTRIES_tr_top))
 	@rm -rf $(HANDOFF)
-	@for level in $(LEVELS); do mkdir -p $(HANDOFF)/$$level; done
-	cp $(HANDOFF_tr_reader) constraints/tr_reader_*.sdc $(HANDOFF)/tr_reader/
-	cp $(HANDOFF_tr_top) constraints/tr_top_*.sdc $(HANDOFF)/tr_top/
-	@ls -l $(HANDOFF)/*
+	@$(foreach level,$(LEVELS),mkdir -p $(HANDOFF)/$(level); \
+	  $(foreach entry,$(HANDOFF_ENTRIES_$(level)),cp $(subst :, $(HANDOFF)/$(level)/,$(entry));))
+	@$(HANDOFF_MANIFEST)
+	@$(MAKE) --no-print-directory handoff-check

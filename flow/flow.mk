@@ -86,6 +86,9 @@ $(LAYOUT_DIR)/tr_top/1_floorplan.odb: flow/macros.tcl \
   $(PARTITION_VIEWS)/$(LAYOUT_PARTITION).lef \
   $(foreach corner,$(LAYOUT_CORNERS),$(PARTITION_VIEWS)/$(LAYOUT_PARTITION)_$(corner).lib)
 
+# The scan stitch writes the chains' file beside its database.
+$(LAYOUT_DIR)/%/scan_chains.json: $(LAYOUT_DIR)/%/6_scan_stitch.odb ;
+
 # Placed views
 $(LAYOUT_DIR)/%/placed.def: $(LAYOUT_DIR)/%/7_detail_place.odb flow/write_views.tcl
 	$(call layout_run,$*,8_write_views,write_views)
