@@ -114,6 +114,74 @@ if {$step eq "views"} {
 
 } elseif {$step eq "channels"} {
 
+  # The logic at the far end of a partition pin, through any buffers and inverters: the
+  # driver of an input, or every load of an output. Buffers are wires here, since
+  # repair places them wherever the route runs and the net may also serve other loads.
+  proc is_buffer {inst} {
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  }
+  proc logic_ends {iterm} {
+    set ends {}
+    if {[$iterm getIoType] eq "INPUT"} {
+      set net [$iterm getNet]
+      for {set depth 0} {$depth < 32} {incr depth} {
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other getIoType] eq "OUTPUT"} {
+            set driver $other
+          }
+        }
+        if {$driver eq ""} {
+          foreach bterm [$net getBTerms] {
+            lappend ends port $bterm
+          }
+          return $ends
+        }
+        set inst [$driver getInst]
+        if {![is_buffer $inst]} {
+          return [list cell $driver]
+        }
+        foreach other [$inst getITerms] {
+          if {[$other getIoType] eq "INPUT" && [$other getNet] ne "NULL"} {
+            set net [$other getNet]
+          }
+        }
+      }
+      error "no driver within 32 buffers of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set nets [list [$iterm getNet]]
+    set seen {}
+    while {[llength $nets]} {
+      set next {}
+      foreach net $nets {
+        if {[dict exists $seen $net]} {
+          continue
+        }
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+          lappend ends port $bterm
+        }
+        foreach other [$net getITerms] {
+          if {$other eq $iterm || [$other getIoType] ne "INPUT"} {
+            continue
+          }
+          set inst [$other getInst]
+          if {![is_buffer $inst]} {
+            lappend ends cell $other
+            continue
+          }
+          foreach output [$inst getITerms] {
+            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+    return $ends
+  }
+
   # Partition pins and what their nets reach in the top
   set partition $::env(HANDOFF_PARTITION)
   if {[read_view read_def [file normalize $::env(HANDOFF_DEF)]]} {
@@ -135,18 +203,16 @@ if {$step eq "views"} {
         }
         set net_name [$net getName]
         puts $report "terminal $name $pin $net_name [box_microns [$iterm getBBox]]"
-        foreach other [$net getITerms] {
-          set other_inst [$other getInst]
-          if {$other eq $iterm} {
-            continue
+        foreach {kind object} [logic_ends $iterm] {
+          if {$kind eq "port"} {
+            set box [box_microns [$object getBBox]]
+            puts $report "reach $name $pin $net_name port [$object getName] - - [$object getIoType] $box $box"
+          } else {
+            set other_inst [$object getInst]
+            puts $report "reach $name $pin $net_name cell [$other_inst getName]\
+              [[$other_inst getMaster] getName] [[$object getMTerm] getName] [$object getIoType]\
+              [box_microns [$other_inst getBBox]] [box_microns [$object getBBox]]"
           }
-          puts $report "reach $name $pin $net_name cell [$other_inst getName]\
-            [[$other_inst getMaster] getName] [[$other getMTerm] getName] [$other getIoType]\
-            [box_microns [$other_inst getBBox]] [box_microns [$other getBBox]]"
-        }
-        foreach bterm [$net getBTerms] {
-          set box [box_microns [$bterm getBBox]]
-          puts $report "reach $name $pin $net_name port [$bterm getName] - - [$bterm getIoType] $box $box"
         }
       }
     }
