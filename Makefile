@@ -48,6 +48,13 @@ srams: $(SRAMS_MK)
 $(SRAMS_MK): FORCE
 	@$(PYTHON) scripts/derive_srams.py --out $(BUILD)/srams $(addprefix --require ,$(DESIGN_SRAMS))
 
+# The set is also derived while the makefiles are read, since the layout stages name
+# its views in their settings. In a clean build they would otherwise run once without
+# them and their stamps would not hold at the next call.
+ifeq ($(wildcard $(SRAMS_MK)),)
+$(shell $(PYTHON) scripts/derive_srams.py --out $(BUILD)/srams $(addprefix --require ,$(DESIGN_SRAMS)) >&2)
+endif
+
 sram_views = $(foreach name,$(DESIGN_SRAMS),$(shell sed -n 's/^SRAM_$(1)_$(name) := //p' $(SRAMS_MK) 2>/dev/null))
 
 # Withdrawn shape
