@@ -30,6 +30,7 @@ help:
 	@echo "make checks             the own checks: scan shift, four-state, flat timing, targets"
 	@echo "make handoff            every hand-off view of both levels in $(BUILD)/handoff, with a manifest, read back"
 	@echo "make signoff            both levels to GDS, the whole sign-off of each, then the own checks"
+	@echo "make ir-flat            the top's static drop with the partitions flat, beside the abstract model"
 	@echo "make ci                 every CI step"
 	@echo "Stages are redone when the content of their inputs changes; see $(BUILD)/LEVEL/*.inputs."
 
@@ -145,6 +146,7 @@ include tools/equiv.mk
 -include flow/route.mk
 include checks/handoff_sdc.mk
 include checks/handoff.mk
+-include flow/ir_flat.mk
 
 # Whole sign-off of both levels from what make builds, the partition first, since the
 # top's levels check reads the partition's run; then the own checks. This is the
