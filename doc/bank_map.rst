@@ -2,162 +2,57 @@
 Bank map
 ========
 
-The memory release withdrew the 256x128 single-port macro. Its two stores in
-this block now use fakeram7_128x64, with the same words, the same ports and
-the same latencies. Each old 128-bit word becomes two 64-bit macros side by
-side that share address and enable, ``lo`` for bits [63:0] and ``hi`` for bits
-[127:64].
+The memory release withdrew the 256x128 single-port SRAM, so both stores of the
+block now use ``fakeram7_128x64`` behind the wrapper ``sram_128x64``, with the
+same words, ports and latencies. Each old 128-bit word becomes two macros side
+by side that share address and enable, ``lo`` for bits [63:0] and ``hi`` for
+bits [127:64].
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 22 20 14 14 30
 
-   * - Store
-     - Old banks
-     - New banks
-     - Macros
-   * - replay buffer, each partition
-     - 2 x 256x128
-     - 4 banks of 128 rows, on addr[1:0]
-     - 8 x 128x64
-   * - parameter table, top
-     - 1 x 256x128
-     - 2 banks of 128 rows, by head
-     - 4 x 128x64
-
-Replay buffer
-=============
-
-The buffer has 512 words, addressed by a 9-bit word address ``addr``. A word
-holds 16 samples of 7 bits and their 16 gate flags. The old pair of macros was
-interleaved on the lowest address bit, so that words w and w + 1 lie in
-different macros and the first read of a replay gets both at once. The new
-banks keep that property on two bits.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 26 26 26
-
-   * - Word address
-     - Old macro, row
+   * - Store and address
+     - Old macro and row
      - New bank
      - New row
-   * - ``addr``
-     - addr[0], addr[8:1]
-     - addr[1:0]
-     - addr[8:2]
-   * - example 0x0D7
-     - 1, 0x6B
-     - 3
-     - 0x35
+     - New macros (RTL path)
+   * - replay buffer of each partition, 512 words, word address ``addr[8:0]``
+     - two 256x128, macro ``addr[0]``, row ``addr[8:1]``
+     - ``addr[1:0]``
+     - ``addr[8:2]``
+     - ``u_replay/u_bank<b>_lo/u_macro`` and ``u_bank<b>_hi``
+   * - parameter table in the top, 256 entries, index ``{head, zone[6:0]}``
+     - one 256x128, row ``index[7:0]``
+     - ``index[7]`` (head)
+     - ``index[6:0]`` (zone)
+     - ``u_table/u_bank<h>_lo/u_macro`` and ``u_bank<h>_hi``
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 60
+The old pair of replay macros took alternate words, so words w and w + 1 were
+always in different macros and the first read of a replay got both at once.
+The four new banks keep that on the two low address bits.
 
-   * - Word bits
-     - Macro
-     - Contents
-   * - [63:0]
-     - ``lo``
-     - samples 0 to 8, and bit 0 of sample 9
-   * - [127:64]
-     - ``hi``
-     - bits 6 to 1 of sample 9, samples 10 to 15, gate flags 0 to 15 (bits
-       112 to 127)
+A replay word holds sample k at bits [7k+6:7k] and its gate flag at bit
+112 + k. ``lo`` therefore holds samples 0 to 8 and bit 0 of sample 9, and
+``hi`` holds bits 6 to 1 of sample 9, samples 10 to 15 and the 16 flags. The
+split through sample 9 is harmless, because both macros of a bank are always
+written and read together. A table entry splits the same way, so parameter
+beats 0 and 1 come from ``lo`` and beats 2 and 3 from ``hi``.
 
-A sample that straddles the two macros is harmless, because both macros of a
-bank are always written and read together.
+Replay bank b stands in row b counted from the partition's south edge, with
+``lo`` in the west column (mirrored) and ``hi`` in the east column. Head h's
+table pair stands in the north strip over the channel between its two
+readers, with ``lo`` mirrored to the west. The delivered netlists are flat at
+each level and write an RTL path as one escaped name, for example
+``\u_replay.u_bank3_lo.u_macro`` inside ``u_reader2`` and
+``\u_table.u_bank1_hi.u_macro`` in ``tr_top``.
 
-Parameter table
-===============
+Example
+=======
 
-The table has 256 entries of 128 bits, indexed by ``{head, zone[6:0]}``. The
-old single macro took the index as its row. The new table splits it by head.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 26 26 26
-
-   * - Index
-     - Old row
-     - New bank
-     - New row
-   * - ``{head, zone}``
-     - index[7:0]
-     - index[7] (head)
-     - index[6:0] (zone)
-   * - example {1, 0x05}
-     - 0x85
-     - 1
-     - 0x05
-
-Entry bits [63:0] go to ``lo`` and [127:64] to ``hi``.
-
-Instances
-=========
-
-The names below are the macro instances that the floorplan script finds by
-bank and half. Each bank half is an ``sram_128x64`` wrapper that holds one
-macro, ``u_macro``. Paths are given from the top. In the partition's own
-layout the replay macros' paths begin at ``u_replay``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 44 14 14 28
-
-   * - Macro instance
-     - Bank
-     - Half
-     - Placement
-   * - ``u_reader<n>/u_replay/u_bank0_lo/u_macro``
-     - 0
-     - lo
-     - west column, row 0
-   * - ``u_reader<n>/u_replay/u_bank0_hi/u_macro``
-     - 0
-     - hi
-     - east column, row 0
-   * - ``u_reader<n>/u_replay/u_bank1_lo/u_macro``
-     - 1
-     - lo
-     - west column, row 1
-   * - ``u_reader<n>/u_replay/u_bank1_hi/u_macro``
-     - 1
-     - hi
-     - east column, row 1
-   * - ``u_reader<n>/u_replay/u_bank2_lo/u_macro``
-     - 2
-     - lo
-     - west column, row 2
-   * - ``u_reader<n>/u_replay/u_bank2_hi/u_macro``
-     - 2
-     - hi
-     - east column, row 2
-   * - ``u_reader<n>/u_replay/u_bank3_lo/u_macro``
-     - 3
-     - lo
-     - west column, row 3
-   * - ``u_reader<n>/u_replay/u_bank3_hi/u_macro``
-     - 3
-     - hi
-     - east column, row 3
-   * - ``u_table/u_bank0_lo/u_macro``
-     - head 0
-     - lo
-     - north strip
-   * - ``u_table/u_bank0_hi/u_macro``
-     - head 0
-     - hi
-     - north strip
-   * - ``u_table/u_bank1_lo/u_macro``
-     - head 1
-     - lo
-     - north strip
-   * - ``u_table/u_bank1_hi/u_macro``
-     - head 1
-     - hi
-     - north strip
-
-Rows in a partition count from the south, and the west column is mirrored so
-that its pins face inward.
+Word 0x0D7 of reader 2's buffer is binary 0_1101_0111. It was row 0x6B of
+the old macro 1. It is now row 0x35 of bank 3, with bits [63:0] in
+``u_reader2/u_replay/u_bank3_lo/u_macro`` and bits [127:64] in
+``u_reader2/u_replay/u_bank3_hi/u_macro``. The next word, 0x0D8, was row
+0x6C of the old macro 0 and is now row 0x36 of bank 0, so a replay that
+starts in word 0x0D7 reads both words in the same cycle, as before.

@@ -2,179 +2,410 @@
 Integration notes
 =================
 
-Granadilla-TR is delivered as one hard block, ``tr_top``, with its four
-``tr_reader`` partitions inside. It is a 1.4:1 outline of 265.248 x 189.54 um,
-long side east-west, with the front end on the south edge, the detector links
-and AXI4-Lite on the north edge, and the buffer manager's pass-through entering
-at the west and leaving at the east. This page lists what the SoC must provide
-at the block's pins and what it gets back. Ports and registers are in the
-interface specification.
+Granadilla-TR is handed to chip integration as one hard block, ``tr_top``. It
+holds the four ``tr_reader`` partitions, the parameter table, the AXI4-Lite
+slave and the buffer manager's pass-through, and its views come with those of
+the partition. What each port and register does is in the interface
+specification. The figures below come from run 010, the last sign-off runs of
+both levels. Each table names its run, so that a later run replaces the
+figures in place.
+
+Outline and pins
+================
+
+.. list-table:: Outlines, run 010
+   :header-rows: 1
+   :widths: 14 22 18 46
+
+   * - Level
+     - Size (um)
+     - Die area (um²)
+     - Orientation
+   * - ``tr_top``
+     - 265.248 x 189.54
+     - 50,275.1
+     - R0 in the SoC, long side east-west, front end to the south
+   * - ``tr_reader``
+     - 60.912 x 161.19
+     - 9,818.4
+     - R0, four times in ``tr_top`` at y = 2.16 um and x = 4.32, 69.552,
+       134.784 and 200.016 um
+
+Core and die coincide at both levels.
+
+.. list-table:: Pin sides of tr_top
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Ports
+   * - south
+     - ``clk_core``, ``rst_core_n``, ``fe_s<n>_sample``, ``fe_s<n>_gate``,
+       ``scan_en``, ``scan_in``
+   * - north
+     - ``dl_s<n>_data``, ``dl_s<n>_valid``, ``dl_s<n>_ready``,
+       ``dl_s<n>_replay``, ``s_axi_*``, ``clk_cfg``, ``rst_cfg_n``,
+       ``scan_out``
+   * - west
+     - ``clk_buf``, ``rst_buf_n``, ``bm_in_data``, ``bm_in_valid``
+   * - east
+     - ``bm_out_data``, ``bm_out_valid``
+
+Each stream's front-end and link pins stand over its own partition, and the
+shared pins lie near the middle of their edge. The bus pins reach only as far
+north and south as the partitions, so that the bus crosses them and not the
+strips. The partition has pins on its south edge (``clk_core``, ``rst_n``,
+``fe_*``, ``scan_en``, ``scan_in``) and its north edge (``dl_*``, ``prm_*``,
+``st_*``, ``scan_out``) only.
+
+Every pin's place is fixed in a committed pin order file for each level,
+``flow/tr_top.pin_order.csv`` and ``flow/tr_reader.pin_order.csv``. Each has
+one row a pin, with the columns ``pin``, ``edge``, ``order``, ``layer``,
+``x_um``, ``y_um``, ``width_um`` and ``height_um``. The pin placement scripts
+read these files, so a change that integration asks for is made in the file
+and the layout follows it at the next build. Both files are delivered with the
+views.
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 72
+   :widths: 12 10 22 56
 
    * - Clock
+     - Edge
      - Frequency
-     - What the SoC provides
-   * - clk_core
-     - 1.45 GHz
-     - from the front end, at the south edge
-   * - clk_cfg
-     - 725 MHz
-     - clk_core divided by two in the SoC's clock controller, with its rising
-       edges aligned to rising edges of clk_core at the block's pins. The
-       AXI4-Lite ports must be driven and sampled on this clock at the
-       boundary.
-   * - clk_buf
-     - 1.0 GHz
-     - asynchronous to the others, at the west edge
+     - Source
+   * - ``clk_core``
+     - south
+     - 1.45 GHz (689.65 ps)
+     - the front end
+   * - ``clk_cfg``
+     - north
+     - 725 MHz (1379.3 ps)
+     - ``clk_core`` divided by two in the SoC's clock controller, rising
+       edges aligned with rising edges of ``clk_core`` at the pins
+   * - ``clk_buf``
+     - west
+     - 1.0 GHz (1000 ps)
+     - asynchronous to the other two, used by the pass-through only
 
-The paths between clk_cfg and clk_core are timed as synchronous, with clk_cfg
-generated from clk_core and no offset at the pins. Any skew between the two
-pins adds to the setup and hold of those paths, so it must stay within the
-uncertainty that the block is signed off with (20 ps on clk_core, 40 ps on
-clk_cfg). Which clk_core edge is aligned does not matter, because every
-crossing inside the block is a level or a held toggle.
+The constraints declare ``clk_cfg`` on its own pin with its rising edge at
+the same instant as that of ``clk_core``, and the paths between the two
+domains are timed as ordinary synchronous paths without synchronizers. The
+block keeps no margin of its own for skew between the two pins. Any such skew
+comes out of the clock uncertainty that every path carries (setup 20 ps on
+``clk_core`` and 40 ps on ``clk_cfg``, hold 8 ps on every clock), so the
+SoC's tree must align the two pins' rising edges within it. Either
+``clk_core`` edge may be the aligned one, because every transfer between the
+domains is a level or a toggle held until it is acknowledged. Inside, the
+top's tree brings the ``clk_cfg`` registers to the mean latency of the
+``clk_core`` port registers. In run 010 the AXI4-Lite port registers and the
+partitions' port registers were 10.5 ps apart at the slow corner.
 
-The top's tree brings the partitions' port registers, its own clk_core
-registers and its clk_cfg registers to one mean latency from the clock pins,
-234 ps at the slow corner and 145 ps at the fast corner (run 010, written with
-the top's timing views as ``tr_top_CORNER.latency``). The SoC's clock tree
-should treat the block's clk_core and clk_cfg pins as sinks with that
-insertion delay.
+The Liberty views are written by the timer from the routed layout and its
+parasitics, with propagated clocks. Every arc in them, clock to output as
+well as the setup and hold of every input, therefore already includes the
+insertion delay inside the block. Each clock pin also carries that insertion delay as
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables, which give the
+SoC's clock tree builder the latency to balance the pin against.
 
-In scan shift the tester drives all three clock ports at 5 ns (200 MHz) with
-``scan_en`` at 1. The block has 36 chains, eight per partition and four at
-the top, and every chain inverts.
+.. list-table:: Insertion delay at the clock pins, run 010 (Liberty clock tree path, least to greatest, rising edge at 20 ps input transition)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level and clock
+     - Slow (ps)
+     - Typical (ps)
+     - Fast (ps)
+   * - ``tr_top`` ``clk_core``
+     - 325.9 to 391.0
+     - 247.5 to 293.1
+     - 203.4 to 238.0
+   * - ``tr_top`` ``clk_cfg``
+     - 359.5 to 372.2
+     - 267.2 to 276.7
+     - 211.8 to 219.6
+   * - ``tr_top`` ``clk_buf``
+     - 210.7 to 222.2
+     - 161.0 to 172.2
+     - 132.2 to 142.9
+   * - ``tr_reader`` ``clk_core``
+     - 209.4 to 255.7
+     - 160.2 to 193.3
+     - 130.8 to 158.1
+
+Each level also has a ``.latency`` file for every corner, which gives the
+mean latency from the clock pins to the registers behind the level's
+functional ports. For the partition that is its ``clk_core`` port registers.
+The top's ``fe_`` and ``dl_`` ports go straight to the partitions, whose
+registers its file does not see, so the top's figure is a mean over its AXI4-Lite
+registers on ``clk_cfg`` and its pass-through stages on ``clk_buf`` together.
+For a single clock of the top, the Liberty figures above apply.
+
+.. list-table:: Mean latency to the port registers, run 010 (``.latency`` files)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - File
+     - Slow (ps)
+     - Typical (ps)
+     - Fast (ps)
+   * - ``tr_reader_<corner>.latency``
+     - 229.9
+     - 174.2
+     - 142.7
+   * - ``tr_top_<corner>.latency``
+     - 234.1
+     - 177.6
+     - 145.1
 
 Resets
 ======
 
-``rst_core_n``, ``rst_cfg_n`` and ``rst_buf_n`` are active low and may be
-asserted and released at any time, each alone or together. The block
-synchronizes each of them itself. Because every flop inside has a synchronous
-reset, the reset's own clock must run while it is asserted, and the reset must
-stay low for at least two cycles of that clock.
-
-A core reset drops ``dl_s<n>_valid`` without a handshake, so the downstream
-detector must treat a beat that was waiting as lost. It also returns the
-partitions to their default parameters, so firmware writes ZONE_H0 and
-ZONE_H1 again after it. The parameter table keeps its contents through every
-reset, as long as the block is powered. A cfg reset leaves the streams
-running.
-
-Detector link
-=============
-
-The downstream detector must keep two rules on each ``dl_s<n>_ready``:
-
-* it is low for at most 24 consecutive clk_core cycles, and
-* after it has been low, it stays high until ``dl_s<n>_valid`` falls.
-
-Within these rules no beat is lost at any LANES from 2 to 5. A stall beyond
-them drops whole beats at the FIFO input, which the stream's status register
-shows as an overflow bit and a count. ``dl_s<n>_replay`` is a request in every
-cycle in which it is high.
-
-The front end delivers a sample set in every cycle and is never stalled.
-
-Port budgets
-============
-
-The external delays are the SoC's share of a cycle at the block's pins. The
-block's budget is what is left inside, after 20 ps of setup uncertainty on
-clk_core, 40 ps on clk_cfg and 30 ps on clk_buf. The partition budgets are
-set in the partitions' own constraints and leave about 35 ps for the top's
-wires and buffers on each side.
+``rst_core_n``, ``rst_cfg_n`` and ``rst_buf_n`` are asynchronous and active
+low at their pins, and each may be asserted and released at any time, alone
+or with the others. The top synchronizes each one once, with two flops on its
+own clock. The flops behind the synchronizer reset synchronously, so the clock
+must run while its reset is asserted, and the reset must stay low across at
+least two rising edges of that clock to be seen for certain.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 14 18 42
+   :widths: 13 33 32 22
+
+   * - Reset alone
+     - What it does
+     - Ports meanwhile
+     - First transfer after release
+   * - ``rst_core_n``
+     - Resets the partitions, the table controller and the status. The
+       partitions return to their default parameters, so firmware writes
+       ZONE_H0 and ZONE_H1 again. The table and the AXI registers keep
+       their contents.
+     - ``fe_s<n>_*``, ``dl_s<n>_ready`` and ``dl_s<n>_replay`` ignored.
+       ``dl_s<n>_valid`` low, and a beat that was waiting is lost. Core
+       commands over AXI answer SLVERR.
+     - ``clk_core`` cycle 4
+   * - ``rst_cfg_n``
+     - Clears the AXI registers. The partitions and the table run on.
+     - Every ``s_axi_*ready`` low, ``s_axi_bvalid`` and ``s_axi_rvalid``
+       low.
+     - AXI readies rise at ``clk_cfg`` edge 3
+   * - ``rst_buf_n``
+     - Clears the valid bits of both pass-through stages.
+     - ``bm_in_valid`` ignored, ``bm_out_valid`` low. ``bm_out_data`` is
+       not reset.
+     - ``bm_in_valid`` of ``clk_buf`` cycle 2
+
+Cycles and edges count from the first rising edge of the domain's clock after
+the pin rises. A core reset takes effect at edge 5 after ``rst_core_n`` falls,
+in the same cycle at all four partitions and at the top's core logic. The
+interface specification, section Resets, gives the full behaviour.
+
+Port timing
+===========
+
+The external delays below are the SoC's share of a cycle at the pins of
+``tr_top``, and they are the same in both modes. They count from the mean
+clock arrival at the block's registers, not from the clock pins, so they hold
+once the SoC's tree brings its own registers to the insertion delays above.
+Every minimum external delay is 0. Every input was timed as driven by a
+``BUFx2_ASAP7_75t_R`` and every output into 4 fF. The block's own part is the
+period less the external delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 26 26
 
    * - Ports
      - Clock
      - External delay
-     - Block budget
-   * - ``fe_s<n>_*``
+     - Inside the block
+   * - ``fe_s<n>_sample``, ``fe_s<n>_gate``
      - clk_core
      - 345 ps in
-     - 325 ps from the pin to the partition's input register. At the
-       partition's pins, 380 ps input delay.
+     - 324.65 ps
    * - ``dl_s<n>_data``, ``dl_s<n>_valid``
      - clk_core
      - 275 ps out
-     - 395 ps from the partition's output register to the pin. At the
-       partition's pins, 310 ps output delay.
+     - 394.65 ps
    * - ``dl_s<n>_ready``, ``dl_s<n>_replay``
      - clk_core
      - 275 ps in
-     - 395 ps to the first register. At the partition's pins, 310 ps input
-       delay. The requirements give only the link's output delay, so the
-       return signals are held to the same figure.
-   * - ``prm_*``, ``st_*``, ``rst_n`` (partition, inside the top)
-     - clk_core
-     - 
-     - 300 ps input and output delay at the partition's pins
+     - 394.65 ps
    * - ``s_axi_*``
      - clk_cfg
      - 620 ps in and out
-     - about 719 ps from the pin to the first register and from the last
-       register to the pin
+     - 719.3 ps
    * - ``bm_in_*``, ``bm_out_*``
      - clk_buf
      - 400 ps in and out
-     - 570 ps from each pin to its stage, and 970 ps between the two stages
-       across the die
+     - 570 ps
+   * - ``scan_in``, ``scan_out``
+     - the chain's
+     - 345 ps in, 275 ps out
+     -
+
+The requirements give the detector links an output delay only, so their
+returns (``dl_s<n>_ready`` and ``dl_s<n>_replay``) are held to the same
+275 ps. The reset pins have no input delay. Each is bounded to one period of
+its clock from the pin to its synchronizer's first flop, with clock latency
+left out and no hold check.
+
+The downstream detector may hold ``dl_s<n>_ready`` low for at most 24
+consecutive cycles, and after it has been low it must keep it high until
+``dl_s<n>_valid`` falls. Within these two rules no beat is lost at any LANES
+from 2 to 5. The front end is never stalled.
+
+Pass-through
+============
+
+The buffer manager's 288 data bits and valid cross the block from west to
+east on ``clk_buf`` through exactly two register stages, stage 1 in the west
+column and stage 2 in the east column. Data at ``bm_in_*`` in ``clk_buf``
+cycle c is at ``bm_out_*`` in cycle c + 2. There is no backpressure, and only
+the valid bits have a reset. The SoC has 400 ps at each edge, in and out. That
+leaves the block 570 ps from each pin to its stage and 970 ps between the two
+stages across the die, after 30 ps of setup uncertainty.
 
 Power
 =====
 
-The block takes its supplies on M9, where its LEF gives the M9 straps of VDD
-and VSS as supply pins, with an M8 and M9 mesh below, and uses M1 to M7 for
-signals. It is checked with the SoC's grid standing in as groups of feed
-points, one group every 40 um in each direction spread along 16 um of an M9
-strap, so the SoC's grid must provide via arrays at least that dense. The
-block's static IR drop stays within 2.5% per rail, 0.7% in the partitions and
-1.8% in the top, at 1.5 mW per SRAM macro. The drop of the SoC's own grid
-comes on top.
+The block takes its supplies on M9. VDD and VSS are straps 2 um wide that run
+north to south over the whole die, each net at a 10 um pitch with the two nets
+5 um apart, and the top's LEF gives these straps as its supply pins. The
+partition's supply pins are its M5 straps, which the top's grid reaches
+through M6 and M7.
 
-Hand-off views
-==============
+The drop was analysed with ideal supplies at the feed points that
+``signoff/tr_top.power.toml`` lists, which stand for the via arrays of the
+SoC's grid. They form groups of five points spread over 16 um of one strap, a
+group every 40 um in each direction. The VDD groups stand on the straps at
+x = 10, 50, 90, 130, 170, 210 and 250 um, the VSS groups on those at x = 5,
+45, 85, 125, 165, 205 and 245 um, and both are centred at y = 20, 60, 100, 140
+and 180 um, which makes 175 points for each net. The SoC's via arrays must
+land on these places, at least as densely, or the drop must be analysed again
+with the SoC's own feed points.
 
-The Makefile builds the views of both levels, ``tr_top`` and ``tr_reader``,
-from a clean checkout.
+The requirements give the block 2.5% static drop per rail from the feed
+points down. Because the drops of the two levels add, 0.7% of it is the
+partition's and 1.8% the top's. The drop of the SoC's grid above the feed
+points is outside these figures, and it must fit in what the SoC's own
+budget leaves beyond the block's 2.5%.
+
+.. list-table:: Power and drop, run 010 (workload, typical corner at 0.70 V)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``tr_reader``, each
+     - ``tr_top``, whole block
+   * - power
+     - 67.5 mW
+     - 297.0 mW
+   * - current per rail
+     - 96 mA
+     - 424 mA
+   * - drop limit per rail
+     - 0.7%
+     - 1.8%
+   * - VDD drop
+     - 0.39%
+     - 1.25% (8.75 mV)
+   * - VSS drop
+     - 0.53%
+     - 1.07%
+
+The power rests on 1.5 mW for every SRAM macro, and the top's analysis draws
+each partition as the 67.0 mW that the partition's run 006 measured, so power,
+current and drop are estimates.
+
+SRAM macros
+===========
+
+The 36 SRAM macros (``fakeram7_128x64``, eight in each partition and four in
+the top) have only a typical timing view in the kit, which serves every
+corner. The constraints derate them by 10%, early and late, in place of the
+5% that every other cell gets. Every figure that rests on them is therefore
+an estimate, namely the timing of the paths through the macros and the power
+and drop above. The bank map gives the macros' instances and how the old
+banks map onto them.
+
+Scan
+====
+
+The block has full scan with 36 chains, and no chain mixes clocks. In shift
+the tester drives all three clock pins at 5 ns (200 MHz) with ``scan_en``
+high. ``scan_en`` is also the test enable of every clock gate and has its own
+buffer tree. The constraints hold it at 1 in shift and at 0 in functional
+mode, so its change between shift and capture is not timed inside the block.
+ASAP7's scan flop has only an inverted output (QN), so the chains invert. The
+scan chain file gives every chain's clock, length and flops in shift order.
+
+.. list-table:: Scan chains, run 010
+   :header-rows: 1
+   :widths: 24 30 20 26
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Chains
+     - Clock
+     - Flops
+   * - 8n to 8n + 7
+     - chains 0 to 7 of ``u_reader<n>``
+     - clk_core
+     - 671 each
+   * - 32 and 33
+     - top
+     - clk_core
+     - 257 and 258
+   * - 34
+     - top
+     - clk_cfg
+     - 401
+   * - 35
+     - top
+     - clk_buf
+     - 580
+
+Views
+=====
+
+``make handoff`` builds the views of both levels into ``build/handoff``, one
+folder a level, with a manifest that gives the size and checksum of every
+file, and then reads every view back to check it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 16 84
 
    * - View
      - Contents
    * - GDS
-     - layout of each level, the top with the partitions merged in
+     - the routed layout, with its top cell named after the level. The top's
+       GDS has the partitions merged in.
    * - LEF
-     - abstract of each level, pins and obstructions
+     - outline, signal pins, and supply pins on M5 only for the partition and
+       on M9 only for the top. Everything else is obstruction.
    * - Liberty
-     - timing abstract of each level, at the slow, typical and fast corners
-   * - netlist
-     - routed gate-level Verilog of each level
-   * - SPEF
-     - extracted parasitics of each level
-   * - SDC
-     - constraints of each level, per mode (``func``, ``shift``)
-   * - DEF
-     - routed design of each level, with the placement of every pin
+     - timing view of each level at slow (SS, 0.63 V, 100 C), typical (TT,
+       0.70 V, 25 C) and fast (FF, 0.77 V, 0 C)
    * - latency
-     - mean clock latency to the port registers of each level, per corner
+     - mean latency to the port registers, per corner
+   * - netlist
+     - routed gate-level Verilog. The partition's is flat, and the top's
+       holds ``tr_reader`` as a cell in ``u_reader0`` to ``u_reader3``.
+   * - SPEF
+     - parasitics of each level's own nets. The ASAP7 platform has one set
+       of extraction rules, so one SPEF serves every corner.
+   * - SDC
+     - one file per mode (``func``, ``shift``), written by the timer after the
+       clock tree with every reference resolved
+   * - pin order
+     - ``flow/tr_top.pin_order.csv`` and ``flow/tr_reader.pin_order.csv``
    * - scan chains
-     - the flops of every chain of each level, in shift order
+     - every chain of each level with its clock, length and flops in shift
+       order
    * - bank map
-     - the map from the old 256x128 banks to the new 128x64 banks
-
-The SRAM macros are modelled with the kit's typical view only, so timing
-figures that rest on them, including those in the Liberty views, are
-estimates.
+     - the old SRAM banks against the new macros
