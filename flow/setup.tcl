@@ -102,18 +102,23 @@ proc instances_of {master_name} {
   return [lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }]
 }
 
-# Pins on one edge of the level's pin order
-proc pin_order_edge {edge} {
-  set channel [open $::flow_dir/$::level.pin_order.csv]
-  set names {}
+# Edge of every pin in a level's pin order
+proc pin_order_edges {{level ""}} {
+  set channel [open $::flow_dir/[expr {$level eq "" ? $::level : $level}].pin_order.csv]
+  set edges {}
   foreach line [split [read $channel] \n] {
-    lassign [split $line ,] name side
-    if {$side eq $edge} {
-      lappend names $name
+    lassign [split $line ,] name edge
+    if {$edge in {north south east west}} {
+      dict set edges $name $edge
     }
   }
   close $channel
-  return $names
+  return $edges
+}
+
+# Pins on one edge of the level's pin order
+proc pin_order_edge {edge} {
+  return [dict keys [dict filter [pin_order_edges] value $edge]]
 }
 
 # Buffers and inverters between a pin and its first register, either way
