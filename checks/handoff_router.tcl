@@ -254,9 +254,10 @@ if {$step eq "views"} {
         if {$pin eq "" || [string match "Found *" $pin]} {
           continue
         }
+        # A port's net carries its name; the timer takes no port in -of_objects.
         set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
         if {$net eq ""} {
-          set net [get_nets -quiet -of_objects [get_ports -quiet $pin]]
+          set net [get_nets -quiet $pin]
         }
         set loaded [expr {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}]
         puts $report "unannotated $pin [expr {$loaded ? {loaded} : {unloaded}}]"

@@ -37,7 +37,9 @@ check-handoff-sdc:
 	  --work $(LAYOUT_DIR)/checks/timing_readback --levels $(LAYOUT_LEVELS) --modes $(HANDOFF_SDC_MODES) \
 	  --corners $(HANDOFF_SDC_CORNERS) --sta "$(HANDOFF_SDC_STA)" --jobs $(HANDOFF_SDC_JOBS)
 
-# The read-back on damaged copies
+# The read-back on damaged copies, and the hand-off script on constraints that it must refuse
 test-handoff-sdc:
 	@BUILD=$(LAYOUT_DIR) PYTHON=$(PYTHON) HANDOFF_SDC_STA="$(HANDOFF_SDC_STA)" SRAM_LIB="$(LAYOUT_SRAM_LIB)" \
 	  sh tests/faults/handoff_sdc_reference.sh
+	@BUILD=$(LAYOUT_DIR) PYTHON=$(PYTHON) HANDOFF_SDC_STA="$(HANDOFF_SDC_STA)" SRAM_LIB="$(LAYOUT_SRAM_LIB)" \
+	  HANDOFF_SDC_SESSION='$(call layout_env,$(LAYOUT_PARTITION)) $(PNR_CMD)' sh tests/faults/handoff_sdc_shift.sh

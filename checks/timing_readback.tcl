@@ -119,6 +119,31 @@ if {$unannotated} {
 # The timer's setup check also lists the asynchronous reset ports and their first stages,
 # which only set_max_delay bounds. An item counts as constrained when a path from or to
 # it is timed.
+# An input port without a delay also counts when every pin that it drives through buffers
+# and inverters is constant. A test enable is held so on its pins, rather than on its port,
+# where holding the port would stop the clock gates in a stock OpenSTA session.
+proc held_ends {port} {
+  set ends {}
+  set nets [get_nets -quiet [get_full_name $port]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set inst [get_cells -of_objects $pin]
+        if {[get_property $inst is_buffer] || [get_property $inst is_inverter]} {
+          lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+        } elseif {[sta::pin_sim_logic_value $pin] in {0 1}} {
+          lappend ends $pin
+        } else {
+          return 0
+        }
+      }
+    }
+    set nets $next
+  }
+  return [llength $ends]
+}
+
 with_output_to_variable text {check_setup -verbose}
 set kind ""
 set open {}
@@ -138,6 +163,13 @@ foreach line [split $text \n] {
   if {$object ne ""} {
     set side [expr {[string match *endpoint* $kind] ? "-to" : "-from"}]
     set paths [find_timing_paths $side $object -path_delay max]
+  }
+  if {![llength $paths] && $object ne "" && [string match "input port*missing set_input_delay" $kind]} {
+    set ends [held_ends $object]
+    if {$ends} {
+      puts "timing_readback: $name needs no input delay, all $ends pins that it drives are constant"
+      continue
+    }
   }
   if {![llength $paths]} {
     dict lappend open $kind $name
