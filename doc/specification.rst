@@ -1214,7 +1214,12 @@ partition origins are at x = 4.32, 69.552, 134.784 and 200.016 um.
 The four partitions stand in one row from the south strip to the north strip,
 so samples enter at their south edges and links leave at their north edges.
 W and E are the top's columns for the two pass-through stages, and c are the
-channels for the bus's repeaters and the clock trunks.
+channels for the bus's repeaters and the clock trunks. Soft blockages keep the
+strips' logic out of the channels in global placement, and the top's cells on
+a reader pin's net are fenced into the strip that the pin faces: the driver of
+a reader input, or the loads of a reader output. Without them the placer had
+moved status registers 40 um down a channel and one into the south strip, away
+from the reader's north pins that they serve.
 
 .. figure:: images/tr_top_density.png
    :width: 600
@@ -1316,12 +1321,12 @@ holds them to that margin.
      - Span
      - Start and end
    * - macro clock to read register
-     - 156.4 ps
-     - 78.2 um
-     - 73.0 um
-     - bank 3 (lo) ``rd_out[23]`` to ``current_q[23]``
+     - 160.6 ps
+     - 86.1 um
+     - 80.5 um
+     - bank 3 (lo) ``rd_out[3]`` to ``current_q[3]``
    * - reader to window
-     - 73.6 ps
+     - 78.4 ps
      - 139.8 um
      - 53.5 um
      - ``pointer_q[0]`` to ``win_q[60]``
