@@ -29,7 +29,7 @@ help:
 	@echo "make route              both levels through routing to GDS"
 	@echo "make checks             the own checks: scan shift, four-state, flat timing, targets"
 	@echo "make handoff            every hand-off view of both levels in $(BUILD)/handoff, with a manifest, read back"
-	@echo "make signoff            both levels to GDS, the whole sign-off of each, then the own checks"
+	@echo "make signoff            both levels to GDS, the whole sign-off of each, the own checks and the hand-off"
 	@echo "make ir-flat            the top's static drop with the partitions flat, beside the abstract model"
 	@echo "make ci                 every CI step"
 	@echo "Stages are redone when the content of their inputs changes; see $(BUILD)/LEVEL/*.inputs."
@@ -149,13 +149,16 @@ include checks/handoff.mk
 -include flow/ir_flat.mk
 
 # Whole sign-off of both levels from what make builds, the partition first, since the
-# top's levels check reads the partition's run; then the own checks. This is the
-# release run: SIGNOFF_FLAGS=--record renews runs/signoff.csv from it.
+# top's levels check reads the partition's run; then the own checks, and the hand-off
+# with its constraints read back against sign-off's slack. This is the release run:
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from it.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 
 signoff: signoff-tr_top
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory check-handoff-sdc
 
 signoff-tr_reader: route-tr_reader
 	$(SIGNOFF) run signoff/tr_reader.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -37,6 +37,7 @@ STEPS = [
     ("equiv-tr_top", "make equiv-tr_top", ["layout-tr_top"]),
     ("own-checks", "make checks", ["route-tr_top"]),
     ("own-checks-faults", "make test-checks", ["route-tr_top"]),
+    ("handoff", "make handoff", ["route-tr_top"]),
 ]
 
 
