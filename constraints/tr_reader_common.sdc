@@ -21,16 +21,19 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
 # Port budgets
 # Each budget is the time from the partition's pin to its register (or back), so the delay
 # outside is the functional period less the budget:
-#   front end and scan_in     380 ps  ->  689.65 - 380 = 309.65 ps
-#   links and scan_out        310 ps  ->  689.65 - 310 = 379.65 ps
-#   parameters, status, reset 300 ps  ->  689.65 - 300 = 389.65 ps
+#   front end and scan_in     319.65 ps  ->  689.65 - 319.65 = 370 ps
+#   links and scan_out        310 ps     ->  689.65 - 310 = 379.65 ps
+#   parameters, status, reset 300 ps     ->  689.65 - 300 = 389.65 ps
+# The front end's 370 ps are the SoC's 345 ps at the top's pins and 25 ps for the top's
+# port buffer and wire across the south strip. The links leave the top 104.65 ps for the
+# north strip beyond the SoC's 275 ps.
 # The logic outside is the same in shift, so the delays stay as they are at 5 ns.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
 # Front end
 set front_end [get_ports {fe_sample* fe_gate}]
-set_input_delay {*}$outside -max 309.65 $front_end
+set_input_delay {*}$outside -max 370 $front_end
 set_input_delay {*}$outside -min 0 $front_end
 
 # Detector link
@@ -51,7 +54,7 @@ set_output_delay {*}$outside -min 0 $status_out
 
 # Scan chains
 # scan_in enters on the south edge beside the front end, scan_out leaves on the north edge beside the links.
-set_input_delay {*}$outside -max 309.65 [get_ports scan_in*]
+set_input_delay {*}$outside -max 370 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 379.65 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -6,7 +6,9 @@ The plan was reviewed before any design work, against the requirements alone,
 for faults that a concrete case could show: ordinary operation, limits, errors
 and mode changes, and the budgets. DR1 to DR14 are the findings of that review.
 The plan was then fixed, and the changed plan was reviewed in the same way,
-which gave DR15 to DR19. Each row names the bench run or the flow run that
+which gave DR15 to DR19. The changes of run 014 (the replay rule, the pin order
+files, the abstracts, the extraction and the hand-off constraints) were
+reviewed once more, which gave DR20 and DR21. Each row names the bench run or the flow run that
 covers the case. A case is one of the reference model's cases, which the
 bench replays in its case run of the group given.
 
@@ -247,6 +249,28 @@ bench replays in its case run of the group given.
        rising one, two and three cycles into a load and just after it; top
        bench, run test=axi, the gates of all four streams rising 0 to 15
        cycles after a zone write that follows a complete load still waiting
+
+   * - DR20
+     - The partition took its front end and ``scan_in`` at 309.65 ps after
+       its clock, while the SoC alone takes 345 ps at the top's pins. A
+       pin-to-register path of 340 ps passes the partition's sign-off with
+       20 ps to spare and misses at the top by 15 ps before any top wire.
+       The built path is about 195 ps, so nothing fails today.
+     - serious
+     - The partition's front end and ``scan_in`` are constrained at 370 ps
+       outside its pins (the SoC's 345 ps and 25 ps for the top's port
+       buffer and south strip wire). The links already left the top
+       104.65 ps.
+     - sign-off of both levels, run 015 (the partition's port budgets in
+       its sdc check), flat timing of the top
+   * - DR21
+     - The integration notes said that everything in the top's LEF but its
+       pins is obstruction, while the abstract leaves M9 open between the
+       supply straps.
+     - minor
+     - The notes state which layers are blocked and that M9 is open between
+       the straps.
+     - hand-off check, obstruction item
 
 For DR15 the design differs from one obvious fix, which is to hold a further
 zone load until the pending set has been activated. A held load would need a

@@ -254,6 +254,13 @@ returns (``dl_s<n>_ready`` and ``dl_s<n>_replay``) are held to the same
 its clock from the pin to its synchronizer's first flop, with clock latency
 left out and no hold check.
 
+Inside the block the part of each path is split between the levels. The
+partition's own constraints take 370 ps for the front end and ``scan_in``
+outside its pins, which leaves it 299.65 ps of the 324.65 ps and the top
+25 ps for its port buffer and the wire across the south strip. For the links
+they take 379.65 ps, which leaves the partition 290 ps and the top 104.65 ps
+for the north strip.
+
 The downstream detector may hold ``dl_s<n>_ready`` low for at most 24
 consecutive cycles, and after it has been low it must keep it high until
 ``dl_s<n>_valid`` falls. Within these two rules no beat is lost at any LANES
@@ -387,7 +394,10 @@ file, and then reads every view back to check it.
        GDS has the partitions merged in.
    * - LEF
      - outline, signal pins, and supply pins on M5 only for the partition and
-       on M9 only for the top. Everything else is obstruction.
+       on M9 only for the top. Every layer up to the level's own top layer
+       (M5 for the partition, M8 for the top) is obstruction over the whole
+       outline. The top's M9 holds nothing but its supply straps and is left
+       open between them.
    * - Liberty
      - timing view of each level at slow (SS, 0.63 V, 100 C), typical (TT,
        0.70 V, 25 C) and fast (FF, 0.77 V, 0 C)

@@ -34,12 +34,12 @@ driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "fe_*"
-input_ns = [0.0, 0.30965]
+input_ns = [0.0, 0.370]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 0.30965]
+input_ns = [0.0, 0.370]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
