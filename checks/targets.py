@@ -26,7 +26,7 @@ SKEW_FLOOR_PS = 30.0
 RELATED = ("clk_core", "clk_cfg")
 # Each stage of the replay read path keeps a tenth of the period at the slow corner.
 REPLAY_SLACK_SHARE = 0.10
-REPLAY_STAGES = ("macro to read register", "reader to window")
+REPLAY_STAGES = ("macro to read register", "replay unit to window")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 

@@ -1325,7 +1325,7 @@ holds them to that margin.
      - 86.1 um
      - 80.5 um
      - bank 3 (lo) ``rd_out[3]`` to ``current_q[3]``
-   * - reader to window
+   * - replay unit to window
      - 78.4 ps
      - 139.8 um
      - 53.5 um
@@ -1333,9 +1333,11 @@ holds them to that margin.
 
 The figures are those of run 014. The wire is the routed length of every net
 along the path, and the span the distance between its first and last cell. The
-first stage starts at the northernmost bank and still keeps more than twice the
-margin. The second stage is the tighter one, and its length comes from the
-unpacker's select across the window rather than from the macros' position.
+second stage starts at every register of the replay unit, its control among
+them. The first stage starts at the northernmost bank and still keeps more than
+twice the margin. The second stage is the tighter one, and its length comes
+from the unpacker's select across the window rather than from the macros'
+position.
 
 .. list-table::
    :header-rows: 1

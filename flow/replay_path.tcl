@@ -1,6 +1,7 @@
 # Replay read path of the routed partition at the slow corner
 # Two stages carry a replayed sample from the macros to the interpolators: the macro
 # read into the read register, and the unpacker and live/replay select into the window.
+# The second starts at every register of the replay unit, its control among them.
 
 source [file join [file dirname [info script]] setup.tcl]
 open_stage final.odb slow
@@ -11,6 +12,7 @@ read_spef $results/final.spef
 set block [ord::get_db_block]
 set macros [get_cells -hierarchical -filter "ref_name == $sram_master"]
 set read_registers [get_cells -hierarchical u_replay.u_reader.*_q*]
+set replay_cells [get_cells -hierarchical u_replay.*]
 set window_registers [get_cells -hierarchical u_window.win_q*]
 
 # Routed length of the nets along a path, in um
@@ -51,7 +53,7 @@ puts $file "# Replay read path of $level at the slow corner, from final.odb and 
 puts $file [format "%-26s %9s %9s %9s  %s" stage "slack ps" "wire um" "span um" "start -> end"]
 foreach {stage from to} [list \
   "macro to read register" [get_pins -of_objects $macros -filter "name == clk"] [get_pins -of_objects $read_registers -filter "name == D"] \
-  "reader to window" [get_pins -of_objects $read_registers -filter "name == CLK"] [get_pins -of_objects $window_registers -filter "name == D"]] {
+  "replay unit to window" [get_pins -of_objects $replay_cells -filter "name == CLK"] [get_pins -of_objects $window_registers -filter "name == D"]] {
   set path [lindex [find_timing_paths -from $from -to $to -path_delay max] 0]
   if {$path eq ""} {
     error "no path for $stage"

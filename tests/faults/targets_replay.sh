@@ -37,7 +37,7 @@ PY
 
 output=$($python checks/targets.py --build "$work" --reports "$build/checks")
 row=$(echo "$output" | grep "^replay read path, macro to read register")
-if echo "$row" | grep -q "FAIL$" && ! echo "$output" | grep "^replay read path, reader" | grep -q "FAIL$"; then
+if echo "$row" | grep -q "FAIL$" && ! echo "$output" | grep "^replay read path, replay unit" | grep -q "FAIL$"; then
     echo "$row"
     echo "targets_replay: PASS, the short slack failed the check"
 else
