@@ -1,6 +1,7 @@
 # Placement with the chains stitched: repair, legal placement and placed timing
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/strips.tcl
 open_stage 6_scan_stitch.odb
 set_dont_use $dont_use
 
@@ -10,6 +11,12 @@ if {$timing_driven} {
   lappend options -timing_driven
 }
 global_placement {*}$options
+
+# Strips and channels
+if {[info exists partition]} {
+  move_strip_cells
+  remove_channel_blockages
+}
 
 # Port buffers, slew, load and fanout
 buffer_ports

@@ -80,6 +80,10 @@ $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call 
 $(addprefix pin-order-,$(LAYOUT_LEVELS)): pin-order-%:
 	$(call layout_run,$*,pin_order,write_pin_order,PIN_ORDER_STAGE=3_pins.odb PIN_ORDER_FILE=flow/$*.pin_order.csv)
 
+# The placement stages share the top's strip and channel procedures.
+$(foreach level,$(LAYOUT_LEVELS),$(eval \
+  $(LAYOUT_DIR)/$(level)/5_global_place.odb $(LAYOUT_DIR)/$(level)/7_detail_place.odb: flow/strips.tcl))
+
 # The floorplan places the replay macros, and the top's reads the partition's views.
 $(LAYOUT_DIR)/tr_reader/1_floorplan.odb: flow/macros.tcl
 $(LAYOUT_DIR)/tr_top/1_floorplan.odb: flow/macros.tcl \

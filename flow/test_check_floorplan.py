@@ -58,7 +58,7 @@ def test_front_end_pin_on_north_edge_fails(placed):
     top = placed / "tr_top/placed.def"
     height = re.search(r"DIEAREA \( 0 0 \) \( \d+ (\d+) \)", top.read_text()).group(1)
     text = top.read_text()
-    top.write_text(re.sub(r"(- fe_s0_gate \+ NET fe_s0_gate [^;]*?\+ PLACED \( \d+ )\d+( \))",
+    top.write_text(re.sub(r"(- fe_s0_gate \+ NET fe_s0_gate [^;]*?\+ (?:PLACED|FIXED) \( \d+ )\d+( \))",
                           rf"\g<1>{height}\2", text, flags=re.S))
     result = run_check(placed)
     assert result.returncode == 1
