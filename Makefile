@@ -66,14 +66,16 @@ test-withdrawn:
 	@sh tests/faults/withdrawn_shape.sh
 
 # Synthesis
-# tr_reader is synthesized alone; the top keeps it as a black box and reads its
-# slow view once the partition's layout has written one.
+# tr_reader is synthesized alone; the top keeps it as a black box with the slow view
+# and abstract of the partition's routed layout, which are built first. Taken only if
+# they existed when make started, a clean build synthesized the top without them and
+# laid out another netlist than the next call did.
 design_list = $(shell $(PYTHON) scripts/design_files.py designs/$(1).json $(2))
 READER_VIEWS := $(BUILD)/tr_reader/abstract
 SYNTH_BLACKBOXES_tr_reader :=
 SYNTH_BLACKBOXES_tr_top := tr_reader
-SYNTH_LIBS_tr_top = $(wildcard $(READER_VIEWS)/tr_reader_slow.lib)
-SYNTH_LEFS_tr_top = $(wildcard $(READER_VIEWS)/tr_reader.lef)
+SYNTH_LIBS_tr_top = $(READER_VIEWS)/tr_reader_slow.lib
+SYNTH_LEFS_tr_top = $(READER_VIEWS)/tr_reader.lef
 
 synth_inputs = $(call design_list,$(1),files) $(call design_list,$(1),headers) \
 	constraints/$(1)_func.sdc constraints/$(1)_common.sdc $(SYNTH_SCRIPT) $(SRAMS_MK) /opt/signoff/sdc.tcl \
@@ -81,10 +83,14 @@ synth_inputs = $(call design_list,$(1),files) $(call design_list,$(1),headers) \
 
 .PRECIOUS: $(BUILD)/%/synth.inputs
 
-$(BUILD)/%/synth.inputs: $(SRAMS_MK) FORCE
+# Static pattern rules, since the top's chain passes through the partition's synthesis
+# and make takes an implicit rule only once in a chain.
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.inputs): $(BUILD)/%/synth.inputs: $(SRAMS_MK) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(call synth_inputs,$*) --text "$(SYNTH_CMD) top=$* boxes=$(SYNTH_BLACKBOXES_$*) resets=$(call design_list,$*,resets)"
 
-$(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs | check-withdrawn
+$(BUILD)/tr_top/synth.inputs: $(SYNTH_LIBS_tr_top) $(SYNTH_LEFS_tr_top)
+
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v): $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs | check-withdrawn
 	@rm -f $@
 	@echo "synthesis of $*: log in $(BUILD)/$*/synth.log"
 	@rm -rf $(BUILD)/$*/synth_stages
