@@ -1226,7 +1226,7 @@ from the reader's north pins that they serve.
    :alt: placement density of the top
 
    Placement density of the placed top, drawn by ``flow/picture.tcl`` from run
-   014. The partitions are blocks and read as full. The north strip holds the
+   015. The partitions are blocks and read as full. The north strip holds the
    table macros and the AXI and table logic, the columns and channels the
    pass-through and its repeaters.
 
@@ -1288,7 +1288,7 @@ the parameter and status registers.
    :width: 250
    :alt: routed partition with its macros and M5 supply straps
 
-   The routed partition of run 014, drawn by ``flow/picture.tcl`` with its
+   The routed partition of run 015, drawn by ``flow/picture.tcl`` with its
    cells, the eight replay macros and the M3 and M5 supply straps, without
    signal wires, rails or fill. The pins are too small to show at this scale.
    The 47 south pins lie between the replay columns, from 17.9 to 43.1 um, and
@@ -1298,7 +1298,7 @@ the parameter and status registers.
    :width: 250
    :alt: placement density of the partition
 
-   Placement density of the placed partition, run 014. The cells between the
+   Placement density of the placed partition, run 015. The cells between the
    replay columns are the input stage, write packer and unpacker.
 
 The plan put the replay columns in the southern half of a partition, to keep
@@ -1321,17 +1321,17 @@ holds them to that margin.
      - Span
      - Start and end
    * - macro clock to read register
-     - 160.6 ps
-     - 86.1 um
-     - 80.5 um
-     - bank 3 (lo) ``rd_out[3]`` to ``current_q[3]``
+     - 167.6 ps
+     - 120.2 um
+     - 72.1 um
+     - bank 3 (lo) ``rd_out[23]`` to ``current_q[23]``
    * - replay unit to window
-     - 78.4 ps
-     - 139.8 um
-     - 53.5 um
-     - ``pointer_q[0]`` to ``win_q[60]``
+     - 94.2 ps
+     - 187.0 um
+     - 43.6 um
+     - ``pointer_q[1]`` to ``win_q[58]``
 
-The figures are those of run 014. The wire is the routed length of every net
+The figures are those of run 015. The wire is the routed length of every net
 along the path, and the span the distance between its first and last cell. The
 second stage starts at every register of the replay unit, its control among
 them. The first stage starts at the northernmost bank and still keeps more than
