@@ -6,14 +6,14 @@ Granadilla-TR is handed to chip integration as one hard block, ``tr_top``. It
 holds the four ``tr_reader`` partitions, the parameter table, the AXI4-Lite
 slave and the buffer manager's pass-through, and its views come with those of
 the partition. What each port and register does is in the interface
-specification. The figures below come from run 010, the last sign-off runs of
-both levels. Each table names its run, so that a later run replaces the
-figures in place.
+specification. The figures below come from run 015, the release 1.0 sign-off
+runs of both levels. Each table names its run, so that a later run replaces
+the figures in place.
 
 Outline and pins
 ================
 
-.. list-table:: Outlines, run 010
+.. list-table:: Outlines, run 015
    :header-rows: 1
    :widths: 14 22 18 46
 
@@ -101,8 +101,8 @@ SoC's tree must align the two pins' rising edges within it. Either
 ``clk_core`` edge may be the aligned one, because every transfer between the
 domains is a level or a toggle held until it is acknowledged. Inside, the
 top's tree brings the ``clk_cfg`` registers to the mean latency of the
-``clk_core`` port registers. In run 010 the AXI4-Lite port registers and the
-partitions' port registers were 10.5 ps apart at the slow corner.
+``clk_core`` port registers. In run 015 the AXI4-Lite port registers and the
+partitions' port registers were 19.4 ps apart at the slow corner.
 
 The Liberty views are written by the timer from the routed layout and its
 parasitics, with propagated clocks. Every arc in them, clock to output as
@@ -111,7 +111,7 @@ insertion delay inside the block. Each clock pin also carries that insertion del
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables, which give the
 SoC's clock tree builder the latency to balance the pin against.
 
-.. list-table:: Insertion delay at the clock pins, run 010 (Liberty clock tree path, least to greatest, rising edge at 20 ps input transition)
+.. list-table:: Insertion delay at the clock pins, run 015 (Liberty clock tree path, least to greatest, rising edge at 20 ps input transition)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -120,21 +120,21 @@ SoC's clock tree builder the latency to balance the pin against.
      - Typical (ps)
      - Fast (ps)
    * - ``tr_top`` ``clk_core``
-     - 325.9 to 391.0
-     - 247.5 to 293.1
-     - 203.4 to 238.0
+     - 337.6 to 390.0
+     - 259.5 to 296.2
+     - 212.5 to 243.9
    * - ``tr_top`` ``clk_cfg``
-     - 359.5 to 372.2
-     - 267.2 to 276.7
-     - 211.8 to 219.6
+     - 385.2 to 395.9
+     - 285.9 to 293.9
+     - 226.4 to 233.0
    * - ``tr_top`` ``clk_buf``
-     - 210.7 to 222.2
-     - 161.0 to 172.2
-     - 132.2 to 142.9
+     - 217.7 to 229.3
+     - 169.0 to 178.2
+     - 140.2 to 148.3
    * - ``tr_reader`` ``clk_core``
-     - 209.4 to 255.7
-     - 160.2 to 193.3
-     - 130.8 to 158.1
+     - 217.6 to 260.2
+     - 169.5 to 200.4
+     - 141.2 to 167.3
 
 Each level also has a ``.latency`` file for every corner, which gives the
 mean latency from the clock pins to the registers behind the level's
@@ -144,7 +144,7 @@ registers its file does not see, so the top's figure is a mean over its AXI4-Lit
 registers on ``clk_cfg`` and its pass-through stages on ``clk_buf`` together.
 For a single clock of the top, the Liberty figures above apply.
 
-.. list-table:: Mean latency to the port registers, run 010 (``.latency`` files)
+.. list-table:: Mean latency to the port registers, run 015 (``.latency`` files)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -153,13 +153,13 @@ For a single clock of the top, the Liberty figures above apply.
      - Typical (ps)
      - Fast (ps)
    * - ``tr_reader_<corner>.latency``
-     - 229.9
-     - 174.2
-     - 142.7
+     - 232.6
+     - 180.2
+     - 150.3
    * - ``tr_top_<corner>.latency``
-     - 234.1
-     - 177.6
-     - 145.1
+     - 243.7
+     - 186.1
+     - 152.6
 
 Resets
 ======
@@ -302,7 +302,7 @@ partition's and 1.8% the top's. The drop of the SoC's grid above the feed
 points is outside these figures, and it must fit in what the SoC's own
 budget leaves beyond the block's 2.5%.
 
-.. list-table:: Power and drop, run 010 (workload, typical corner at 0.70 V)
+.. list-table:: Power and drop, run 015 (workload, typical corner at 0.70 V)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -310,8 +310,8 @@ budget leaves beyond the block's 2.5%.
      - ``tr_reader``, each
      - ``tr_top``, whole block
    * - power
-     - 67.5 mW
-     - 297.0 mW
+     - 67.4 mW
+     - 297.1 mW
    * - current per rail
      - 96 mA
      - 424 mA
@@ -320,9 +320,9 @@ budget leaves beyond the block's 2.5%.
      - 1.8%
    * - VDD drop
      - 0.39%
-     - 1.25% (8.75 mV)
+     - 1.25% (8.76 mV)
    * - VSS drop
-     - 0.53%
+     - 0.58%
      - 1.07%
 
 The power rests on 1.5 mW for every SRAM macro, and the top's analysis draws
@@ -351,7 +351,7 @@ mode, so its change between shift and capture is not timed inside the block.
 ASAP7's scan flop has only an inverted output (QN), so the chains invert. The
 scan chain file gives every chain's clock, length and flops in shift order.
 
-.. list-table:: Scan chains, run 010
+.. list-table:: Scan chains, run 015
    :header-rows: 1
    :widths: 24 30 20 26
 
@@ -410,8 +410,15 @@ file, and then reads every view back to check it.
      - parasitics of each level's own nets. The ASAP7 platform has one set
        of extraction rules, so one SPEF serves every corner.
    * - SDC
-     - one file per mode (``func``, ``shift``), written by the timer after the
-       clock tree with every reference resolved
+     - one file per mode (``func``, ``shift``) and corner, written by the
+       timer after the clock tree with every port delay against a named
+       register clock pin, since each corner's mean clock arrival has its own
+       nearest register. Read back in a fresh timer session, each gives
+       sign-off's worst setup and hold slack within 0.22 ps (run 015). In
+       ``shift`` the scan enable's constant stands on the pins it reaches, 1
+       on the scan flops and 0 on the clock gates' test enables, because a
+       stock timer drops a clock gate's rising clock arc when its test enable
+       is held at 1.
    * - pin order
      - ``flow/tr_top.pin_order.csv`` and ``flow/tr_reader.pin_order.csv``
    * - scan chains
