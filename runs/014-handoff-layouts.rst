@@ -27,7 +27,7 @@ What the hand-off check found
 - The abstract writer gave the rails' and lower straps' ends as supply pins,
   and straps that reach 9 nm past the die. Only the supply layer's straps are
   pins now, clipped to the die, and the rest is obstruction.
-- The constraints that sign-off reads source its helper. The flow now writes
+- The constraints that sign-off reads source its own Tcl file. The flow now writes
   one stand-alone file a mode and corner with the timer, each port delay
   against a named register clock pin.
 - Top cells behind the readers' north pins stood in the channels, reader 1's

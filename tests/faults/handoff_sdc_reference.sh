@@ -1,6 +1,6 @@
 #!/bin/sh
 # Read back the top's functional SDC at the slow corner as written, then a copy whose first
-# reference pin names no register and a copy that still sources the sign-off helper. The
+# reference pin names no register and a copy that still sources sign-off's Tcl file. The
 # first must pass and the other two must fail, each for its own reason.
 set -u
 cd "$(dirname "$0")/../.."
