@@ -153,6 +153,7 @@ include tools/equiv.mk
 include checks/handoff_sdc.mk
 include checks/handoff.mk
 -include flow/ir_flat.mk
+-include flow/drc_full.mk
 
 # Whole sign-off of both levels from what make builds, the partition first, since the
 # top's levels check reads the partition's run; then the own checks, and the hand-off

@@ -88,8 +88,9 @@ Not run
 -------
 
 The DRC deck judged a seeded share of each die's windows (103 of the top's
-513), as sign-off runs it. A run of the kit's deck over each whole die had
-not finished at the release, so the other windows are unchecked. The SRAM
+513), as sign-off runs it. The whole-die run of the kit's deck (run 011) was
+made on run 010's layouts, without ACTIVE.LUP.1 and, at the top, without the
+V1 rules. The SRAM
 macros have only a typical timing view, so their paths, the power and the drop
 are estimates. The flat drop analysis (run 013) was not repeated on these
 layouts.
