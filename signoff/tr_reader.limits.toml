@@ -28,3 +28,9 @@ uncertainty_ns = [0.008, 0.020]
 figure = "lane_gsps"
 value = "bench_reader_gsps / bench_lanes"
 min = 1.45
+
+# Power on the bench workload, eight SRAMs included: at most 46.0 mW
+# (release 1.0 drew 67.4 mW, of which 31.2 mW on the SRAMs' clock pins).
+[[goal]]
+figure = "power_mw"
+max = 46.0

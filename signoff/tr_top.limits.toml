@@ -90,3 +90,9 @@ min = 1.45
 figure = "die_area_um2"
 min = 49700
 max = 50500
+
+# Power of the whole block on the bench workload, each partition at its own
+# run's figure: at most 195.0 mW (release 1.0 drew 297 mW).
+[[goal]]
+figure = "power_mw"
+max = 195.0
