@@ -30,6 +30,7 @@ help:
 	@echo "make checks             the own checks: scan shift, four-state, flat timing, targets"
 	@echo "make handoff            every hand-off view of both levels in $(BUILD)/handoff, with a manifest, read back"
 	@echo "make signoff            both levels to GDS, the whole sign-off of each, the own checks and the hand-off"
+	@echo "make power-breakdown    sum each level's sign-off power report by unit and kind ($(BUILD)/checks/power_LEVEL.txt)"
 	@echo "make ir-flat            the top's static drop with the partitions flat, beside the abstract model"
 	@echo "make drc-full           the kit's DRC deck over each routed level's whole die, every rule"
 	@echo "make test-drc-full      the stepwise latch-up rule of drc-full against the deck's own form"
@@ -165,6 +166,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 
 signoff: signoff-tr_top
+	$(MAKE) --no-print-directory power-breakdown
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory check-handoff-sdc
@@ -174,6 +176,16 @@ signoff-tr_reader: route-tr_reader
 
 signoff-tr_top: route-tr_top signoff-tr_reader
 	$(SIGNOFF) run signoff/tr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Power of each level by unit and kind of cell, from its whole sign-off run
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(BUILD)/checks
+	@status=0; for level in $(LEVELS); do \
+	  $(PYTHON) scripts/power_breakdown.py $(BUILD)/signoff/$$level --config signoff/$$level.toml \
+	    > $(BUILD)/checks/power_$$level.txt || status=1; \
+	  sed -n '1,/^total (report)/p' $(BUILD)/checks/power_$$level.txt; \
+	done; exit $$status
 
 # CI: every step, failing on any failure that the pending lists do not name
 .PHONY: ci

@@ -18,7 +18,7 @@ ROOT = Path(__file__).resolve().parent.parent
 # name, command, steps it needs
 STEPS = [
     ("withdrawn", "make check-withdrawn test-withdrawn", []),
-    ("model-tests", "python3 -m pytest -q -p no:cacheprovider model flow/test_check_routed.py", []),
+    ("model-tests", "python3 -m pytest -q -p no:cacheprovider model flow/test_check_routed.py scripts/test_power_breakdown.py", []),
     ("bench-tr_reader", "make bench-tr_reader", []),
     ("bench-tr_top", "make bench-tr_top", []),
     ("sim-benches", "make sim-benches", []),
