@@ -10,7 +10,8 @@ create_clock -name clk_buf -period $buf_period [get_ports clk_buf]
 create_clock -name clk_cfg -period $cfg_period [get_ports clk_cfg]
 
 # Mode
-# The tester holds scan_en high in shift, so every flop takes its scan input and the clock gates stay open.
+# The tester holds scan_en high in shift, so every flop takes its scan input, the registers'
+# clock gates stay open and the SRAMs' gates stay closed.
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] tr_top_common.sdc]

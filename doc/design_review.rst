@@ -9,7 +9,9 @@ The plan was then fixed, and the changed plan was reviewed in the same way,
 which gave DR15 to DR19. The changes of run 014 (the replay rule, the pin order
 files, the abstracts, the extraction and the hand-off constraints) were
 reviewed once more, which gave DR20 and DR21. DR22 came from a run of the kit's DRC
-deck over each whole die (run 011), not from a review. Each row names the bench run or the flow run that
+deck over each whole die (run 011), not from a review. The SRAM clock gates,
+which sign-off's power report of run 016 asked for, were reviewed before the
+RTL changed, which gave DR23 to DR27. Each row names the bench run or the flow run that
 covers the case. A case is one of the reference model's cases, which the
 bench replays in its case run of the group given.
 
@@ -287,6 +289,63 @@ bench replays in its case run of the group given.
        exposed gate end lies at 275 nm.
      - whole-die DRC of run 016 (no GATE.S.1 marker on either level); the
        routed check's row-edge item, which fails on any logic cell there
+   * - DR23
+     - The SRAM gates are ICGx1 cells behind the wrapper, and nothing sizes
+       a clock net's cells later. One gate driving a replay pair's two
+       25 fF clock pins 27.5 um apart is past the cell's 46 fF limit, with
+       about 250 ps of delay and 530 ps of transition at the slow corner.
+       Clocked some 200 ps late, the macros would miss the replay read
+       stage's setup by about 40 ps and need about 195 ps more hold at
+       each of their 73 inputs.
+     - serious
+     - The clock tree sizes each SRAM gate to ICGx3, puts a clock buffer at
+       each macro pin, and taps the gate's clock where the macros' mean
+       arrival comes nearest to that of their read registers.
+     - clock tree log and replay path report of run 017; sign-off clocks,
+       electrical and timing of both levels
+   * - DR24
+     - Before the core reset reaches the enable registers, the gate passes
+       an unknown level, so a four-state simulator sees a rising edge with
+       ``ce`` unknown, and an assertion that ``ce`` is 1 at every edge fails
+       at power-up.
+     - minor
+     - The wrapper's assertion judges only edges to 1, and wants ``ce``
+       exactly 1 there.
+     - bench runs of both levels; four-state check; the bench fault with
+       the replay gates held open fails every partition run on the assertion
+   * - DR25
+     - The clock tree script took every SRAM clock pin off the tree and
+       hung it on the register tree through a buffer of its own. Left so,
+       it would route each macro around its gate, and the power would fall
+       back to that of free-running clocks without any error.
+     - minor
+     - The script takes the gates' clock pins off the tree instead, and
+       fails on an SRAM clock pin that no gate drives. The routed check
+       fails on an SRAM clock pin that hangs on no gate, or on a gate whose
+       enable is tied.
+     - routed check, item gated, and its two test cases; sign-off power
+   * - DR26
+     - The top's sign-off counted each partition at a typed 67.0 mW (run
+       006's figure, while run 016 measured 67.40 mW), so four partitions
+       alone came to 268 mW, past the top's goal of 195 mW whatever the
+       partition saved. With its own power at about 13 mW once the table
+       is gated, the top meets its goal only with each partition at about
+       45.4 mW or less, below the partition's own goal of 46.0 mW.
+     - minor
+     - The top takes each partition's power from the partition's own whole
+       run. The partition's figure is recorded against both goals.
+     - sign-off power of the top, run 017
+   * - DR27
+     - The plan said that the shift mode's timing does not clock the SRAMs.
+       The gate's clock arc has no condition on its enable, so the macros
+       may stay clocked there. The test section and the shift constraints
+       still said that every clock gate stays open in shift.
+     - minor
+     - The texts say that the SRAMs' gates are closed by ``scan_en`` and
+       that the shift timing may still clock the macros, which at 5 ns
+       costs nothing.
+     - specification, sections SRAM clocks and Test; sign-off timing, mode
+       shift
 
 For DR15 the design differs from one obvious fix, which is to hold a further
 zone load until the pending set has been activated. A held load would need a

@@ -199,6 +199,46 @@ partitions' port registers agree within the port skew limit.
 In ``func`` the three clocks run at their own periods. In ``shift`` the tester
 drives all three clock ports at 5 ns (200 MHz) with ``scan_en`` = 1.
 
+SRAM clocks
+-----------
+
+The kit's SRAM view charges 1.345 pJ at every rising and every falling clock
+edge, whether ``ce`` is high or not. With free-running clocks the eight replay
+macros drew 31.2 mW of a partition's 67.4 mW and the four table macros
+15.6 mW of the top's own power (sign-off, run 016). Each SRAM therefore takes
+its clock through a clock gate that opens only in the cycles that access it.
+
+Each replay bank's pair of macros has one gate, enabled by the bank's enable
+register ``bank_enable_q[b]`` (which also drives ``ce``) and ``scan_en`` = 0.
+Each table macro has a gate of its own, enabled by its bank's ``mem_ce_q``.
+The gate's latch is open while the clock is low, so the edge at the end of a
+cycle in which the enable register holds 1 reaches the macro, and no other
+edge does. A macro thus sees an edge exactly when it samples ``ce`` = 1. It
+keeps ``rdata`` between reads in either case, so every read and every
+latency is the same as with a free-running clock (loop latency 14, replay
+latency 5, or 6 on a write collision), and so is the 4:1 select loop. The
+enable registers reset to 0, so the gates are closed from the first edge
+with the core reset low. The SRAM wrapper asserts in simulation that ``ce`` is
+1 at every clock edge that reaches the macro.
+
+In scan shift ``scan_en`` closes every SRAM gate, so the macros take no edge
+and keep their contents. In capture a macro takes an edge when its enable
+register, as the chain loaded it, holds 1, and may then read or write at the
+loaded address, so the contents after a scan test are undefined. Writes held
+off in shift were the other choice; it would have put logic on ``we``, which
+is on the macro's setup path. The shift mode's timing may still carry the
+clock through the gates, since the gate's clock arc has no condition on its
+enable, which at 5 ns costs nothing.
+
+The gate's enable is a register beside its macros, so the path to the gate
+has a whole cycle less the gate's setup. The clock tree sizes each gate to
+ICGx3, places it beside its macros' clock pins, and puts a clock buffer at
+each macro pin, since the pin's 25 fF is too much for the gate. It then taps
+the gate's clock from the register tree where the macros' mean clock arrival
+comes nearest to the mean arrival at the registers that their read data
+reaches (the replay read register, the table's read-data and parameter
+registers), so that the read path of the replay keeps its tenth of a period.
+
 Resets
 ======
 
@@ -637,7 +677,8 @@ The buffer has 512 words of 128 bits. A word holds 16 samples (sample k at
 [7k+6:7k], k = 0 oldest) and their 16 gate flags (flag k at bit 112 + k). The
 words lie in four banks on the low address bits, bank = addr[1:0] and
 row = addr[8:2], and each bank is two macros side by side that share address
-and enable. The bank map gives the bits and instance names.
+and enable, and one clock gate. The bank map gives the bits and instance
+names.
 
 Writing
 ^^^^^^^
@@ -1447,7 +1488,9 @@ an inverted output, so chains invert. Each partition has 8 chains on clk_core.
 The top has 4, so that no chain mixes clocks: chains 32 and 33 on clk_core,
 34 on clk_cfg and 35 on clk_buf. Top scan bits 8n to 8n + 7 are partition n's
 chains. Clock gates are ICG cells behind the ``clock_gate`` wrapper, with their
-test enable on ``scan_en``, and ``scan_en`` has a buffer tree.
+test enable on ``scan_en``, and ``scan_en`` has a buffer tree. The SRAMs' gates
+are the exception: their test enable is tied low and ``scan_en`` closes them,
+so that no macro takes an edge in shift (section SRAM clocks).
 
 RTL freeze
 ==========
@@ -1457,3 +1500,9 @@ handshake assertions of the cfg/core link and the shared Booth and filter-sum
 logic. From there on, a change to ``rtl/`` needs a reason from a sign-off or
 check report, a review case or a failing test, and its commit names that
 reason. Benches, constraints and layout scripts are not frozen.
+
+The freeze was lifted once, for the SRAM clock gates (section SRAM clocks),
+because sign-off's power report of run 016 put 31.2 mW of a partition's
+67.4 mW on the free-running clock pins of its SRAMs. Only the gates, their
+ports and the wrapper's assertion changed, and the RTL is frozen again from
+that change on.

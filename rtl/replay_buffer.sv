@@ -10,6 +10,7 @@ module replay_buffer
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic [SAMPLE_W*LANES-1:0] live_sample,
   input  logic                      live_gate,
   input  logic                      replay_req,
@@ -187,9 +188,22 @@ module replay_buffer
     end
   end
 
+  // Each bank's clock runs only in its access cycles, and never in scan shift, since
+  // the macros draw power at every clock edge whether enabled or not.
+  logic [BANKS-1:0] bank_clk;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_clock
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bank_enable_q[b] & ~scan_en),
+      .test_enable (1'b0),
+      .gclk        (bank_clk[b])
+    );
+  end
+
   // macros: lo holds word bits [63:0], hi bits [127:64]
   sram_128x64 u_bank0_lo (
-    .clk   (clk),
+    .clk   (bank_clk[0]),
     .ce    (bank_enable_q[0]),
     .we    (bank_write_q[0]),
     .addr  (bank_row_q[0]),
@@ -198,7 +212,7 @@ module replay_buffer
   );
 
   sram_128x64 u_bank0_hi (
-    .clk   (clk),
+    .clk   (bank_clk[0]),
     .ce    (bank_enable_q[0]),
     .we    (bank_write_q[0]),
     .addr  (bank_row_q[0]),
@@ -207,7 +221,7 @@ module replay_buffer
   );
 
   sram_128x64 u_bank1_lo (
-    .clk   (clk),
+    .clk   (bank_clk[1]),
     .ce    (bank_enable_q[1]),
     .we    (bank_write_q[1]),
     .addr  (bank_row_q[1]),
@@ -216,7 +230,7 @@ module replay_buffer
   );
 
   sram_128x64 u_bank1_hi (
-    .clk   (clk),
+    .clk   (bank_clk[1]),
     .ce    (bank_enable_q[1]),
     .we    (bank_write_q[1]),
     .addr  (bank_row_q[1]),
@@ -225,7 +239,7 @@ module replay_buffer
   );
 
   sram_128x64 u_bank2_lo (
-    .clk   (clk),
+    .clk   (bank_clk[2]),
     .ce    (bank_enable_q[2]),
     .we    (bank_write_q[2]),
     .addr  (bank_row_q[2]),
@@ -234,7 +248,7 @@ module replay_buffer
   );
 
   sram_128x64 u_bank2_hi (
-    .clk   (clk),
+    .clk   (bank_clk[2]),
     .ce    (bank_enable_q[2]),
     .we    (bank_write_q[2]),
     .addr  (bank_row_q[2]),
@@ -243,7 +257,7 @@ module replay_buffer
   );
 
   sram_128x64 u_bank3_lo (
-    .clk   (clk),
+    .clk   (bank_clk[3]),
     .ce    (bank_enable_q[3]),
     .we    (bank_write_q[3]),
     .addr  (bank_row_q[3]),
@@ -252,7 +266,7 @@ module replay_buffer
   );
 
   sram_128x64 u_bank3_hi (
-    .clk   (clk),
+    .clk   (bank_clk[3]),
     .ce    (bank_enable_q[3]),
     .we    (bank_write_q[3]),
     .addr  (bank_row_q[3]),

@@ -17,4 +17,15 @@ module sram_128x64 (
     .rd_out  (rdata)
   );
 
+  // The clock is gated to the access cycles: every edge that reaches the macro comes
+  // with ce. Edges from an unknown clock before reset are left out.
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (clk === 1'b1) begin
+      a_edge_with_ce: assert (ce === 1'b1)
+        else $error("SRAM clock edge without ce");
+    end
+  end
+`endif
+
 endmodule

@@ -12,6 +12,7 @@ module table_ctrl
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // requests
   input  logic [1:0]            zone_load,
@@ -195,8 +196,21 @@ module table_ctrl
     end
   end
 
+  // Each macro's clock runs only in the cycles that access its bank, and never in
+  // scan shift, since the macros draw power at every clock edge whether enabled or not.
+  logic [3:0] macro_clk;
+
+  for (genvar m = 0; m < 4; m++) begin : g_clock
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (mem_ce_q[m / 2] & ~scan_en),
+      .test_enable (1'b0),
+      .gclk        (macro_clk[m])
+    );
+  end
+
   sram_128x64 u_bank0_lo (
-    .clk   (clk),
+    .clk   (macro_clk[0]),
     .ce    (mem_ce_q[0]),
     .we    (mem_we_q),
     .addr  (mem_addr_q),
@@ -205,7 +219,7 @@ module table_ctrl
   );
 
   sram_128x64 u_bank0_hi (
-    .clk   (clk),
+    .clk   (macro_clk[1]),
     .ce    (mem_ce_q[0]),
     .we    (mem_we_q),
     .addr  (mem_addr_q),
@@ -214,7 +228,7 @@ module table_ctrl
   );
 
   sram_128x64 u_bank1_lo (
-    .clk   (clk),
+    .clk   (macro_clk[2]),
     .ce    (mem_ce_q[1]),
     .we    (mem_we_q),
     .addr  (mem_addr_q),
@@ -223,7 +237,7 @@ module table_ctrl
   );
 
   sram_128x64 u_bank1_hi (
-    .clk   (clk),
+    .clk   (macro_clk[3]),
     .ce    (mem_ce_q[1]),
     .we    (mem_we_q),
     .addr  (mem_addr_q),

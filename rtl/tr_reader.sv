@@ -80,6 +80,7 @@ module tr_reader
   replay_buffer u_replay (
     .clk          (clk_core),
     .rst_n        (rst_q_n),
+    .scan_en      (scan_en),
     .live_sample  (in_sample_q),
     .live_gate    (in_gate_q),
     .replay_req   (replay_req_q),

@@ -295,6 +295,7 @@ module tr_top
   table_ctrl u_table (
     .clk          (clk_core),
     .rst_n        (core_rst_local_n),
+    .scan_en      (scan_en),
     .zone_load    (zone_load),
     .zone_value   (zone_value),
     .table_cmd    (table_cmd),

@@ -70,3 +70,9 @@ input_ns = [0.0, 0.38965]
 output_ns = [0.0, 0.38965]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Bench fault: the replay banks' clock gates held open must fail the bench on the
+# SRAM wrapper's assertion that every edge comes with ce.
+[[fault]]
+patch = "tests/faults/sram_clock_free.patch"
+fails = "bench"
