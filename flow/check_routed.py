@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Hold a routed level to no router violation, no open net, no negative slack and no
-logic cell in the row edges kept for fill.
+"""Hold a routed level to no router violation, no open net, no negative slack, no
+logic cell in the row edges kept for fill, and every SRAM clock pin behind a gate.
 
 Reads build/LEVEL/reports/12_finish.rpt. A miss passes only where signoff/pending
 lists its own key (routed-drc-LEVEL, routed-setup-LEVEL, routed-hold-LEVEL,
-routed-edge-LEVEL).
+routed-edge-LEVEL,
+routed-gated-LEVEL).
 """
 
 import re
@@ -47,6 +48,8 @@ def main():
             ("setup", figure(text, r"^worst slack max (-?[\d.]+)", "worst slack max"), lambda v: v >= 0),
             ("hold", figure(text, r"^worst slack min (-?[\d.]+)", "worst slack min"), lambda v: v >= 0),
             ("edge", figure(text, r"^row edge cells: (\d+)", "row edge cells"), lambda v: v == 0),
+            ("gated", figure(text, r"^SRAM clock pins not behind a gate: (\d+) of [1-9]", "SRAM clock pins"),
+             lambda v: v == 0),
         ]
         for name, value, good in items:
             key = f"routed-{name}-{level}"

@@ -24,19 +24,38 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# SRAM clock pins off the tree
-# The tree builder would put the macros on a tree of their own, clocked well ahead of
-# the registers. Their clock pins come off now and join the register tree afterwards.
-set sram_clocks {}
+# SRAM clock gates off the tree
+# Each SRAM takes its clock through a gate that opens only in its access cycles. The tree
+# builder would put the gates and macros on a tree of their own, clocked well ahead of
+# the registers, so each gate's clock pin comes off now and joins the register tree
+# afterwards. The gate moves beside its macros' clock pins first, in a size that drives
+# the buffers at their pins with a slew close to the tree's.
+set sram_gates {}
 foreach inst [instances_of $sram_master] {
-  set iterm [$inst findITerm $sram_clock_pin]
-  set net [$iterm getNet]
-  if {$net ne "NULL"} {
-    lappend sram_clocks [list $iterm [$net getName]]
-    $iterm disconnect
+  set gate [driver_of [[$inst findITerm $sram_clock_pin] getNet]]
+  if {$gate eq "NULL" || ![string match $sram_gate_pattern [[$gate getMaster] getName]]} {
+    error "[$inst getName]/$sram_clock_pin is not driven by a clock gate"
   }
+  dict lappend sram_gates $gate $inst
 }
-puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
+set sram_gate_roots {}
+dict for {gate macros} $sram_gates {
+  $gate swapMaster [[ord::get_db] findMaster $sram_gate_master]
+  set clock_iterm [$gate findITerm $sram_gate_clock_pin]
+  lappend sram_gate_roots [list $gate [[$clock_iterm getNet] getName]]
+  $clock_iterm disconnect
+  set xs {}
+  set ys {}
+  foreach macro $macros {
+    lassign [[$macro findITerm $sram_clock_pin] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $gate setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $gate setPlacementStatus PLACED
+}
+puts "SRAM clock gates taken off the tree: [dict size $sram_gates]"
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_sink_cluster {*}$cts_tool_options
@@ -103,14 +122,19 @@ foreach clock [all_clocks] {
 }
 
 # SRAM clock pins on the register tree
-# Each SRAM gets a leaf buffer of its own beside the register leaf buffer nearest to its
-# pin, driven from the same net, so that it is never behind a clock gate. On the leaf
-# itself its 25 fF pin would make that leaf's registers some 25 ps late.
-foreach pair $sram_clocks {
-  lassign $pair iterm root_name
-  set root [$block findNet $root_name]
-  lassign [$iterm getAvgXY] found x y
-  set best ""
+# Each SRAM gets a buffer of its own at its clock pin, since its 25 fF pin is too much for
+# the gate. The gate's clock pin first joins the net that drives the register leaf buffer
+# nearest to it, and is moved once the clocks are propagated.
+foreach inst [instances_of $sram_master] {
+  lassign [[$inst findITerm $sram_clock_pin] getAvgXY] found x y
+  set name [regsub -all {\W+} [$inst getName]_clk _]
+  insert_buffer -buffer_cell $clock_root_buffer -load_pins [list [$inst getName]/$sram_clock_pin] \
+    -buffer_name $name -net_name ${name}_net -location [list [microns $x] [microns $y]]
+}
+
+proc nearest_leaf_driver {root inst} {
+  lassign [$inst getLocation] x y
+  set best NULL
   set best_distance inf
   foreach leaf [tree_leaves $root] {
     set driver [driver_of $leaf]
@@ -124,16 +148,23 @@ foreach pair $sram_clocks {
       set best_distance $distance
     }
   }
-  foreach input [$best getITerms] {
-    if {[$input isInputSignal]} {
-      $iterm connect [$input getNet]
+  return $best
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
     }
   }
-  set inst_name [[$iterm getInst] getName]
-  set name [regsub -all {\W+} ${inst_name}_clk _]
-  insert_buffer -buffer_cell $clock_root_buffer -load_pins [list $inst_name/$sram_clock_pin] \
-    -buffer_name $name -net_name ${name}_net -location [list [microns $x] [microns $y]]
-  puts [format "%s/%s beside %s" $inst_name $sram_clock_pin [$best getName]]
+  return NULL
+}
+
+foreach pair $sram_gate_roots {
+  lassign $pair gate root_name
+  set leaf [nearest_leaf_driver [$block findNet $root_name] $gate]
+  [$gate findITerm $sram_gate_clock_pin] connect [input_net $leaf]
+  puts [format "%s/%s beside %s" [$gate getName] $sram_gate_clock_pin [$leaf getName]]
 }
 detailed_placement
 
@@ -143,6 +174,73 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# SRAM gates against the read registers
+# Each gate's clock pin moves along the tree, from the net below its nearest leaf buffer
+# up to the root, to the tap at which its macros' mean clock arrival comes nearest to the
+# mean arrival at the registers that their read data reaches. A gate and a buffer stand
+# between a tap and the macro pins, and a leaf buffer between a tap and its registers.
+proc mean_pin_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_pin_arrival $pin slow]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc read_register_clock_pins {macros} {
+  set registers {}
+  foreach macro $macros {
+    foreach pin [get_fanout -from [get_pins [$macro getName]/$::sram_read_pins] -flat -endpoints_only] {
+      set clock [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+      if {$clock ne ""} {
+        dict set registers [get_full_name $clock] 1
+      }
+    }
+  }
+  return [get_pins [dict keys $registers]]
+}
+
+foreach pair $sram_gate_roots {
+  lassign $pair gate root_name
+  set macros [dict get $sram_gates $gate]
+  set macro_pins [get_pins [lmap macro $macros { string cat [$macro getName]/$sram_clock_pin }]]
+  set target [mean_pin_arrival [read_register_clock_pins $macros]]
+  set clock_iterm [$gate findITerm $sram_gate_clock_pin]
+  set leaf [nearest_leaf_driver [$block findNet $root_name] $gate]
+  set taps {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend taps [$iterm getNet]
+    }
+  }
+  set net [input_net $leaf]
+  while {$net ne "NULL"} {
+    lappend taps $net
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![buffer_master [$driver getMaster]]} {
+      break
+    }
+    set net [input_net $driver]
+  }
+  set best ""
+  set best_gap inf
+  foreach tap $taps {
+    $clock_iterm disconnect
+    $clock_iterm connect $tap
+    estimate_parasitics -placement
+    set gap [expr {[mean_pin_arrival $macro_pins] - $target}]
+    if {abs($gap) < abs($best_gap)} {
+      set best $tap
+      set best_gap $gap
+    }
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $best
+  estimate_parasitics -placement
+  puts [format "%s: tap %s, macros at %.1f against read registers at %.1f" [$gate getName] \
+    [$best getName] [mean_pin_arrival $macro_pins] $target]
+}
 
 # Partitions' port registers
 # The tree reaches the partitions' clock pins early, since it sees only their pins. Each

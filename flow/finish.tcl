@@ -31,6 +31,28 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# SRAM clocks
+# Each SRAM clock pin must hang on a clock gate, through at most its own buffer, and the
+# gate's enable must come from logic, not from a tie.
+set sram_pins 0
+set sram_ungated {}
+foreach inst [instances_of $sram_master] {
+  incr sram_pins
+  set driver [driver_of [[$inst findITerm $sram_clock_pin] getNet]]
+  if {$driver ne "NULL" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    set driver [driver_of [[$driver findITerm A] getNet]]
+  }
+  set gated 0
+  if {$driver ne "NULL" && [string match $sram_gate_pattern [[$driver getMaster] getName]]} {
+    set enable [driver_of [[$driver findITerm ENA] getNet]]
+    set gated [expr {$enable ne "NULL" && ![string match TIE* [[$enable getMaster] getName]]}]
+  }
+  if {!$gated} {
+    lappend sram_ungated [$inst getName]
+  }
+}
+puts "SRAM clock pins not behind a gate: [llength $sram_ungated] of $sram_pins $sram_ungated"
+
 if {[llength $failures]} {
   error "final checks: [join $failures {; }]"
 }
@@ -57,6 +79,7 @@ report_stage 12_finish
 set file [open $results/reports/12_finish.rpt a]
 puts $file "router's check: $markers violations"
 puts $file "row edge cells: $edge_cells"
+puts $file "SRAM clock pins not behind a gate: [llength $sram_ungated] of $sram_pins"
 foreach command {
   {report_clock_skew -digits 1}
   {report_clock_latency -digits 1}

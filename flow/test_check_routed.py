@@ -1,12 +1,13 @@
 """The routed-level check fails on a report with a router violation, negative slack or a
-logic cell in a row edge."""
+logic cell in a row edge, or an SRAM clock pin off its gate."""
 
 import subprocess
 import sys
 from pathlib import Path
 
 SCRIPT = Path(__file__).resolve().parent / "check_routed.py"
-CLEAN = "worst slack max 8.7\nrouter's check: 0 violations\nrow edge cells: 0\nworst slack min 9.1\n"
+CLEAN = ("worst slack max 8.7\nrouter's check: 0 violations\nrow edge cells: 0\n"
+         "SRAM clock pins not behind a gate: 0 of 8\nworst slack min 9.1\n")
 
 
 def run(tmp_path, reader_text):
@@ -46,4 +47,15 @@ def test_cell_in_row_edge_fails(tmp_path):
 
 def test_missing_edge_line_fails(tmp_path):
     result = run(tmp_path, CLEAN.replace("row edge cells: 0\n", ""))
+    assert result.returncode != 0
+
+
+def test_ungated_sram_fails(tmp_path):
+    result = run(tmp_path, CLEAN.replace("gate: 0 of 8", "gate: 2 of 8"))
+    assert result.returncode == 1
+    assert "FAIL tr_reader gated: 2" in result.stdout
+
+
+def test_no_sram_counted_fails(tmp_path):
+    result = run(tmp_path, CLEAN.replace("gate: 0 of 8", "gate: 0 of 0"))
     assert result.returncode != 0

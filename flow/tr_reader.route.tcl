@@ -17,6 +17,10 @@ set clock_max_skew 20
 set clock_max_slew 60
 set clock_sink_cluster 24
 set sram_clock_pin clk
+set sram_read_pins rd_out*
+set sram_gate_pattern ICG*
+set sram_gate_master ICGx3_ASAP7_75t_L
+set sram_gate_clock_pin CLK
 set clock_balance {}
 
 # Repair after the tree

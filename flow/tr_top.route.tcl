@@ -13,6 +13,10 @@ set clock_max_skew 20
 set clock_max_slew 60
 set clock_sink_cluster 24
 set sram_clock_pin clk
+set sram_read_pins rd_out*
+set sram_gate_pattern ICG*
+set sram_gate_master ICGx3_ASAP7_75t_L
+set sram_gate_clock_pin CLK
 
 # The partitions' port registers are brought to the mean latency of the top's clk_core
 # registers by delay buffers at their clock pins.
