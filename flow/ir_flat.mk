@@ -8,7 +8,7 @@ IR_FLAT_MODELS ?= abstract flat
 IR_FLAT_INPUTS = $(BUILD)/tr_top/final.def $(BUILD)/tr_reader/final.def \
   $(BUILD)/tr_reader/abstract/tr_reader.lef \
   $(IR_FLAT_SIGNOFF_DIR)/tr_top/power/instances.tsv $(IR_FLAT_SIGNOFF_DIR)/tr_reader/power/instances.tsv \
-  signoff/tr_top.toml signoff/tr_top.power.toml
+  $(IR_FLAT_SIGNOFF_DIR)/tr_reader/report.json signoff/tr_top.power.toml
 
 .PHONY: ir-flat
 

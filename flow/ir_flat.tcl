@@ -68,8 +68,10 @@ proc set_power {inst watts} {
 
 set total_watts 0.0
 set sram_watts [expr {$sram_power_mw * 1e-3}]
-set channel [open signoff/tr_top.toml]
-regexp -line "^macro_mw\\.$partition_name\\s*=\\s*(\\S+)" [read $channel] -> partition_mw
+set channel [open $signoff_dir/$partition_name/report.json]
+if {![regexp {"power_mw":\s*([-\d.eE+]+)} [read $channel] -> partition_mw]} {
+  error "no power_mw in the partition's sign-off report"
+}
 close $channel
 set partition_watts [expr {$partition_mw * 1e-3}]
 set top_powers [read_instance_powers $signoff_dir/tr_top/power/instances.tsv]

@@ -155,12 +155,14 @@ def expected_addition(config_path, rows, levels):
     counts = defaultdict(int)
     for cell, _, _ in rows.values():
         counts[cell] += 1
-    hardened = [cell for cell in counts if (levels / cell / "report.json").is_file()]
+    hardened = [cell for cell in counts if (Path(config_path).parent / f"{cell}.toml").is_file()]
     for cell, count in sorted(counts.items()):
         if cell in config["macro_mw"]:
             each = config["macro_mw"][cell]
             source = "configuration"
         elif cell in hardened:
+            if not (levels / cell / "report.json").is_file():
+                fail(f"{cell} is a hardened block, and its run {levels / cell} has no report.json")
             report = json.loads((levels / cell / "report.json").read_text())
             each = report.get("figures", {}).get("power_mw")
             if each is None:

@@ -128,7 +128,6 @@ reason = "every register is a 32-bit word at a word address; address bits 1 and 
 committed = "signoff/tr_top.power.toml"
 built = "build/tr_top/power_sources.toml"
 
-# Each partition draws what its own whole run measured on the workload (run 006,
-# 67.0 mW with its eight SRAMs), so the top's drop carries the whole block's current.
-[power]
-macro_mw.tr_reader = 67.0
+# Each partition counts with the power of its own whole run on the workload, sign-off's
+# default for a hardened block, so the top's power and drop follow the partition's
+# layout and need no typed figure.
