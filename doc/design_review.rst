@@ -11,7 +11,8 @@ files, the abstracts, the extraction and the hand-off constraints) were
 reviewed once more, which gave DR20 and DR21. DR22 came from a run of the kit's DRC
 deck over each whole die (run 011), not from a review. The SRAM clock gates,
 which sign-off's power report of run 016 asked for, were reviewed before the
-RTL changed, which gave DR23 to DR27. Each row names the bench run or the flow run that
+RTL changed, which gave DR23 to DR27. The gates of the active parameter set and of the
+replay read register were reviewed in the same way, which gave DR28. Each row names the bench run or the flow run that
 covers the case. A case is one of the reference model's cases, which the
 bench replays in its case run of the group given.
 
@@ -346,6 +347,19 @@ bench replays in its case run of the group given.
        costs nothing.
      - specification, sections SRAM clocks and Test; sign-off timing, mode
        shift
+   * - DR28
+     - The gates of the active parameter set take the reset tree into their
+       enables, which the shadow's gates avoid by a delayed copy of the
+       reset. Enabled by that copy, they would block the edge that ends a
+       reset of one cycle, and the set would keep its old value instead of
+       the defaults. With the reset itself, the gate's check is about 95 ps
+       tighter than a register's in the same place, and the reset reaches
+       the parameter registers 523 to 589 ps after the edge (run 016).
+     - minor
+     - The gates take the reset itself, and the RTL says why. Their setup
+       is timed as a clock gating check.
+     - bench runs test=reset and test=params of the partition; sign-off
+       slack, run 017
 
 For DR15 the design differs from one obvious fix, which is to hold a further
 zone load until the pending set has been activated. A held load would need a

@@ -663,6 +663,11 @@ never reach the link or the error sum.
 For a live sector the activation edge is E2 of the first gated sample set. Its
 last parameter beat must be at the partition's pins by cycle -1.
 
+The active set is clocked through clock gates, one for the common registers
+and one for each lane's copy of the coefficient digits, since it loads so
+rarely. Each gate is open while the core reset is asserted or ``shd_new`` is
+1, which covers every edge at which the set can load.
+
 Replay buffer
 -------------
 
@@ -817,7 +822,9 @@ Running replay
 ^^^^^^^^^^^^^^
 
 The read register holds the current word c and the next word c + 1, and a
-pointer o (0 to 31) into the pair. In every replay cycle the unpacker delivers
+pointer o (0 to 31) into the pair. It takes its clock through a clock gate that
+is open only while the reader is active or a read is landing, the only times
+at which it loads. In every replay cycle the unpacker delivers
 the LANES samples at o to o + LANES - 1, that is from index 16c + o on. A read
 issued in cycle t is loaded into the read register at the edge that ends cycle
 t + 2. With W = S_next[12:4], the word being packed, the distance from the
@@ -1488,8 +1495,9 @@ an inverted output, so chains invert. Each partition has 8 chains on clk_core.
 The top has 4, so that no chain mixes clocks: chains 32 and 33 on clk_core,
 34 on clk_cfg and 35 on clk_buf. Top scan bits 8n to 8n + 7 are partition n's
 chains. Clock gates are ICG cells behind the ``clock_gate`` wrapper, with their
-test enable on ``scan_en``, and ``scan_en`` has a buffer tree. The SRAMs' gates
-are the exception: their test enable is tied low and ``scan_en`` closes them,
+test enable on ``scan_en``, and ``scan_en`` has a buffer tree. The gates of
+the active parameter set and of the replay read register are of that kind.
+The SRAMs' gates are the exception: their test enable is tied low and ``scan_en`` closes them,
 so that no macro takes an edge in shift (section SRAM clocks).
 
 RTL freeze
@@ -1501,8 +1509,9 @@ logic. From there on, a change to ``rtl/`` needs a reason from a sign-off or
 check report, a review case or a failing test, and its commit names that
 reason. Benches, constraints and layout scripts are not frozen.
 
-The freeze was lifted once, for the SRAM clock gates (section SRAM clocks),
-because sign-off's power report of run 016 put 31.2 mW of a partition's
-67.4 mW on the free-running clock pins of its SRAMs. Only the gates, their
-ports and the wrapper's assertion changed, and the RTL is frozen again from
-that change on.
+The freeze was lifted once, for clock gates, because sign-off's power report
+of run 016 put 31.2 mW of a partition's 67.4 mW on the free-running clock pins
+of its SRAMs and 10.2 mW in its flip-flops, mostly on their clock pins. The
+SRAM clock gates (section SRAM clocks), the gates of the active parameter set
+and of the replay read register, their ports and the SRAM wrapper's assertion
+changed, and nothing else. The RTL is frozen again from that change on.

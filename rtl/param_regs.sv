@@ -157,7 +157,23 @@ module param_regs
 
   assign act_load = rst_n ? shd_q : PRM_DEFAULT;
 
-  always_ff @(posedge clk) begin
+  // The active set loads only in reset and at an activation, which needs a new
+  // complete shadow, so its clocks run only in reset and while such a shadow waits.
+  // Unlike the shadow's, these gates take the reset itself, since they must pass
+  // the first edge of a reset of one cycle.
+  logic act_open;
+  logic act_clk;
+
+  assign act_open = !rst_n || shd_new;
+
+  clock_gate u_act_gate (
+    .clk         (clk),
+    .enable      (act_open),
+    .test_enable (scan_en),
+    .gclk        (act_clk)
+  );
+
+  always_ff @(posedge act_clk) begin
     if (!rst_n || activate) begin
       act_q <= act_load[PRM_USED-1:KEPT_LOW];
       for (int k = 0; k < 3; k++) begin
@@ -170,7 +186,16 @@ module param_regs
   end
 
   for (genvar j = 0; j < LANES; j++) begin : g_copy
-    always_ff @(posedge clk) begin
+    logic copy_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (act_open),
+      .test_enable (scan_en),
+      .gclk        (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
       if (!rst_n || activate) begin
         act_booth_q[j] <= booth_code(act_load[TAPS*COEF_W-1:0]);
       end

@@ -106,6 +106,7 @@ module replay_buffer
   replay_reader u_reader (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .cancel          (accept),
     .start_go        (start_go),
     .start_bank      (start_word[1:0]),

@@ -11,6 +11,7 @@ module replay_reader
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // start of an accepted request
   input  logic                      cancel,
@@ -135,7 +136,18 @@ module replay_reader
   assign next_select = bank_data[128*m_next_bank_q +: 128];
   assign land = m_valid_q & ~cancel;
 
-  always_ff @(posedge clk) begin
+  // The read register loads only while a replay runs or a read lands, so its
+  // clock runs only then.
+  logic register_clk;
+
+  clock_gate u_register_gate (
+    .clk         (clk),
+    .enable      (active_q | m_valid_q),
+    .test_enable (scan_en),
+    .gclk        (register_clk)
+  );
+
+  always_ff @(posedge register_clk) begin
     if (land & (m_kind_q != READ_PREFETCH)) begin
       current_q <= current_select;
     end else if (word_change) begin
