@@ -57,6 +57,9 @@ dict for {gate macros} $sram_gates {
 }
 puts "SRAM clock gates taken off the tree: [dict size $sram_gates]"
 
+if {[info exists clock_leaf_buffers]} {
+  lappend cts_tool_options -sink_clustering_buffer $clock_leaf_buffers
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_sink_cluster {*}$cts_tool_options
 

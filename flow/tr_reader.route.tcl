@@ -16,6 +16,9 @@ set clock_layers M4-M5
 set clock_max_skew 20
 set clock_max_slew 60
 set clock_sink_cluster 24
+# A leaf drives about 20 fF, for which a BUFx6f has the delay of a BUFx12 at half its
+# internal power.
+set clock_leaf_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set sram_clock_pin clk
 set sram_read_pins rd_out*
 set sram_gate_pattern ICG*
