@@ -57,7 +57,7 @@ check-targets:
 
 # Each check on a bad input
 test-checks:
-	@status=0; for test in scan_chain four_state_output flat_timing_inputs targets_channel targets_replay; do \
+	@status=0; for test in scan_chain scan_sram_edges four_state_output flat_timing_inputs targets_channel targets_replay; do \
 	  BUILD=$(BUILD) PYTHON=$(PYTHON) SIM_CMD="$(SIM_CMD)" PNR_CMD="$(PNR_CMD)" FOUR_STATE_LIST=$(FOUR_STATE_LIST) \
 	  sh tests/faults/$$test.sh || status=1; \
 	done; exit $$status
