@@ -337,16 +337,17 @@ bench replays in its case run of the group given.
        run. The partition's figure is recorded against both goals.
      - sign-off power of the top, run 017
    * - DR27
-     - The plan said that the shift mode's timing does not clock the SRAMs.
-       The gate's clock arc has no condition on its enable, so the macros
-       may stay clocked there. The test section and the shift constraints
-       still said that every clock gate stays open in shift.
+     - The test section and the shift constraints still said that every
+       clock gate stays open in shift. The review also held that the
+       gate's clock arc, having no condition on its enable, would keep the
+       macros clocked in the shift mode's timing; the run showed otherwise.
      - minor
-     - The texts say that the SRAMs' gates are closed by ``scan_en`` and
-       that the shift timing may still clock the macros, which at 5 ns
-       costs nothing.
-     - specification, sections SRAM clocks and Test; sign-off timing, mode
-       shift
+     - The texts say that ``scan_en`` closes the SRAMs' gates. Sign-off's
+       clock check counts 5,376 clock pins in ``func`` and 5,368 in
+       ``shift`` at the partition, so the shift mode's timing clocks no
+       macro, as intended.
+     - specification, sections SRAM clocks and Test; sign-off clocks, run
+       018
    * - DR28
      - The gates of the active parameter set take the reset tree into their
        enables, which the shadow's gates avoid by a delayed copy of the

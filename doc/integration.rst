@@ -6,14 +6,15 @@ Granadilla-TR is handed to chip integration as one hard block, ``tr_top``. It
 holds the four ``tr_reader`` partitions, the parameter table, the AXI4-Lite
 slave and the buffer manager's pass-through, and its views come with those of
 the partition. What each port and register does is in the interface
-specification. The figures below come from run 016, the whole sign-off runs of
-both levels after release 1.0 (whose own figures are in run 015's record).
+specification. The figures below come from run 018, the whole sign-off runs of
+release 1.1 (release 1.0's own figures are in run 015's record, and those of
+the row-edge layouts in run 016's).
 Each table names its run, so that a later run replaces the figures in place.
 
 Outline and pins
 ================
 
-.. list-table:: Outlines, run 016
+.. list-table:: Outlines, run 018
    :header-rows: 1
    :widths: 14 22 18 46
 
@@ -101,8 +102,9 @@ SoC's tree must align the two pins' rising edges within it. Either
 ``clk_core`` edge may be the aligned one, because every transfer between the
 domains is a level or a toggle held until it is acknowledged. Inside, the
 top's tree brings the ``clk_cfg`` registers to the mean latency of the
-``clk_core`` port registers. In run 016 the AXI4-Lite port registers and the
-partitions' port registers were 16.7 ps apart at the slow corner.
+``clk_core`` port registers. In run 018 the AXI4-Lite port registers and the
+partitions' port registers were 3.2 ps apart at the slow corner and 7.1 ps at
+the fast one.
 
 The Liberty views are written by the timer from the routed layout and its
 parasitics, with propagated clocks. Every arc in them, clock to output as
@@ -111,7 +113,7 @@ insertion delay inside the block. Each clock pin also carries that insertion del
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables, which give the
 SoC's clock tree builder the latency to balance the pin against.
 
-.. list-table:: Insertion delay at the clock pins, run 016 (Liberty clock tree path, least to greatest, rising edge at 20 ps input transition, from ``scripts/clock_pin_delays.py``)
+.. list-table:: Insertion delay at the clock pins, run 018 (Liberty clock tree path, least to greatest, rising edge at 20 ps input transition, from ``scripts/clock_pin_delays.py``)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -120,21 +122,21 @@ SoC's clock tree builder the latency to balance the pin against.
      - Typical (ps)
      - Fast (ps)
    * - ``tr_top`` ``clk_core``
-     - 340.7 to 398.0
-     - 261.1 to 301.5
-     - 215.2 to 246.2
+     - 332.9 to 410.6
+     - 255.8 to 309.4
+     - 210.1 to 250.8
    * - ``tr_top`` ``clk_cfg``
-     - 363.2 to 373.5
-     - 270.1 to 277.7
-     - 214.4 to 220.4
+     - 384.7 to 395.8
+     - 285.9 to 294.1
+     - 226.7 to 233.2
    * - ``tr_top`` ``clk_buf``
-     - 229.2 to 250.4
-     - 178.9 to 195.2
-     - 149.4 to 163.2
+     - 207.3 to 217.7
+     - 159.4 to 168.2
+     - 131.3 to 139.1
    * - ``tr_reader`` ``clk_core``
-     - 234.3 to 268.1
-     - 180.6 to 205.8
-     - 148.4 to 169.9
+     - 224.9 to 257.8
+     - 170.3 to 196.7
+     - 139.0 to 161.1
 
 Each level also has a ``.latency`` file for every corner, which gives the
 mean latency from the clock pins to the registers behind the level's
@@ -144,7 +146,7 @@ registers its file does not see, so the top's figure is a mean over its AXI4-Lit
 registers on ``clk_cfg`` and its pass-through stages on ``clk_buf`` together.
 For a single clock of the top, the Liberty figures above apply.
 
-.. list-table:: Mean latency to the port registers, run 016 (``.latency`` files)
+.. list-table:: Mean latency to the port registers, run 018 (``.latency`` files)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -153,13 +155,13 @@ For a single clock of the top, the Liberty figures above apply.
      - Typical (ps)
      - Fast (ps)
    * - ``tr_reader_<corner>.latency``
-     - 246.5
-     - 188.1
-     - 154.7
+     - 237.8
+     - 180.5
+     - 147.7
    * - ``tr_top_<corner>.latency``
-     - 256.5
-     - 197.1
-     - 162.5
+     - 234.2
+     - 177.7
+     - 144.9
 
 Resets
 ======
@@ -302,7 +304,7 @@ partition's and 1.8% the top's. The drop of the SoC's grid above the feed
 points is outside these figures, and it must fit in what the SoC's own
 budget leaves beyond the block's 2.5%.
 
-.. list-table:: Power and drop, run 016 (workload, typical corner at 0.70 V)
+.. list-table:: Power and drop, run 018 (workload, typical corner at 0.70 V)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -310,24 +312,29 @@ budget leaves beyond the block's 2.5%.
      - ``tr_reader``, each
      - ``tr_top``, whole block
    * - power
-     - 67.4 mW
-     - 296.9 mW
+     - 36.6 mW
+     - 159.5 mW
    * - current per rail
-     - 96 mA
-     - 424 mA
+     - 52 mA
+     - 228 mA
    * - drop limit per rail
      - 0.7%
      - 1.8%
    * - VDD drop
-     - 0.37%
-     - 1.25% (8.76 mV)
+     - 0.30%
+     - 0.53% (3.71 mV)
    * - VSS drop
-     - 0.59%
-     - 1.07%
+     - 0.27%
+     - 0.45%
 
-The power rests on 1.5 mW for every SRAM macro, and the top's analysis draws
-each partition as the 67.0 mW that the partition's run 006 measured, so power,
-current and drop are estimates.
+The power rests on 1.5 mW for every SRAM macro, so power, current and drop
+are estimates. The top counts each partition with the power of the
+partition's own whole run. Release 1.0 drew 67.4 mW a partition and 297 mW in
+all; the SRAMs' clocks, which ran free then, are now gated to their access
+cycles (the specification, section SRAM clocks), and ``make
+power-breakdown`` gives the power of each level by unit and kind of cell.
+The SRAM gates are open only in access cycles, so a workload that replays
+more often, or writes the table more often, draws more than the bench's.
 
 SRAM macros
 ===========
@@ -345,13 +352,15 @@ Scan
 
 The block has full scan with 36 chains, and no chain mixes clocks. In shift
 the tester drives all three clock pins at 5 ns (200 MHz) with ``scan_en``
-high. ``scan_en`` is also the test enable of every clock gate and has its own
-buffer tree. The constraints hold it at 1 in shift and at 0 in functional
+high. ``scan_en`` is also the test enable of every register clock gate and
+has its own buffer tree. It closes the SRAMs' clock gates, so the SRAMs take
+no clock edge in shift and keep their contents; in capture an SRAM may read
+or write, so its contents after a scan test are undefined. The constraints hold it at 1 in shift and at 0 in functional
 mode, so its change between shift and capture is not timed inside the block.
 ASAP7's scan flop has only an inverted output (QN), so the chains invert. The
 scan chain file gives every chain's clock, length and flops in shift order.
 
-.. list-table:: Scan chains, run 016
+.. list-table:: Scan chains, run 018
    :header-rows: 1
    :widths: 24 30 20 26
 
@@ -414,9 +423,9 @@ file, and then reads every view back to check it.
        timer after the clock tree with every port delay against a named
        register clock pin, since each corner's mean clock arrival has its own
        nearest register. Read back in a fresh timer session, each gives
-       sign-off's worst setup and hold slack within 0.86 ps (run 016). In
+       sign-off's worst setup and hold slack within 0.85 ps (run 018). In
        ``shift`` the scan enable's constant stands on the pins it reaches, 1
-       on the scan flops and 0 on the clock gates' test enables, because a
+       on the scan flops and 0 on the register clock gates' test enables, because a
        stock timer drops a clock gate's rising clock arc when its test enable
        is held at 1.
    * - pin order

@@ -222,13 +222,15 @@ with the core reset low. The SRAM wrapper asserts in simulation that ``ce`` is
 1 at every clock edge that reaches the macro.
 
 In scan shift ``scan_en`` closes every SRAM gate, so the macros take no edge
-and keep their contents. In capture a macro takes an edge when its enable
+and keep their contents. The scan shift check counts the clock edges at every
+SRAM while it shifts every chain of the routed netlist, and fails on any. In capture a macro takes an edge when its enable
 register, as the chain loaded it, holds 1, and may then read or write at the
 loaded address, so the contents after a scan test are undefined. Writes held
 off in shift were the other choice; it would have put logic on ``we``, which
-is on the macro's setup path. The shift mode's timing may still carry the
-clock through the gates, since the gate's clock arc has no condition on its
-enable, which at 5 ns costs nothing.
+is on the macro's setup path. With ``scan_en`` held at 1 the timer carries no
+clock through the SRAM gates, so the shift mode leaves the macros' pins untimed
+(sign-off counts 5,376 clock pins in ``func`` and 5,368 in ``shift`` at the
+partition, run 018), as it should, since they take no edge there.
 
 The gate's enable is a register beside its macros, so the path to the gate
 has a whole cycle less the gate's setup. The clock tree sizes each gate to
@@ -1344,7 +1346,7 @@ the parameter and status registers.
    :width: 250
    :alt: routed partition with its macros and M5 supply straps
 
-   The routed partition of run 016, drawn by ``flow/picture.tcl`` with its
+   The routed partition of run 018, drawn by ``flow/picture.tcl`` with its
    cells, the eight replay macros and the M3 and M5 supply straps, without
    signal wires, rails or fill. The pins are too small to show at this scale.
    The 47 south pins lie between the replay columns, from 17.9 to 43.1 um, and
@@ -1354,7 +1356,7 @@ the parameter and status registers.
    :width: 250
    :alt: placement density of the partition
 
-   Placement density of the placed partition, run 016. The cells between the
+   Placement density of the placed partition, run 018. The cells between the
    replay columns are the input stage, write packer and unpacker.
 
 The plan put the replay columns in the southern half of a partition, to keep
@@ -1377,17 +1379,19 @@ holds them to that margin.
      - Span
      - Start and end
    * - macro clock to read register
-     - 172.5 ps
-     - 80.6 um
-     - 80.2 um
-     - bank 3 (lo) ``rd_out[12]`` to ``current_q[12]``
+     - 162.0 ps
+     - 82.3 um
+     - 62.4 um
+     - bank 3 (hi) ``rd_out[27]`` to ``current_q[91]``
    * - replay unit to window
-     - 91.7 ps
-     - 116.4 um
-     - 49.8 um
-     - ``pointer_q[0]`` to ``win_q[62]``
+     - 88.0 ps
+     - 134.2 um
+     - 41.9 um
+     - ``pointer_q[0]`` to ``win_q[59]``
 
-The figures are those of run 016 (run 015's were 167.6 and 94.2 ps). The wire is
+The figures are those of run 018, with the SRAMs' clocks gated and the read
+register behind its own gate (run 016's were 172.5 and 91.7 ps, run 015's
+167.6 and 94.2 ps). The wire is
 the routed length of every net along the path, and the span the distance between
 its first and last cell. The second stage starts at every register of the replay
 unit, its control among them. The first stage starts at the northernmost bank

@@ -33,6 +33,9 @@ record                 level      stage reached       WNS (ps)  TNS (ps)  hold (
 015-release-1.0        tr_top     sign-off (release)  +21.3     0         +8.6       --        0      1,216 um2
 016-row-edges          tr_reader  sign-off (whole)    +14.7     0         +9.3       --        0      5,224 um2
 016-row-edges          tr_top     sign-off (whole)    +65.5     0         +6.8       --        0      1,205 um2
+017-power-recovery     tr_reader  sign-off (power)    +15.2     0         +9.6       --        --     5,250 um2
+018-release-1.1        tr_reader  sign-off (release)  +15.2     0         +9.6       --        0      5,250 um2
+018-release-1.1        tr_top     sign-off (release)  +46.5     0         +6.9       --        0      1,216 um2
 =====================  =========  ==================  ========  ========  =========  ========  =====  ============
 
 Runs 003 and 004 had the replay buffer stood in by its ports and macros; their
