@@ -260,41 +260,6 @@ proc partition_pin_arrival {inst} {
   }
 }
 
-# The buffer that drives a pin takes the size that brings the pin's port registers
-# nearest the target.
-proc trim_last_buffer {pin_iterm inst target inside} {
-  set last [driver_of [$pin_iterm getNet]]
-  set best [[$last getMaster] getName]
-  set best_gap [expr {abs($target - $inside - [partition_pin_arrival $inst])}]
-  foreach master $::clock_trim_buffers {
-    $last swapMaster [[ord::get_db] findMaster $master]
-    estimate_parasitics -placement
-    set gap [expr {abs($target - $inside - [partition_pin_arrival $inst])}]
-    if {$gap < $best_gap} {
-      set best $master
-      set best_gap $gap
-    }
-  }
-  $last swapMaster [[ord::get_db] findMaster $best]
-  estimate_parasitics -placement
-  return $best
-}
-
-# Takes out the buffer that drives a pin, and hangs the pin on the buffer's input net.
-proc remove_pin_buffer {pin_iterm} {
-  set net [$pin_iterm getNet]
-  set buffer [driver_of $net]
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      set input [$iterm getNet]
-    }
-  }
-  $pin_iterm disconnect
-  $pin_iterm connect $input
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
-}
-
 if {[info exists partition_clock_pin]} {
   set file [open $::env(PARTITION_VIEWS)/${partition}_slow.latency]
   set inside [lindex [read $file] 1]
@@ -316,31 +281,8 @@ if {[info exists partition_clock_pin]} {
       estimate_parasitics -placement
       set step [expr {$gap - ($target - $inside - [partition_pin_arrival $inst])}]
     }
-
-    # A whole buffer is a step of about 28 ps at this load. The last one takes the size
-    # that brings the port registers nearest the mean, and then one more buffer, of the
-    # size that suits, is kept if it comes nearer still.
-    set pin_iterm [$inst findITerm $partition_clock_pin]
-    set sizes {}
-    if {$added} {
-      lappend sizes [trim_last_buffer $pin_iterm $inst $target $inside]
-    }
-    set before [expr {abs($target - $inside - [partition_pin_arrival $inst])}]
-    lassign [[driver_of [$pin_iterm getNet]] getLocation] x y
-    set name [regsub -all {\W+} $pin_name _]_trim
-    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list $pin_name] \
-      -buffer_name $name -net_name ${name}_net -location [list [microns $x] [microns $y]]
-    estimate_parasitics -placement
-    set size [trim_last_buffer $pin_iterm $inst $target $inside]
-    if {abs($target - $inside - [partition_pin_arrival $inst]) < $before} {
-      incr added
-      lappend sizes $size
-    } else {
-      remove_pin_buffer $pin_iterm
-      estimate_parasitics -placement
-    }
-    puts [format "%s: %d buffers, trimmed to %s, port registers at %.1f against %.1f" $pin_name $added \
-      $sizes [expr {$inside + [partition_pin_arrival $inst]}] $target]
+    puts [format "%s: %d buffers, port registers at %.1f against %.1f" $pin_name $added \
+      [expr {$inside + [partition_pin_arrival $inst]}] $target]
   }
   detailed_placement
   estimate_parasitics -placement

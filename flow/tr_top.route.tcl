@@ -27,7 +27,6 @@ set partition_clock_pin clk_core
 # are brought to the mean latency of clk_core's, in steps of one root buffer.
 set clock_balance {clk_cfg clk_core}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-set clock_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_delay_limit 24
 
 # Repair after the tree
