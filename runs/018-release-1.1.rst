@@ -7,8 +7,11 @@ clock gates, sizes the partition's leaf clock buffers by load, and counts each
 partition at the top with its own run's power (run 017 gives each step). It
 was built from a clean clone with an empty build folder and signed off whole
 at both levels, with the locked power goals among the goals, and then passed
-sign-off's release bars at both levels with nothing open. The later commits
-add only this record, the recorded figures, documents and pictures.
+sign-off's release bars at both levels with nothing open. Of the later
+commits, 57d3bbc adds the SRAM edge count to the scan shift check, 07a82d5
+changed the top's clock tree and 9fd73fd took that out again (run 019); the
+rest are records, documents and pictures, so the later commits build the
+same layouts.
 
 Commands
 --------
@@ -107,10 +110,12 @@ are as in release 1.0 (excerpts). Three figures are worse:
 - The clk_core port registers lie up to 30.9 ps from their mean at the slow
   corner, against 10.1 ps. The partition's port registers now sit 237.8 ps
   behind its clock pin (246.5 ps in run 016), and the top brings each
-  partition to its own registers' mean in whole delay buffers of about 20 ps,
+  partition to its own registers' mean in whole delay buffers of about 28 ps,
   stopping within half a buffer. The four partitions ended at 372.9, 394.1,
   372.9 and 393.6 ps against a mean of 388.5 ps. A buffer count chosen nearest
-  the mean, or a smaller delay cell, would narrow this; it was not tried.
+  the mean, or a smaller delay cell, would narrow this. Run 019 tried sizing
+  the last buffer: 20.9 ps, but its release run failed in the hand-off check,
+  and the change was taken out again.
 - The replay read path lost 5.6 ps in its first stage and 6.2 ps in its second.
   The macros' clocks now come through their gates and a buffer each, and the
   read register through a gate of its own; the clock tree script keeps the
