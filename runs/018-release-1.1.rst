@@ -139,6 +139,13 @@ none:
 On release 1.0's partition, whose SRAM clocks ran free, it counted 5,880
 edges (every macro in every cycle) and failed.
 
+CI
+--
+
+CI passed all 22 steps on a fresh clone at 4415c3d (41 minutes of steps) and
+again at 9fd73fd (43 minutes), and the second build gave both levels' DEF
+files byte for byte as sign-off judged them here.
+
 What was not run
 ----------------
 
