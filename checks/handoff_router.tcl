@@ -124,7 +124,13 @@ if {$step eq "views"} {
     set ends {}
     if {[$iterm getIoType] eq "INPUT"} {
       set net [$iterm getNet]
-      for {set depth 0} {$depth < 32} {incr depth} {
+      set passed {}
+      while {1} {
+        # A net met twice means a loop of buffers and inverters, with no logic behind it.
+        if {[dict exists $passed $net]} {
+          error "buffer loop behind [[$iterm getInst] getName]/[[$iterm getMTerm] getName] at net [$net getName]"
+        }
+        dict set passed $net 1
         set driver ""
         foreach other [$net getITerms] {
           if {[$other getIoType] eq "OUTPUT"} {
@@ -147,7 +153,6 @@ if {$step eq "views"} {
           }
         }
       }
-      error "no driver within 32 buffers of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     set nets [list [$iterm getNet]]
     set seen {}

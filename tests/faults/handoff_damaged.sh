@@ -75,5 +75,30 @@ awk '{ print } /^  PIN VDD$/ { pin = 1 } pin && /USE POWER/ {
     "$source/tr_top/tr_top.lef" > "$view"
 expect supply_m1 "VDD has shapes off M9: $((m1_shapes + 1)) on M1"
 
+# A loop of buffers behind a partition pin: the buffer that drives reader 0's scan_en
+# takes its own output as its input.
+prepare buffer_loop tr_top/tr_top.def
+"$python" - "$source/tr_top/tr_top.def" "$view" <<'SCRIPT'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+start = text.index("\nNETS ")
+end = text.index("\nEND NETS", start)
+nets = text[start:end].split(";")
+pin = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+target = next(i for i, net in enumerate(nets) if ("u_reader0", "scan_en") in pin.findall(net))
+drivers = [inst for inst, name in pin.findall(nets[target]) if name in ("Y", "Z")]
+if len(drivers) != 1:
+    sys.exit(f"buffer_loop: expected one driver on reader 0's scan_en, found {drivers}")
+driver = drivers[0]
+source = next(i for i, net in enumerate(nets) if (driver, "A") in pin.findall(net))
+nets[source] = re.sub(r"\(\s*" + re.escape(driver) + r"\s+A\s*\)", "", nets[source])
+head, _, tail = nets[target].partition(")")
+nets[target] = f"{head}) ( {driver} A ){tail}"
+open(sys.argv[2], "w").write(text[:start] + ";".join(nets) + text[end:])
+SCRIPT
+expect buffer_loop "buffer loop behind u_reader0/scan_en"
+
 [ $status -eq 0 ] && echo "handoff_damaged: PASS, every damaged view failed the check and was named"
 exit $status
