@@ -9,12 +9,12 @@ FOUR_STATE_LIST ?= checks/four_state.f
 # The latest layout of a level: routed where it exists, else placed
 check_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/placed.def)
 
-.PHONY: checks check-scan check-scan-tr_reader check-scan-tr_top check-four-state check-flat-timing \
-  check-targets test-checks
+.PHONY: checks check-scan check-scan-tr_reader check-scan-tr_top check-four-state check-four-state-gates \
+  check-flat-timing check-targets test-checks
 
 # Every check runs, and the target fails if one of them does.
 checks:
-	@status=0; for check in check-scan check-four-state check-flat-timing check-targets; do \
+	@status=0; for check in check-scan check-four-state check-four-state-gates check-flat-timing check-targets; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
@@ -39,6 +39,12 @@ check-four-state:
 	  || { tail -n 25 $(CHECKS_DIR)/four_state.log; echo "four_state: FAIL"; exit 1; }
 	@grep '^four_state:' $(CHECKS_DIR)/four_state.log
 
+# Four-state simulation of the routed netlists, the partition's in each copy at the top
+check-four-state-gates:
+	@$(PYTHON) checks/four_state_gates.py --top-netlist $(BUILD)/tr_top/final.v \
+	  --partition-netlist $(BUILD)/tr_reader/final.v --list $(FOUR_STATE_LIST) \
+	  --simulator "$(SIM_CMD)" --work $(CHECKS_DIR)/four_state_gates
+
 # Flat timing, one session for each mode and corner
 check-flat-timing:
 	@mkdir -p $(CHECKS_DIR)
@@ -57,7 +63,8 @@ check-targets:
 
 # Each check on a bad input
 test-checks:
-	@status=0; for test in scan_chain scan_sram_edges four_state_output flat_timing_inputs targets_channel targets_replay; do \
+	@status=0; for test in scan_chain scan_sram_edges four_state_output four_state_gates flat_timing_inputs targets_channel \
+	  targets_replay; do \
 	  BUILD=$(BUILD) PYTHON=$(PYTHON) SIM_CMD="$(SIM_CMD)" PNR_CMD="$(PNR_CMD)" FOUR_STATE_LIST=$(FOUR_STATE_LIST) \
 	  sh tests/faults/$$test.sh || status=1; \
 	done; exit $$status

@@ -83,7 +83,11 @@ module four_state_tb;
       expect_known("bm_out_valid", bm_out_valid);
       if (bm_out_valid === 1'b1)
         expect_known("bm_out_data while valid", bm_out_data);
+`ifndef SCAN_STITCHED
+      // In the routed netlists scan_out is the last flop of each chain, a data register
+      // that may have no reset, so it is judged in the RTL alone.
       expect_known("top scan_out", scan_out);
+`endif
       expect_known("partition dl_valid", reader.dl_valid);
       if (reader.dl_valid === 1'b1)
         expect_known("partition dl_data while valid", reader.dl_data);
@@ -92,7 +96,9 @@ module four_state_tb;
       expect_known("partition st_refused", reader.st_refused);
       expect_known("partition st_replaying", reader.st_replaying);
       expect_known("partition st_freq", reader.st_freq);
+`ifndef SCAN_STITCHED
       expect_known("partition scan_out", reader.scan_out);
+`endif
     end
   end
 

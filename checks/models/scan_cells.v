@@ -1,4 +1,4 @@
-// Scan flops and clock gates of the ASAP7 kit for the scan shift simulation
+// Scan flops and clock gates of the ASAP7 kit for the gate-level simulations
 
 // The kit's own models of these cells need their timing checks to drive the data
 // path, so the simulation takes these in their place.
