@@ -12,7 +12,9 @@ reviewed once more, which gave DR20 and DR21. DR22 came from a run of the kit's 
 deck over each whole die (run 011), not from a review. The SRAM clock gates,
 which sign-off's power report of run 016 asked for, were reviewed before the
 RTL changed, which gave DR23 to DR27. The gates of the active parameter set and of the
-replay read register were reviewed in the same way, which gave DR28. Each row names the bench run or the flow run that
+replay read register were reviewed in the same way, which gave DR28. The plan of
+release 1.2, a replay count added as an engineering change on release 1.1's
+routed layouts, was reviewed in the same way, which gave DR29 to DR39. Each row names the bench run or the flow run that
 covers the case. A case is one of the reference model's cases, which the
 bench replays in its case run of the group given.
 
@@ -361,6 +363,175 @@ bench replays in its case run of the group given.
        is timed as a clock gating check.
      - bench runs test=reset and test=params of the partition; sign-off
        slack, run 017
+   * - DR29
+     - An accepted ``dl_replay`` cancels the running reader, so
+       ``st_replaying`` falls in cycle 2 and rises again with the replayed
+       samples (specification, section Cutover). A request that restarts a
+       running replay is therefore a rise and the top counts it, while the
+       interfaces say it is not counted. The top sees only ``st_replaying``
+       and can not tell a restart from a new replay. Two requests accepted
+       within one cutover give one rise and one count.
+     - serious
+     - The interfaces say that a request counts once when its replayed
+       samples arrive, a restart of a running replay included, and that
+       requests accepted within one cutover count once together.
+     - top bench, run test=replay_count (to be written): a restart of a
+       running replay (+1), two requests in one cutover (+1), and 256
+       restarts of one sector, each after the last one's samples arrived,
+       for the stop at 255 (within the acceptance lag at LANES = 5)
+   * - DR30
+     - The plan does not say which release netlist the cones are compared
+       with. Against the routed top every cone differs (hold buffers at the
+       D pins, sized and repair gates, SDFH cells), so every register would
+       be copied. Against release 1.1's synthesis, a changed module
+       (``axi_slave``, ``status_regs``) is mapped again by slack, so its
+       unchanged registers, such as the other 24 bits of
+       ``u_axi.rdata_q`` beside the shared read decode, can come out with
+       other gates. On a routed database such a copy is not harmless: it
+       drops the register's sizing and hold buffers and removes start
+       cells. Instance names also carry the inferred type (``$_DFF_P_``,
+       ``$_SDFFE_PP0P_``), which changes when a register gains a reset or
+       an enable, and a release 1.1 register that the new netlist lacks is
+       not dealt with.
+     - serious
+     - The new synthesis is compared with release 1.1's own synthesis, both
+       read against release 1.1's partition Liberty, and registers are
+       paired by the source names of the synthesis register record. The
+       registers expected to change (the 32 counts, the clear's delay
+       registers and ``u_axi.rdata_q[23:16]``) are listed in ``eco/``, and
+       the selection fails on any other, and on a release 1.1 register
+       without a pair.
+     - the selection's report against the list, with a fault case (a patch
+       that changes one more register) that must fail; sign-off equiv and
+       rtl of the top's ECO
+   * - DR31
+     - As written, the sweep also takes cells with no output (3,493 taps in
+       the top), port buffers whose only load is a port (``scan_out``,
+       ``dl_s<n>_data``), and the spare cells and their TIEHIx1, whose
+       outputs are open by design, if the spares go in first. Disconnecting
+       the whole old cone of ``u_axi.rdata_q[16]`` would also cut the read
+       decode that the unchanged bits share.
+     - serious
+     - Only the D pins of the changed registers are disconnected. The sweep
+       walks back from those pins alone and removes a gate only when none
+       of its output nets has a cell pin or a port. Taps, fill, clock tree
+       cells, dont_touch cells and spares are never candidates, and the
+       spares go in after the sweep. The removed cells are written to a
+       list that the frozen table reads.
+     - the sweep's report (every removed cell lies in an old cone), with a
+       fault case in which a port buffer must survive; sign-off placement,
+       frozen and equiv of the top's ECO
+   * - DR32
+     - Sign-off's frozen check counts a removed start cell against
+       placement and an added flop against the clock tree. The top keeps
+       placement and loses the swept cells. The partition keeps its clock
+       tree and gains 24 SDFHx1 spares. Both checks fail on planned
+       changes, and so do the fillers under new cells, if the check counts
+       fill.
+     - serious
+     - Each ECO configuration gives ``except`` entries with reasons: the
+       swept cells from the sweep's list, the spares and the top's new
+       flops by name prefix, and the fillers. New cells take prefixed names
+       (``eco_``, ``spare_``), so that the entries match them exactly.
+     - sign-off frozen of both ECO configurations; a fault case with one
+       start cell moved by hand, which must still fail it
+   * - DR33
+     - In release 1.1's top, u_reader1's last delay buffer (BUFx4, 0.378 um
+       wide) stands between a tap and ``clkbuf_leaf_0_clk_core``, and
+       u_reader2's abuts ``clkbuf_leaf_1_clk_core`` on its right. Run 019
+       gave u_reader1 a BUFx8 (0.648 um). With every start cell locked a
+       larger size does not fit in place, so the buffer moves and sign-off's
+       placement item fails, or legalization fails. The added buffer's net
+       has no routed parasitics, so its choice rests on estimates, not on
+       the routed figures as stated.
+     - serious
+     - Each buffer takes the best size that fits the free sites at its own
+       place once the fill is out, or it may move within its channel and
+       is listed under ``except`` with the reason. The latencies are read
+       again after the ECO's extraction and recorded against run 019's.
+     - the trim's log (size and latency at each pin); sign-off frozen and
+       placement of the top's ECO; port register skew in the targets
+       check
+   * - DR34
+     - The trim moves the partitions' port registers by -6 to +18 ps at the
+       slow corner (runs 018 and 019: u_reader2 from 372.9 to 390.4 ps,
+       u_reader1 from 394.1 to 388.3 ps), so hold into a partition and setup
+       out of it change on nets that the patch does not touch, while the
+       plan repairs only new and touched cells. The flow's constraints leave
+       ``scan_en`` free. Release 1.1 already has 16 buffers and inverters
+       between the port and u_reader0's ``scan_en`` and 17 before
+       u_reader1's. After the same change run 019 had 36 and 37, and the
+       hand-off check failed on its trace of at most 32.
+     - serious
+     - The trim comes before the patch's repair, which then covers every
+       path whose slack the trim moved. The ECO's repair holds ``scan_en``
+       at its constant, as sign-off's modes do, so no buffers go on it, and
+       the hand-off trace stops on a loop rather than at a depth. The trim
+       reads the partition's views written after its spares are routed.
+     - hand-off check and flat timing on the ECO layouts; sign-off timing
+       of the top's ECO
+   * - DR35
+     - The scan shift check takes each chain's length and inversion from
+       the level's ``scan_chains.json``, and every SDFH inverts once. About
+       40 new flops (the counts and the clear's delay registers) go into
+       chains 32 and 33, of 257 and 258 flops in release 1.1. Against the
+       release's record the check expects the old lengths, and the wrong
+       inversion where an odd number is added, so it fails, and the SoC's
+       test would get the old order. "Next to the nearest flop" also leaves
+       the order open where several new flops share that neighbour.
+     - serious
+     - The restitch puts each new flop after its nearest chain flop, in
+       order of distance, and writes a new ``scan_chains.json`` beside the
+       ECO's database, which the check and the hand-off read.
+     - scan shift check of the top's ECO netlist (36 chains as listed, no
+       SRAM clock edge)
+   * - DR36
+     - The row-edge blockages are taken away before the fill, so the start
+       databases no longer hold them. A spare point on a macro or its halo
+       moves to the nearest free row, which is the row edge along that
+       halo, and the ECO's placement can put new cells and repair buffers
+       there too. A logic cell there fails the routed check's row-edge item
+       and brings back the GATE.S.1 markers of DR22.
+     - serious
+     - The ECO puts the row-edge blockages back before any placement and
+       takes them away before the fill, and spare points skip row-edge
+       sites.
+     - routed check, item edge, of both ECO layouts; whole-die DRC of the
+       ECO layouts for GATE.S.1
+   * - DR37
+     - NAND2xp5, NOR2xp33, AOI22xp5 and OAI22xp5 are among the layout's
+       barred cells (``*xp*_ASAP7*``), so a later metal change would put
+       barred cells into the function, where no repair can size them.
+       ``eco/spare_reach.py`` only reports the reach, so no layout can fail
+       it.
+     - minor
+     - The groups use NAND2x1, NOR2x1, AOI22x1 and OAI22x1. The reach of
+       each kind gets a bound in the ECO's targets, derived from the grid's
+       pitch, and a fault case.
+     - targets check with the spare reach, and its fault case
+   * - DR38
+     - The top's clk_core leaves are built full: 22 of the 26 drive 20 to
+       24 clock pins against the tree's cluster size of 24, and the copies in
+       ``status_regs`` sit on 11 of them. Each new flop, placed beside its
+       source, joins the nearest of those leaves and delays every register
+       on it by a load that the plan neither bounds nor checks. Their SE
+       pins on the ``scan_en`` port net would bypass its buffer tree.
+     - minor
+     - The new flops get a leaf buffer of their own, driven from the net
+       above the nearest leaf, so that no existing leaf's load changes.
+       Their SE pins join the nearest leaf net of the ``scan_en`` tree.
+     - sign-off clocks (slew, port register skew) of the top's ECO
+   * - DR39
+     - The specification, section Status, says that a clear and a rise in
+       the same cycle leave 1, while the interfaces give the rise two
+       cycles after ``st_clear`` at the pin. A bench written from the first,
+       with both at the pin in one cycle, expects 1 where the design reads
+       0.
+     - minor
+     - The specification gives no cycle and refers to the interfaces,
+       section Registers, where the rule stands once.
+     - top bench, run test=replay_count (to be written), with the rise at
+       each cycle from k to k + 3 after ``st_clear``
 
 For DR15 the design differs from one obvious fix, which is to hold a further
 zone load until the pending set has been activated. A held load would need a

@@ -472,7 +472,8 @@ Registers
      - ST_S0 to 3
      - RO
      -
-     - [0] overflow, [1] refused, [2] replaying, [15:8] drops, of stream n
+     - [0] overflow, [1] refused, [2] replaying, [15:8] drops, [23:16]
+       replays, of stream n
    * - 0x084 + 16n
      - FREQ_S0 to 3
      - RO
@@ -487,6 +488,27 @@ Registers
 CTRL_STATUS bit 1 is 1 while the table controller works on a command. Bits 2
 and 3 are 1 while a ZONE_H0 or ZONE_H1 write waits for the core. ST_S and FREQ_S are sampled directly from the partitions' status
 registers, which are levels on the related clk_core.
+
+ST_S bits [23:16] count the replays that stream n has started since the last
+clear or core reset, that is the rising edges of the partition's
+``st_replaying``. The count is a register on clk_core beside the copy of
+``st_replaying`` that bit 2 shows, and it takes each rise in the same cycle as
+that copy, so a read that shows bit 2 newly set also shows the count with that
+replay. The count stops at 255 and stays there until it is cleared. Each
+accepted ``dl_replay`` gives one rise, when its replayed samples arrive. A
+request accepted during a running replay restarts it, and ``st_replaying`` is
+0 from cycle 2 of the cutover until the new replayed samples arrive
+(specification, section Cutover), so the restart counts again. Requests
+accepted within one cutover count once together, and a refused request does
+not count.
+
+ST_CLEAR bit n clears the count together with the stream's sticky bits. With
+``st_clear`` at the partition's pin in cycle k, the partition clears its sticky
+bits at the end of cycle k + 1, and ST_S shows them cleared from cycle k + 3.
+The count reads 0 from the same cycle k + 3, unless ``st_replaying`` rose at
+the start of cycle k + 2 (1 in cycle k + 2, 0 in cycle k + 1). That rise meets
+the clear and is kept, as an event in the cycle of a clear is kept in the
+sticky bits, and the count reads 1.
 
 Core commands
 -------------
@@ -592,6 +614,9 @@ Where requests meet
        beat.
    * - ``st_clear`` and a dropped beat or refused request in the same cycle
      - The event is kept: the sticky bit reads 1 and ``st_drops`` reads 1.
+   * - ``st_clear`` at a partition's pin in cycle k, and its
+       ``st_replaying`` rising at the start of cycle k + 2
+     - The rise is kept: from cycle k + 3 the replay count reads 1.
    * - A core command and a core reset
      - SLVERR. A table write that the core did before the reset stays
        written, so after SLVERR for TBL_CMD [0] the entry holds the old or
@@ -624,13 +649,15 @@ domain alone neither creates nor repeats a command.
      - ``fe_s<n>_*`` ignored. ``dl_s<n>_valid`` low, also when a beat was
        waiting, which is then lost. ``dl_s<n>_ready`` and ``dl_s<n>_replay``
        ignored. The AXI slave answers core commands with SLVERR, CTRL_STATUS
-       bit 0 reads 0, and ST_S and FREQ_S read the reset values.
+       bit 0 reads 0, and ST_S and FREQ_S read the reset values. The
+       replay counts are reset to 0.
    * - ``rst_cfg_n``
      - Clears the AXI registers (TBL_INDEX, TBL_WDATA, TBL_RDATA and the
        ZONE read-back). The partitions keep their parameters and run on, and
        the table is kept. A command not yet started in the core is never
        carried out. One that the core had already started finishes (a zone
-       load sends all four beats), and its toggle is discarded.
+       load sends all four beats), and its toggle is discarded. The replay
+       counts are kept and go on counting.
      - All ``s_axi_*ready`` low, ``s_axi_bvalid`` and ``s_axi_rvalid`` low.
    * - ``rst_buf_n``
      - Clears the valid bits of both pass-through stages.
@@ -643,6 +670,12 @@ after the release of ``rst_core_n``, edge 3 of clk_cfg for the AXI readies,
 and cycle 2 of clk_buf. A ``dl_replay`` in the first cycle out of a core reset
 is refused, because no sector has been recorded. A core command that the AXI
 slave accepts once CTRL_STATUS bit 0 reads 1 is carried out.
+
+An AXI read of ST_S whose address is taken in the first cycle out of a core
+reset returns 0 in bits [23:16], because no replay can start before a sector
+has been recorded. After a reset of clk_cfg alone, the first read that the
+slave accepts returns the counts as the core holds them, every replay counted
+before and during that reset included, since the counts are on clk_core.
 
 A core reset takes effect in the same cycle at all four partitions and at the
 top's core logic. Counting edges as for the release, the logic is reset at

@@ -1116,6 +1116,15 @@ samples them directly, because clk_cfg is a related, timed clock. Clearing the
 sticky fields is a core command that sends a one-cycle ``st_clear`` to the
 partitions selected.
 
+From release 1.2 the top also counts the replays that each stream starts, the
+rising edges of its ``st_replaying``, in an 8-bit count on clk_core beside the
+status copies (``status_regs``). The count stops at 255, is cleared by the
+same ``st_clear`` pulse as the stream's sticky fields, and is reset with the
+core. A rise that meets a clear is kept, as an event that meets a clear is kept
+in the sticky fields, with the cycles that the interface specification gives
+in section Registers. The slave reads the count in ST_S bits [23:16]. The
+partitions are unchanged.
+
 Pass-through
 ------------
 
@@ -1323,6 +1332,59 @@ room at their pin edges for the hold buffers. Rows in the channels and columns
 are too narrow for the stock tap insertion, so the floorplan script places
 their taps itself.
 
+Spare cells
+-----------
+
+From release 1.2 both levels hold spare cells, so that a later change of
+function can be made in metal alone. They stand in groups, one group at each
+point of a grid over the standard-cell rows, and a group holds one cell of each
+kind below. The kit has no 2-to-1 multiplexer cell, so an AO22 with one of the
+group's inverters on its select stands in for one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Kind
+     - Cell
+     - In a group
+   * - scan flop
+     - SDFHx1
+     - 1
+   * - NAND
+     - NAND2x1
+     - 2
+   * - NOR
+     - NOR2x1
+     - 2
+   * - AOI, OAI
+     - AOI22x1, OAI22x1
+     - 1 each
+   * - inverter
+     - INVx2
+     - 2
+   * - buffer
+     - BUFx4f
+     - 1
+   * - multiplexer
+     - AO22x1
+     - 1
+   * - tie
+     - TIEHIx1, TIELOx1
+     - 1 each
+
+The grid has a pitch of about 20 um in each direction. In a partition that is
+three columns by eight rows, 24 groups. At the top the grid covers the north
+strip, and the columns and channels get groups of their own along their
+middles, since the grid's points would miss them. A point that falls on a
+macro, its halo or a partition moves to the nearest free row. The spares go in
+after the fill is taken out, into free sites nearest their points, and no cell
+of release 1.1 moves. Every input of a spare is tied to its group's TIELOx1
+(the flop's clock, scan enable and scan input too), its outputs are left
+open, and it is in no scan chain. The reach of each kind is the largest
+distance from any point of the standard-cell rows to the nearest spare of that
+kind, along x plus y, and ``eco/spare_reach.py`` reports it for each level.
+
 A stretch of row with no row above or below it, along the die's north and
 south edges and along the macros and their halos, holds only taps and fillers
 (DR22). The kit's cells end their gates at three heights past the row, and two
@@ -1504,6 +1566,84 @@ the active parameter set and of the replay read register are of that kind.
 The SRAMs' gates are the exception: their test enable is tied low and ``scan_en`` closes them,
 so that no macro takes an edge in shift (section SRAM clocks).
 
+Engineering change of release 1.2
+=================================
+
+Release 1.2 adds the replay count (section Status) to the top as an
+engineering change on release 1.1's routed layouts. Release 1.1's RTL,
+benches, constraints and layout scripts stay in the tree as they are, so make
+rebuilds its layouts exactly, and the change stands apart from them:
+
+* ``eco/`` holds the change to the RTL, the model and the top's bench as
+  patches, which make applies to a copy of the sources in ``build/eco/src``.
+* The start is release 1.1's routed database of each level, built by the
+  normal flow. A check compares each start DEF with the checksum of run 018's,
+  which sign-off passed for release 1.1.
+* The change is a sequence of scripted stages on copies of the start
+  databases in ``build/eco``, each saving its database. Sign-off judges the
+  result with a configuration of its own for each level, which includes the
+  same locked limits and a ``[frozen]`` table whose start is that level's start
+  database.
+
+Functional patch
+----------------
+
+No tool computes the patch, so we take it from synthesis. The patched RTL of
+the top is synthesized by the same script as the release, and each register
+of that netlist is compared with the release's by the structure of its fan-in
+cone (the gates and the names of the registers, ports and pins at its leaves).
+A register whose cone differs, or that is new, is a changed register. Its cone
+is copied from the new netlist into the top's routed database as new cells and
+nets, joined at the leaves by name, and its old cone is disconnected. Gates
+left driving nothing are then removed, repeatedly, which is the sweep. Copying
+more cones than strictly needed is harmless, since every copied cone is the new
+synthesis itself. Changed registers that already exist keep their cells.
+
+The new flops become scan flops as at the scan swap, with their ``SE`` on
+``scan_en``. Each takes its clock from the nearest leaf net of the ungated
+register tree of its clock, and is stitched into the top's chain of that clock
+next to the nearest flop of the chain, so the top keeps four chains and no
+chain mixes clocks. The scan shift check then shifts every chain of the new
+netlist again and counts the SRAM clock edges.
+
+The new and resized cells are placed with every cell of the start locked:
+fillers are taken out, the new cells go to the free sites nearest the cells
+that they connect to, and the start's cells are placed again where they were.
+Setup and hold are repaired with buffers and sizing of the new and touched
+cells, then the wires of every net whose pins changed are removed and routed
+again in an incremental global and detailed route, and the fill goes back.
+
+Clock pin trim
+--------------
+
+At each partition's clock pin, the top's last delay buffer is resized (BUFx2
+to BUFx12) to the size that brings the partition's port registers nearest the
+mean latency of the top's own clk_core registers at the slow corner, and one
+more buffer of the suitable size is added only if that comes nearer still. The
+latencies are taken with the routed parasitics. In run 019, the same rule in
+the clock tree stage took the port registers' skew from 30.9 to 20.9 ps.
+
+What sign-off holds
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Level
+     - Kept, as sign-off's frozen check compares them
+     - Changes allowed
+   * - partition
+     - placement, pins, pin order, outline, clock tree
+     - spare cells and their tie nets, fill
+   * - top
+     - placement, pins, pin order, outline
+     - patched cones, new flops and their scan and clock nets, the clock pin
+       trim, repair buffers, spare cells, fill
+
+Equivalence is proved at both levels against the new synthesis and against the
+patched RTL.
+
 RTL freeze
 ==========
 
@@ -1519,3 +1659,9 @@ of its SRAMs and 10.2 mW in its flip-flops, mostly on their clock pins. The
 SRAM clock gates (section SRAM clocks), the gates of the active parameter set
 and of the replay read register, their ports and the SRAM wrapper's assertion
 changed, and nothing else. The RTL is frozen again from that change on.
+
+For release 1.2 the freeze is lifted again, for the replay count alone, because
+the change of function was asked for. The change stands as a patch of
+``status_regs``, ``axi_slave`` and ``tr_top`` in ``eco/``, and ``rtl/`` keeps
+release 1.1's sources, from which the start layouts are built. The patched RTL
+is frozen from release 1.2's commit on.
