@@ -29,7 +29,10 @@ help:
 	@echo "make route              both levels through routing to GDS"
 	@echo "make checks             the own checks: scan shift, four-state, flat timing, targets"
 	@echo "make handoff            every hand-off view of both levels in $(BUILD)/handoff, with a manifest, read back"
-	@echo "make signoff            both levels to GDS, the whole sign-off of each, the own checks and the hand-off"
+	@echo "make eco                release 1.2: the change's ECO stages on release 1.1's layouts ($(BUILD)/eco)"
+	@echo "make eco-bench          sign-off's lock, design, bench, coverage and mutant checks of the changed top"
+	@echo "make signoff            release 1.2: start, ECO, the whole sign-off of each level, own checks, hand-off"
+	@echo "make signoff-start      release 1.1, the start: both levels to GDS, their sign-off, own checks, hand-off"
 	@echo "make power-breakdown    sum each level's sign-off power report by unit and kind ($(BUILD)/checks/power_LEVEL.txt)"
 	@echo "make ir-flat            the top's static drop with the partitions flat, beside the abstract model"
 	@echo "make drc-full           the kit's DRC deck over each routed level's whole die, every rule"
@@ -157,15 +160,21 @@ include checks/handoff_sdc.mk
 include checks/handoff.mk
 -include flow/ir_flat.mk
 -include flow/drc_full.mk
+include eco/eco.mk
 
-# Whole sign-off of both levels from what make builds, the partition first, since the
-# top's levels check reads the partition's run; then the own checks, and the hand-off
-# with its constraints read back against sign-off's slack. This is the release run:
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from it.
+# Whole sign-off of release 1.2 from what make builds: release 1.1's layouts as the
+# start, the change's ECO stages on them, the sign-off of both levels of the change,
+# the partition first, since the top's levels check reads the partition's run; then the
+# power breakdown, the spares' reach, the own checks and the hand-off with its
+# constraints read back against sign-off's slack (eco/eco.mk). This is the release run:
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from it. signoff-start signs off the
+# start, release 1.1, in the same way.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+.PHONY: signoff signoff-start $(addprefix signoff-,$(LEVELS))
 
-signoff: signoff-tr_top
+signoff: eco-signoff
+
+signoff-start: signoff-tr_top
 	$(MAKE) --no-print-directory power-breakdown
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory handoff
