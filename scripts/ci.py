@@ -18,7 +18,7 @@ ROOT = Path(__file__).resolve().parent.parent
 # name, command, steps it needs
 STEPS = [
     ("withdrawn", "make check-withdrawn test-withdrawn", []),
-    ("model-tests", "python3 -m pytest -q -p no:cacheprovider model flow/test_check_routed.py scripts/test_power_breakdown.py", []),
+    ("model-tests", "python3 -m pytest -q -p no:cacheprovider model flow/test_check_routed.py scripts/test_power_breakdown.py eco/test_cones.py eco/test_spare_reach.py", []),
     ("bench-tr_reader", "make bench-tr_reader", []),
     ("bench-tr_top", "make bench-tr_top", []),
     ("sim-benches", "make sim-benches", []),
@@ -36,9 +36,16 @@ STEPS = [
     ("floorplan-check-faults", "python3 -m pytest -q -p no:cacheprovider flow/test_check_floorplan.py", ["layout-tr_top"]),
     ("equiv-tr_reader", "make equiv-tr_reader", ["layout-tr_reader"]),
     ("equiv-tr_top", "make equiv-tr_top", ["layout-tr_top"]),
-    ("own-checks", "make checks", ["route-tr_top"]),
     ("own-checks-faults", "make test-checks", ["route-tr_top"]),
-    ("handoff", "make handoff", ["route-tr_top"]),
+    ("eco-start", "make eco-start test-eco-start", ["route-tr_top"]),
+    ("eco-bench", "make eco-bench", ["withdrawn"]),
+    ("eco-sim-benches", "make eco-sim-benches", []),
+    ("eco-route", "make eco", ["eco-start"]),
+    ("eco-routed-check", "python3 flow/check_routed.py build/eco", ["eco-route"]),
+    ("eco-equiv", "make eco-equiv", ["eco-route"]),
+    ("eco-spares", "make eco-spares test-spare-reach", ["eco-route"]),
+    ("eco-own-checks", "make eco-checks", ["eco-route"]),
+    ("eco-handoff", "make eco-handoff", ["eco-route"]),
 ]
 
 
