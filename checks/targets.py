@@ -19,6 +19,7 @@ UTILIZATION = (0.62, 0.64)
 MAX_CHANNEL_UM = 12.0
 MAX_SLVT = 0.28
 MAX_CHAINS = {PARTITION: 8, TOP: 4}
+SPARE_PREFIX = "spare_"
 # Port registers are held across the hierarchy to the bar that sign-off sets within
 # one level: 5% of the period or 30 ps from the mean, whichever is larger.
 SKEW_SHARE = 0.05
@@ -171,11 +172,19 @@ def check_chains(report, build, placed):
         shown = ", ".join(f"{clock} {min(values)} to {max(values)}" for clock, values in sorted(lengths.items()))
         flops = {name.replace("\\", "") for name, (master, _) in placed[level]["components"].items()
                  if re.match(r"(SDF|DFF|DHL|DLL)", master)}
+
+        # Spare flops stand outside the chains, with every input tied.
+        spares = {name for name in flops if name.startswith(SPARE_PREFIX)}
+        flops -= spares
         unchained = flops - set(listed)
         repeated = [name for name, count in listed.items() if count > 1]
         report.row(f"full scan {level}", "every flop on one chain",
                    f"{len(flops) - len(unchained)} of {len(flops)} flops; lengths {shown}",
                    bool(flops) and not unchained and not repeated and set(listed) <= flops)
+        if spares:
+            chained = spares & set(listed)
+            report.row(f"spare flops {level}", "on no chain", f"{len(chained)} of {len(spares)} on a chain",
+                       not chained)
 
 
 # Pass-through crossing

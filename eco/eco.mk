@@ -13,7 +13,7 @@ ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_LEVELS := tr_reader tr_top
 ECO_KEPT := $(foreach level,$(ECO_LEVELS),build/$(level)/11_eco.odb build/$(level)/scan_chains.json) \
-  build/tr_top/power_sources.toml
+  build/tr_top/power_sources.toml build/$(LAYOUT_PARTITION)/synth.v
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=build SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
   $(addprefix -o ,$(ECO_KEPT))
 
@@ -74,9 +74,12 @@ $(ECO_BUILD)/tr_top/11_eco.odb: $(addprefix $(BUILD)/tr_top/,final.odb final.spe
   $(ECO_COMMON)
 	$(call eco_run,tr_top,ECO_NETLIST=$(ECO_BUILD)/tr_top/synth.v ECO_START_NETLIST=$(BUILD)/tr_top/synth.v)
 
-# The partition's ECO, then its views
+# The partition's ECO, then its views. Its netlist and synthesis records are the start's.
+ECO_PARTITION_SYNTH := $(addprefix $(BUILD)/$(LAYOUT_PARTITION)/,synth.v synth_registers.tsv synth_results.txt synth_stages)
+
 eco-tr_reader: eco-start eco-src
 	@$(MAKE) --no-print-directory $(ECO_BUILD)/tr_reader/11_eco.odb
+	@cp -a $(ECO_PARTITION_SYNTH) $(ECO_BUILD)/$(LAYOUT_PARTITION)/
 	@$(ECO_MAKE) route-tr_reader
 
 $(foreach corner,$(LAYOUT_CORNERS),$(ECO_BUILD)/$(LAYOUT_PARTITION)/abstract/$(LAYOUT_PARTITION)_$(corner).lib): eco-tr_reader

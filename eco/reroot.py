@@ -21,6 +21,12 @@ def prefixed(value, prefix, copy):
 
 def design(source, prefix, copy):
     data = json.loads(source.read_text())
+
+    # The bench reads its cases from a folder that it is told, since it runs from here.
+    bench = data.get("bench") or {}
+    if bench.get("plusargs") is not None:
+        bench["plusargs"] = [entry + f" +cases={prefix}/tests/cases" if "+test=cases" in entry else entry
+                             for entry in bench["plusargs"]]
     for key in PATH_KEYS:
         if data.get(key) is not None:
             data[key] = prefixed(data[key], prefix, copy)
