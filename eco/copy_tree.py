@@ -27,6 +27,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder of the copy, emptied first")
     parser.add_argument("--build", required=True, help="target of the copy's build link, relative to the copy")
     parser.add_argument("--patch", action="append", default=[], help="patch to apply, in order (-p1)")
+    parser.add_argument("--then", action="append", default=[],
+                        help="command to run in the copy once the patches are in, such as a generator")
     options = parser.parse_args()
 
     names = tracked_files()
@@ -40,6 +42,8 @@ def main():
         if path.is_file() and not path.is_symlink():
             digest.update(name.encode() + b"\0" + path.read_bytes())
     digest.update(options.build.encode())
+    for command in options.then:
+        digest.update(command.encode())
     out = pathlib.Path(options.out)
     stamp = out / ".copy_tree.sha256"
     if stamp.is_file() and stamp.read_text().strip() == digest.hexdigest():
@@ -65,6 +69,12 @@ def main():
         if result.returncode != 0:
             sys.exit(f"copy_tree: {path} does not apply:\n{result.stdout}{result.stderr}")
         print(f"copy_tree: applied {path}")
+
+    for command in options.then:
+        result = subprocess.run(command, shell=True, cwd=out, capture_output=True, text=True)
+        if result.returncode != 0:
+            sys.exit(f"copy_tree: '{command}' failed in the copy:\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
+        print(f"copy_tree: ran {command}")
 
     stamp.write_text(digest.hexdigest() + "\n")
     print(f"copy_tree: {len(names)} files copied to {out}")

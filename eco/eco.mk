@@ -29,10 +29,12 @@ test-eco-start: route-tr_reader route-tr_top
 	@BUILD=$(BUILD) PYTHON=$(PYTHON) sh tests/faults/eco_start.sh
 
 # Patched copy
-# The top's design description and its bench fault are written again with paths from the
+# The top's cases are generated again in the copy from the patched model. The top's
+# design description and its bench fault are written again with paths from the
 # project's root, for sign-off, which runs from here.
 eco-src:
-	@$(PYTHON) eco/copy_tree.py --out $(ECO_SRC) --build .. $(addprefix --patch ,$(ECO_PATCHES))
+	@$(PYTHON) eco/copy_tree.py --out $(ECO_SRC) --build .. $(addprefix --patch ,$(ECO_PATCHES)) \
+	  --then "$(PYTHON) model/gen_cases.py --level top" 
 	@$(PYTHON) eco/reroot.py design $(ECO_SRC)/designs/tr_top.json --prefix $(ECO_SRC) --out $(ECO_BUILD)/tr_top.json
 	@$(PYTHON) eco/reroot.py patch $(ECO_SRC)/tests/faults/request_dropped.patch --prefix $(ECO_SRC) \
 	  --out $(ECO_BUILD)/faults/request_dropped.patch
