@@ -1373,17 +1373,45 @@ group's inverters on its select stands in for one.
      - TIEHIx1, TIELOx1
      - 1 each
 
-The grid has a pitch of about 20 um in each direction. In a partition that is
-three columns by eight rows, 24 groups. At the top the grid covers the north
-strip, and the columns and channels get groups of their own along their
-middles, since the grid's points would miss them. A point that falls on a
-macro, its halo or a partition moves to the nearest free row. The spares go in
-after the fill is taken out, into free sites nearest their points, and no cell
-of release 1.1 moves. Every input of a spare is tied to its group's TIELOx1
-(the flop's clock, scan enable and scan input too), its outputs are left
-open, and it is in no scan chain. The reach of each kind is the largest
-distance from any point of the standard-cell rows to the nearest spare of that
-kind, along x plus y, and ``eco/spare_reach.py`` reports it for each level.
+The grid has a pitch of about 20 um. Each region is cut into
+round(w / 20) by round(h / 20) equal cells, at least one each way, with a
+point at each cell's centre. In a partition the region is the whole outline,
+three columns by eight rows, 24 groups. At the top the regions are the north
+and south strips (13 points each) and the two columns and three channels (8
+each), 66 groups. A point goes to the nearest place, along x plus y, on a free
+stretch of row, 2.5 um inside the stretch's ends, where a free stretch is
+clear of macros, halos, partitions, blockages and the row edges kept for fill.
+The group's cells are laid side by side around the point and legalized with
+every other cell locked, after the fill is taken out and before it goes back,
+so no cell of release 1.1 moves. The spares are RVT, the flavour of most of
+both levels' logic. Every input of a spare is tied to its group's TIELOx1 (the
+flop's clock, scan enable and scan input too), its outputs are left open, and
+it is in no scan chain.
+
+The reach of a kind is the largest distance, along x plus y, from any point of
+the standard-cell rows to the nearest spare of that kind. ``eco/spare_reach.py``
+measures it on each level's routed DEF, and the change's checks hold it to
+30 um, or 45 um for the partition's scan flops. No row in a partition's
+northern 20 um has room for an SDFHx1, whose M2 shapes fit beside the grid's
+M2 at only two places in every 5.4 um, so the northern flops stand further
+south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure (release 1.2)
+     - Partition, each
+     - Top
+   * - groups, cells, area
+     - 24, 312, 35.0 um²
+     - 66, 858, 96.2 um²
+   * - reach of the scan flop
+     - 40.2 um
+     - 27.3 um
+   * - reach of the other kinds
+     - 21.4 to 23.7 um
+     - 25.2 to 27.7 um
 
 A stretch of row with no row above or below it, along the die's north and
 south edges and along the macros and their halos, holds only taps and fillers
@@ -1589,29 +1617,50 @@ Functional patch
 ----------------
 
 No tool computes the patch, so we take it from synthesis. The patched RTL of
-the top is synthesized by the same script as the release, and each register
-of that netlist is compared with the release's by the structure of its fan-in
-cone (the gates and the names of the registers, ports and pins at its leaves).
-A register whose cone differs, or that is new, is a changed register. Its cone
-is copied from the new netlist into the top's routed database as new cells and
-nets, joined at the leaves by name, and its old cone is disconnected. Gates
-left driving nothing are then removed, repeatedly, which is the sweep. Copying
-more cones than strictly needed is harmless, since every copied cone is the new
-synthesis itself. Changed registers that already exist keep their cells.
+the top is synthesized by the same script as the release and against the same
+partition views, so that the two netlists differ only where the RTL does.
+``eco/cones.py`` pairs their registers by the synthesis register record and
+compares each register's fan-in cone (the gates, and the names of the
+registers, ports and pins at its leaves). Synthesis rearranges unchanged logic
+in the table controller and the slave, so 442 cones differ in structure. For
+each of them the two cones are compared again as functions of the same leaves,
+with decision diagrams, and a register is cleared only when that proof
+succeeds. That leaves the 40 new registers (the 32 count bits and the clear's
+two delay stages) and ``u_axi.rdata_q[23:16]``. The selection is held to the
+list in ``eco/changed_registers.txt`` and fails on any other register, on one
+that it can't pair, and on an unreadable netlist line.
 
-The new flops become scan flops as at the scan swap, with their ``SE`` on
-``scan_en``. Each takes its clock from the nearest leaf net of the ungated
-register tree of its clock, and is stitched into the top's chain of that clock
-next to the nearest flop of the chain, so the top keeps four chains and no
-chain mixes clocks. The scan shift check then shifts every chain of the new
-netlist again and counts the SRAM clock edges.
+The changed registers' cones are copied from the new netlist into the top's
+routed database as new cells and nets with the prefix ``eco_`` (293 gates,
+joined at 147 leaves by name: 143 register outputs and the four partitions'
+``st_replaying`` pins). The start's flops are scan flops with an inverted
+output, as the new netlist's are, so no inverter is needed at a leaf. Only the
+D pins of the changed registers are disconnected, and the sweep goes back from
+those pins alone, removing each gate that then drives nothing. A port counts as
+a load, and taps, fill, clock cells and spares are never removed. The sweep
+removed 54 cells in the run of release 1.2, listed in the stage's report
+``e1_swept.txt``.
 
-The new and resized cells are placed with every cell of the start locked:
-fillers are taken out, the new cells go to the free sites nearest the cells
-that they connect to, and the start's cells are placed again where they were.
-Setup and hold are repaired with buffers and sizing of the new and touched
-cells, then the wires of every net whose pins changed are removed and routed
-again in an incremental global and detailed route, and the fill goes back.
+The new flops become scan flops as at the scan swap, with their ``SE`` on the
+nearest leaf of the ``scan_en`` tree. The top's clk_core leaves already drive
+20 to 24 clock pins, so the new flops get two leaf buffers of their own, taken
+from the net that feeds the nearest leaf buffer, and land at 365 to 370 ps of
+latency, inside the 339 to 370 ps of the other registers. Each is stitched into
+the top's chain of its clock next to the nearest flop of the chain, so the top
+keeps four chains and no chain mixes clocks. Chains 32 and 33 grow from 257 and
+258 flops to 291 and 264, and the stage writes the new chains file that the
+scan shift check and the hand-off read.
+
+The new cells are placed with every cell of the start locked: the fill is
+taken out, the row edges kept for fill are closed again, the new cells go to
+the free sites nearest the cells that they connect to, and the start's cells
+are placed again where they were. Setup is repaired over the whole design,
+because the clock pin trim moves the partitions' paths, with new buffers and
+new cells' sizes. Hold is repaired only at ends below the flow's 5 ps margin. A
+repair of every end to that margin would have padded 183 ends of release 1.1
+that sign-off had passed. The wires of every net whose pins changed are then
+removed and routed again in an incremental global and detailed route, and the
+fill goes back.
 
 Clock pin trim
 --------------
@@ -1620,8 +1669,40 @@ At each partition's clock pin, the top's last delay buffer is resized (BUFx2
 to BUFx12) to the size that brings the partition's port registers nearest the
 mean latency of the top's own clk_core registers at the slow corner, and one
 more buffer of the suitable size is added only if that comes nearer still. The
-latencies are taken with the routed parasitics. In run 019, the same rule in
-the clock tree stage took the port registers' skew from 30.9 to 20.9 ps.
+latencies are taken with the start's extracted parasitics. A size that does not
+fit the free sites at the buffer's place is not taken, since every cell of the
+start keeps its place, and the rule can not take a buffer out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Partition
+     - Start (ps)
+     - Routed (ps)
+     - Trim
+   * - u_reader0
+     - 361.8
+     - 361.8
+     - BUFx4 kept
+   * - u_reader1
+     - 386.9
+     - 381.2
+     - BUFx4 to BUFx3 (BUFx6f would have come nearer, but is wider than the
+       free sites beside it)
+   * - u_reader2
+     - 360.1
+     - 360.1
+     - BUFx4 kept
+   * - u_reader3
+     - 386.6
+     - 376.0
+     - BUFx4 to BUFx6f
+
+The figures are the port registers' latency at the slow corner against a mean
+of 366.6 ps at the start and 367.7 ps after, from a trial of the stage before
+release 1.2's run. Readers 1 and 3 keep two delay buffers each, and stay 8 to
+14 ps above the mean. The spread of the four falls from 26.8 to 21.1 ps.
 
 What sign-off holds
 -------------------
@@ -1639,7 +1720,8 @@ What sign-off holds
    * - top
      - placement, pins, pin order, outline
      - patched cones, new flops and their scan and clock nets, the clock pin
-       trim, repair buffers, spare cells, fill
+       trim, repair buffers, spare cells, fill, and the 54 swept cells,
+       which the frozen check lists as exceptions
 
 Equivalence is proved at both levels against the new synthesis and against the
 patched RTL.

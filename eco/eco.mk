@@ -17,8 +17,9 @@ ECO_KEPT := $(foreach level,$(ECO_LEVELS),build/$(level)/11_eco.odb build/$(leve
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=build SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
   $(addprefix -o ,$(ECO_KEPT))
 
-.PHONY: eco eco-start eco-src eco-tr_reader eco-tr_top eco-bench eco-sim-benches eco-equiv eco-checks \
-  eco-handoff eco-spares eco-signoff eco-signoff-tr_reader eco-signoff-tr_top test-eco-start test-spare-reach
+.PHONY: eco eco-start eco-src eco-tr_reader eco-tr_top eco-full eco-bench eco-sim-benches eco-equiv eco-checks \
+  eco-handoff eco-spares eco-signoff eco-signoff-tr_reader eco-signoff-tr_top test-eco-start test-spare-reach \
+  test-targets-spare
 
 # Start
 # Release 1.1's layouts, built by the flow above and held to run 018's checksums.
@@ -99,6 +100,11 @@ eco-tr_top: eco-tr_reader
 
 eco: eco-tr_top
 
+# The whole flow from synthesis on the patched sources, for derivative work. It builds in
+# a folder of its own, build/eco/full, and is not part of the release.
+eco-full: eco-src
+	@$(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=build/full LAYOUT_DIR=build/full route
+
 # Benches and equivalence of the patched sources
 eco-bench: eco-src
 	$(SIGNOFF) run signoff/eco/tr_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
@@ -141,6 +147,10 @@ eco-handoff: eco-tr_top
 
 test-spare-reach:
 	@PYTHON=$(PYTHON) sh tests/faults/spare_reach.sh
+
+# The targets' row on spare flops, on a copy of the change's chains with a spare in one
+test-targets-spare: eco-tr_top
+	@BUILD=$(ECO_BUILD) PYTHON=$(PYTHON) sh tests/faults/targets_spare.sh
 
 eco-signoff: eco-signoff-tr_top
 	@$(ECO_MAKE) power-breakdown

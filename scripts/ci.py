@@ -43,7 +43,7 @@ STEPS = [
     ("eco-route", "make eco", ["eco-start"]),
     ("eco-routed-check", "python3 flow/check_routed.py build/eco", ["eco-route"]),
     ("eco-equiv", "make eco-equiv", ["eco-route"]),
-    ("eco-spares", "make eco-spares test-spare-reach", ["eco-route"]),
+    ("eco-spares", "make eco-spares test-spare-reach test-targets-spare", ["eco-route"]),
     ("eco-own-checks", "make eco-checks", ["eco-route"]),
     ("eco-handoff", "make eco-handoff", ["eco-route"]),
 ]
