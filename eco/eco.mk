@@ -19,7 +19,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=build SIGNOFF_JOBS=$
 
 .PHONY: eco eco-start eco-src eco-tr_reader eco-tr_top eco-full eco-bench eco-sim-benches eco-equiv eco-checks \
   eco-handoff eco-spares eco-signoff eco-signoff-tr_reader eco-signoff-tr_top test-eco-start test-spare-reach \
-  test-targets-spare
+  test-targets-spare test-eco-sweep
 
 # Start
 # Release 1.1's layouts, built by the flow above and held to run 018's checksums.
@@ -147,6 +147,10 @@ eco-handoff: eco-tr_top
 
 test-spare-reach:
 	@PYTHON=$(PYTHON) sh tests/faults/spare_reach.sh
+
+# The sweep's rules on a small case, clean and damaged
+test-eco-sweep:
+	@PNR="$(PNR_CMD)" sh tests/faults/eco_sweep.sh
 
 # The targets' row on spare flops, on a copy of the change's chains with a spare in one
 test-targets-spare: eco-tr_top

@@ -38,6 +38,7 @@ STEPS = [
     ("equiv-tr_top", "make equiv-tr_top", ["layout-tr_top"]),
     ("own-checks-faults", "make test-checks", ["route-tr_top"]),
     ("eco-start", "make eco-start test-eco-start", ["route-tr_top"]),
+    ("eco-sweep-faults", "make test-eco-sweep", []),
     ("eco-bench", "make eco-bench", ["withdrawn"]),
     ("eco-sim-benches", "make eco-sim-benches", []),
     ("eco-route", "make eco", ["eco-start"]),
