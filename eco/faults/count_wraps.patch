@@ -1,3 +1,7 @@
+deliberate test bug: the replay count of ST_S bits [23:16] no longer stops at
+255 but wraps to 0 on the next replay, so the top bench's run test=replay_count
+must fail.
+
 --- a/rtl/status_regs.sv
 +++ b/rtl/status_regs.sv
 @@ -48,7 +48,7 @@
