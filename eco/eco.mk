@@ -19,7 +19,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=build SIGNOFF_JOBS=$
 
 .PHONY: eco eco-start eco-src eco-tr_reader eco-tr_top eco-full eco-bench eco-sim-benches eco-equiv eco-checks \
   eco-handoff eco-spares eco-signoff eco-signoff-tr_reader eco-signoff-tr_top test-eco-start test-spare-reach \
-  test-targets-spare test-eco-sweep
+  test-targets-spare test-eco-sweep eco-pictures
 
 # Start
 # Release 1.1's layouts, built by the flow above and held to run 018's checksums.
@@ -147,6 +147,16 @@ eco-handoff: eco-tr_top
 
 test-spare-reach:
 	@PYTHON=$(PYTHON) sh tests/faults/spare_reach.sh
+
+# Pictures of the change's routed layouts for the documents: each level whole, and the
+# cells that the change added
+ECO_PICTURES := tr_top/routed.png:tr_top_routed.png tr_reader/routed_grid.png:tr_reader_routed.png \
+  tr_top/changes.png:tr_top_changes.png tr_reader/changes.png:tr_reader_changes.png
+
+eco-pictures: eco-tr_top
+	@$(ECO_MAKE) $(foreach picture,$(ECO_PICTURES),build/$(word 1,$(subst :, ,$(picture))))
+	@$(foreach picture,$(ECO_PICTURES),cp $(ECO_BUILD)/$(word 1,$(subst :, ,$(picture))) doc/images/$(word 2,$(subst :, ,$(picture)));)
+	@ls -l doc/images
 
 # The sweep's rules on a small case, clean and damaged
 test-eco-sweep:

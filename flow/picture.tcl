@@ -36,6 +36,22 @@ switch $view {
     }
     lappend options -display_option [list "Heat Maps/Placement Density" true]
   }
+  changes {
+    # An engineering change: macros, partitions and the cells that the change added
+    # (named eco_* or spare_*), with every other standard cell taken out of this session
+    set others 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {[[$inst getMaster] isCore] && ![string match eco_* $name] && ![string match spare_* $name]} {
+        odb::dbInst_destroy $inst
+        incr others
+      }
+    }
+    puts "picture: $others other standard cells left out"
+    foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+      lappend options -display_option [list Layers/$layer false]
+    }
+  }
   default {
     error "picture: unknown view $view"
   }

@@ -122,12 +122,15 @@ $(LAYOUT_DIR)/%/routed.png: $(LAYOUT_DIR)/%/final.def flow/picture.tcl $$(call r
 $(LAYOUT_DIR)/%/routed_grid.png: $(LAYOUT_DIR)/%/final.def flow/picture.tcl $$(call route_gds_lefs,$$*)
 	$(call route_picture,$*,$<,grid)
 
+$(LAYOUT_DIR)/%/changes.png: $(LAYOUT_DIR)/%/final.def flow/picture.tcl $$(call route_gds_lefs,$$*)
+	$(call route_picture,$*,$<,changes)
+
 $(LAYOUT_DIR)/%/placed_density.png: $(LAYOUT_DIR)/%/placed.def flow/picture.tcl $$(call route_gds_lefs,$$*)
 	$(call route_picture,$*,$<,density)
 
-# The pictures that the documents show, copied from the latest layouts
-DOC_PICTURES := tr_top/routed.png:tr_top_routed.png tr_reader/routed_grid.png:tr_reader_routed.png \
-  tr_reader/placed_density.png:tr_reader_density.png tr_top/placed_density.png:tr_top_density.png
+# The placement pictures that the documents show; the routed ones come from the
+# engineering change's layouts (eco-pictures)
+DOC_PICTURES := tr_reader/placed_density.png:tr_reader_density.png tr_top/placed_density.png:tr_top_density.png
 
 .PHONY: pictures
 pictures: $(foreach picture,$(DOC_PICTURES),$(LAYOUT_DIR)/$(word 1,$(subst :, ,$(picture))))
