@@ -5,6 +5,8 @@ HANDOFF_SDC_MODES := func shift
 HANDOFF_SDC_CORNERS := $(LAYOUT_CORNERS)
 HANDOFF_SDC_STA ?= sta -no_init -no_splash -threads 1 -exit
 HANDOFF_SDC_JOBS ?= 4
+# Folder where sign-off ran; its report names the timing inputs from there.
+HANDOFF_SDC_INPUTS_ROOT ?= $(CURDIR)
 
 handoff_sdc_file = $(LAYOUT_DIR)/$(1)/handoff_sdc/$(1)_$(2)_$(3).sdc
 HANDOFF_SDC_FILES := $(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),\
@@ -26,7 +28,7 @@ endef
 $(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
   $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
 
-.PHONY: handoff-sdc check-handoff-sdc test-handoff-sdc
+.PHONY: handoff-sdc check-handoff-sdc test-handoff-sdc test-handoff-sdc-spare
 
 handoff-sdc: $(HANDOFF_SDC_FILES)
 
@@ -35,7 +37,8 @@ handoff-sdc: $(HANDOFF_SDC_FILES)
 check-handoff-sdc:
 	@SRAM_LIB="$(LAYOUT_SRAM_LIB)" $(PYTHON) checks/timing_readback.py --build $(LAYOUT_DIR) \
 	  --work $(LAYOUT_DIR)/checks/timing_readback --levels $(LAYOUT_LEVELS) --modes $(HANDOFF_SDC_MODES) \
-	  --corners $(HANDOFF_SDC_CORNERS) --sta "$(HANDOFF_SDC_STA)" --jobs $(HANDOFF_SDC_JOBS)
+	  --corners $(HANDOFF_SDC_CORNERS) --sta "$(HANDOFF_SDC_STA)" --jobs $(HANDOFF_SDC_JOBS) \
+	  --inputs-root $(HANDOFF_SDC_INPUTS_ROOT)
 
 # The read-back on damaged copies, and the hand-off script on constraints that it must refuse
 test-handoff-sdc:
@@ -43,3 +46,8 @@ test-handoff-sdc:
 	  sh tests/faults/handoff_sdc_reference.sh
 	@BUILD=$(LAYOUT_DIR) PYTHON=$(PYTHON) HANDOFF_SDC_STA="$(HANDOFF_SDC_STA)" SRAM_LIB="$(LAYOUT_SRAM_LIB)" \
 	  HANDOFF_SDC_SESSION='$(call layout_env,$(LAYOUT_PARTITION)) $(PNR_CMD)' sh tests/faults/handoff_sdc_shift.sh
+
+# The read-back with a spare flop clocked from data; for a build with spare cells
+test-handoff-sdc-spare:
+	@BUILD=$(LAYOUT_DIR) PYTHON=$(PYTHON) HANDOFF_SDC_STA="$(HANDOFF_SDC_STA)" SRAM_LIB="$(LAYOUT_SRAM_LIB)" \
+	  INPUTS_ROOT=$(HANDOFF_SDC_INPUTS_ROOT) sh tests/faults/handoff_sdc_spare.sh

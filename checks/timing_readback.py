@@ -72,12 +72,13 @@ def digest(path):
     return hashlib.sha256(Path(path).read_bytes()).hexdigest()
 
 
-def stale_inputs(report, level):
-    """Timing inputs of sign-off's run that have changed since."""
+def stale_inputs(report, level, root):
+    """Timing inputs of sign-off's run that have changed since. The report names them from
+    the folder where sign-off ran, which for a patched copy of the tree is not this one."""
     changed = []
     for name, recorded in report.get("inputs", {}).items():
-        if name.startswith(f"constraints/{level}_") or re.match(r"build/.*\.(def|lib)$", name):
-            path = ROOT / name
+        if re.search(rf"(^|/)constraints/{level}_", name) or re.match(r"build/.*\.(def|lib)$", name):
+            path = Path(root) / name
             if not path.exists() or digest(path) != recorded:
                 changed.append(name)
     return changed
@@ -140,6 +141,8 @@ def main():
     parser.add_argument("--netlist", default="{build}/{level}/final.v")
     parser.add_argument("--spef", default="{build}/{level}/final.spef")
     parser.add_argument("--signoff", default="{build}/signoff/{level}/report.json")
+    parser.add_argument("--inputs-root", default=str(ROOT),
+                        help="folder where sign-off ran, from which its report names its inputs")
     parser.add_argument("--sta", default="sta -no_init -no_splash -threads 1 -exit")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -155,7 +158,7 @@ def main():
             continue
         report = json.loads(path.read_text())
         figures[level] = report.get("figures", {})
-        for name in stale_inputs(report, level):
+        for name in stale_inputs(report, level, args.inputs_root):
             failures.append(f"{level}: {name} has changed since sign-off's run")
 
     sessions = [(level, mode, corner) for level in args.levels for mode in args.modes for corner in args.corners]

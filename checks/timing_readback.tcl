@@ -144,9 +144,22 @@ proc held_ends {port} {
   return [llength $ends]
 }
 
+# A spare flop (a cell named spare_*) has its clock pin tied, so it has no clock. It
+# counts when that pin is constant; any other unclocked register pin is a problem.
+proc tied_spare {kind object} {
+  if {![string match "unclocked register*" $kind] || $object eq ""
+      || [get_pins -quiet [get_full_name $object]] eq ""} {
+    return 0
+  }
+  set inst [get_cells -of_objects $object]
+  return [expr {[string match spare_* [get_full_name $inst]]
+                && [sta::pin_sim_logic_value $object] in {0 1}}]
+}
+
 with_output_to_variable text {check_setup -verbose}
 set kind ""
 set open {}
+set spares 0
 foreach line [split $text \n] {
   if {[regexp {^Warning: There (?:is|are) \d+ ([^.]*)} $line -> kind]} {
     continue
@@ -158,6 +171,10 @@ foreach line [split $text \n] {
   set object [get_ports -quiet $name]
   if {$object eq ""} {
     set object [get_pins -quiet $name]
+  }
+  if {[tied_spare $kind $object]} {
+    incr spares
+    continue
   }
   set paths {}
   if {$object ne ""} {
@@ -174,6 +191,9 @@ foreach line [split $text \n] {
   if {![llength $paths]} {
     dict lappend open $kind $name
   }
+}
+if {$spares} {
+  puts "timing_readback: $spares spare flops with a tied clock pin, untimed"
 }
 dict for {kind names} $open {
   problem "[llength $names] $kind without a timed path, such as [join [lrange $names 0 4] {, }]"

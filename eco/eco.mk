@@ -19,7 +19,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=build SIGNOFF_JOBS=$
 
 .PHONY: eco eco-start eco-src eco-tr_reader eco-tr_top eco-full eco-bench eco-sim-benches eco-equiv eco-checks \
   eco-handoff eco-spares eco-signoff eco-signoff-tr_reader eco-signoff-tr_top test-eco-start test-spare-reach \
-  test-targets-spare test-eco-sweep eco-pictures
+  test-targets-spare test-eco-sweep eco-pictures eco-test-handoff-sdc
 
 # Start
 # Release 1.1's layouts, built by the flow above and held to run 018's checksums.
@@ -158,6 +158,11 @@ eco-pictures: eco-tr_top
 	@$(foreach picture,$(ECO_PICTURES),cp $(ECO_BUILD)/$(word 1,$(subst :, ,$(picture))) doc/images/$(word 2,$(subst :, ,$(picture)));)
 	@ls -l doc/images
 
+# The constraints' read-back on the change's top with a spare flop clocked from data;
+# it needs the top's sign-off report, so it runs after make signoff
+eco-test-handoff-sdc: eco-handoff
+	@$(ECO_MAKE) test-handoff-sdc-spare HANDOFF_SDC_INPUTS_ROOT=$(CURDIR)
+
 # The sweep's rules on a small case, clean and damaged
 test-eco-sweep:
 	@PNR="$(PNR_CMD)" sh tests/faults/eco_sweep.sh
@@ -171,4 +176,4 @@ eco-signoff: eco-signoff-tr_top
 	@$(MAKE) --no-print-directory eco-spares
 	@$(MAKE) --no-print-directory eco-checks
 	@$(MAKE) --no-print-directory eco-handoff
-	@$(ECO_MAKE) check-handoff-sdc
+	@$(ECO_MAKE) check-handoff-sdc HANDOFF_SDC_INPUTS_ROOT=$(CURDIR)
