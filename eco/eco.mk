@@ -177,3 +177,4 @@ eco-signoff: eco-signoff-tr_top
 	@$(MAKE) --no-print-directory eco-checks
 	@$(MAKE) --no-print-directory eco-handoff
 	@$(ECO_MAKE) check-handoff-sdc HANDOFF_SDC_INPUTS_ROOT=$(CURDIR)
+	@$(ECO_MAKE) test-handoff-sdc-spare HANDOFF_SDC_INPUTS_ROOT=$(CURDIR)
