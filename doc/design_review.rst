@@ -375,10 +375,10 @@ bench replays in its case run of the group given.
      - The interfaces say that a request counts once when its replayed
        samples arrive, a restart of a running replay included, and that
        requests accepted within one cutover count once together.
-     - top bench, run test=replay_count (to be written): a restart of a
-       running replay (+1), two requests in one cutover (+1), and 256
-       restarts of one sector, each after the last one's samples arrived,
-       for the stop at 255 (within the acceptance lag at LANES = 5)
+     - top bench, run test=replay_count: restarts counted (one of them at
+       255), second requests 1 and 2 cycles into a cutover counted once,
+       refused requests not counted, 262 replays of one stream for the stop
+       at 255; model case top_replay_count
    * - DR30
      - The plan does not say which release netlist the cones are compared
        with. Against the routed top every cone differs (hold buffers at the
@@ -401,9 +401,10 @@ bench replays in its case run of the group given.
        registers and ``u_axi.rdata_q[23:16]``) are listed in ``eco/``, and
        the selection fails on any other, and on a release 1.1 register
        without a pair.
-     - the selection's report against the list, with a fault case (a patch
-       that changes one more register) that must fail; sign-off equiv and
-       rtl of the top's ECO
+     - ``eco/test_cones.py`` (a changed register missing from the list
+       fails, a restructured but equal cone passes); the stage's list in
+       run 020 equals ``eco/changed_registers.txt``; sign-off equiv and rtl
+       of the top, run 020
    * - DR31
      - As written, the sweep also takes cells with no output (3,493 taps in
        the top), port buffers whose only load is a port (``scan_out``,
@@ -418,9 +419,12 @@ bench replays in its case run of the group given.
        cells, dont_touch cells and spares are never candidates, and the
        spares go in after the sweep. The removed cells are written to a
        list that the frozen table reads.
-     - the sweep's report (every removed cell lies in an old cone), with a
-       fault case in which a port buffer must survive; sign-off placement,
-       frozen and equiv of the top's ECO
+     - the sweep's list (54 cells of the old cones of
+       ``u_axi.rdata_q[23:16]``), which the top's frozen table names cell by
+       cell, so any further removed cell fails it; sign-off frozen and
+       equiv of the top, run 020; ``tests/faults/eco_sweep.sh`` runs the
+       sweep on a small layout in which a port buffer and a gate that still
+       feeds a flop must stay, and fails it with either rule taken out
    * - DR32
      - Sign-off's frozen check counts a removed start cell against
        placement and an added flop against the clock tree. The top keeps
@@ -429,12 +433,14 @@ bench replays in its case run of the group given.
        changes, and so do the fillers under new cells, if the check counts
        fill.
      - serious
-     - Each ECO configuration gives ``except`` entries with reasons: the
-       swept cells from the sweep's list, the spares and the top's new
-       flops by name prefix, and the fillers. New cells take prefixed names
-       (``eco_``, ``spare_``), so that the entries match them exactly.
-     - sign-off frozen of both ECO configurations; a fault case with one
-       start cell moved by hand, which must still fail it
+     - The partition's configuration excepts the spares by their prefix
+       (``spare_``), and the top's names the 54 swept cells, each with the
+       reason. The top does not keep its clock tree, so its new flops need
+       no entry, and the check did not count the fill.
+     - sign-off frozen of both levels, run 020 (without the spares' entry
+       the partition's check failed on clock_tree in a trial). The case with
+       a start cell moved by hand was dropped: it would test sign-off's own
+       check, which the project does not test.
    * - DR33
      - In release 1.1's top, u_reader1's last delay buffer (BUFx4, 0.378 um
        wide) stands between a tap and ``clkbuf_leaf_0_clk_core``, and
@@ -446,9 +452,9 @@ bench replays in its case run of the group given.
        the routed figures as stated.
      - serious
      - Each buffer takes the best size that fits the free sites at its own
-       place once the fill is out, or it may move within its channel and
-       is listed under ``except`` with the reason. The latencies are read
-       again after the ECO's extraction and recorded against run 019's.
+       place once the fill is out, and no buffer moves: u_reader1 took BUFx3
+       where BUFx6f would have come nearer. The latencies are read again
+       after the ECO's extraction and recorded against run 019's.
      - the trim's log (size and latency at each pin); sign-off frozen and
        placement of the top's ECO; port register skew in the targets
        check
@@ -463,11 +469,13 @@ bench replays in its case run of the group given.
        u_reader1's. After the same change run 019 had 36 and 37, and the
        hand-off check failed on its trace of at most 32.
      - serious
-     - The trim comes before the patch's repair, which then covers every
-       path whose slack the trim moved. The ECO's repair holds ``scan_en``
-       at its constant, as sign-off's modes do, so no buffers go on it, and
-       the hand-off trace stops on a loop rather than at a depth. The trim
-       reads the partition's views written after its spares are routed.
+     - The trim comes before the repair, and setup is repaired over the
+       whole design. Hold is repaired only at ends below the flow's margin,
+       since a repair of every end padded 183 ends that sign-off had passed.
+       The repair added no buffer on ``scan_en`` (16 and 17 between the port
+       and readers 0 and 1, as in release 1.1), and the hand-off trace now
+       stops on a loop rather than at a depth. The trim reads the
+       partition's views written after its spares are routed.
      - hand-off check and flat timing on the ECO layouts; sign-off timing
        of the top's ECO
    * - DR35
@@ -496,8 +504,8 @@ bench replays in its case run of the group given.
      - The ECO puts the row-edge blockages back before any placement and
        takes them away before the fill, and spare points skip row-edge
        sites.
-     - routed check, item edge, of both ECO layouts; whole-die DRC of the
-       ECO layouts for GATE.S.1
+     - routed check, item edge, of both ECO layouts (run 020); the
+       whole-die DRC was not run on them
    * - DR37
      - NAND2xp5, NOR2xp33, AOI22xp5 and OAI22xp5 are among the layout's
        barred cells (``*xp*_ASAP7*``), so a later metal change would put
@@ -518,8 +526,9 @@ bench replays in its case run of the group given.
        pins on the ``scan_en`` port net would bypass its buffer tree.
      - minor
      - The new flops get a leaf buffer of their own, driven from the net
-       above the nearest leaf, so that no existing leaf's load changes.
-       Their SE pins join the nearest leaf net of the ``scan_en`` tree.
+       above the nearest leaf, so that no existing leaf's load changes (two
+       buffers of 20 flops each). Their SE pins join the scan enable net of
+       the nearest flop, a leaf of the ``scan_en`` tree.
      - sign-off clocks (slew, port register skew) of the top's ECO
    * - DR39
      - The specification, section Status, says that a clear and a rise in
@@ -530,8 +539,8 @@ bench replays in its case run of the group given.
      - minor
      - The specification gives no cycle and refers to the interfaces,
        section Registers, where the rule stands once.
-     - top bench, run test=replay_count (to be written), with the rise at
-       each cycle from k to k + 3 after ``st_clear``
+     - top bench, run test=replay_count, with the rise swept from k - 3 to
+       k + 4 after ``st_clear`` (k + 1 reads 0, k + 2 reads 1)
 
 For DR15 the design differs from one obvious fix, which is to hold a further
 zone load until the pending set has been activated. A held load would need a

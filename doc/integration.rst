@@ -6,15 +6,20 @@ Granadilla-TR is handed to chip integration as one hard block, ``tr_top``. It
 holds the four ``tr_reader`` partitions, the parameter table, the AXI4-Lite
 slave and the buffer manager's pass-through, and its views come with those of
 the partition. What each port and register does is in the interface
-specification. The figures below come from run 018, the whole sign-off runs of
-release 1.1 (release 1.0's own figures are in run 015's record, and those of
-the row-edge layouts in run 016's).
-Each table names its run, so that a later run replaces the figures in place.
+specification. The figures below come from run 020, the whole sign-off runs of
+release 1.2, whose layouts are an engineering change on release 1.1's (release
+1.1's own figures are in run 018's record, release 1.0's in run 015's). Each
+table names its run, so that a later run replaces the figures in place.
+
+Release 1.2 adds the replay count in ST_S bits [23:16] (next section) and
+spare cells at both levels. Its pins, pin order, outline and placement are
+release 1.1's, and the partition's function and clock tree are too, so a
+floorplan made for release 1.1 takes release 1.2 unchanged.
 
 Outline and pins
 ================
 
-.. list-table:: Outlines, run 018
+.. list-table:: Outlines, run 020
    :header-rows: 1
    :widths: 14 22 18 46
 
@@ -67,6 +72,16 @@ read these files, so a change that integration asks for is made in the file
 and the layout follows it at the next build. Both files are delivered with the
 views.
 
+Registers
+=========
+
+The register map is in the interface specification, section Registers. The
+only change of release 1.2 is in ST_S0 to ST_S3: bits [23:16], which read 0
+before, now count the replays that each stream has started, stop at 255, and
+are cleared by ST_CLEAR with the stream's sticky bits. Firmware that masked
+ST_S to its old fields reads it as before. The count is kept through a reset
+of ``clk_cfg`` alone and reset with the core.
+
 Clocks
 ======
 
@@ -102,9 +117,11 @@ SoC's tree must align the two pins' rising edges within it. Either
 ``clk_core`` edge may be the aligned one, because every transfer between the
 domains is a level or a toggle held until it is acknowledged. Inside, the
 top's tree brings the ``clk_cfg`` registers to the mean latency of the
-``clk_core`` port registers. In run 018 the AXI4-Lite port registers and the
-partitions' port registers were 3.2 ps apart at the slow corner and 7.1 ps at
-the fast one.
+``clk_core`` port registers. In run 020 the AXI4-Lite port registers and the
+partitions' port registers were 8.6 ps apart at the slow corner and 4.0 ps at
+the fast one, and the ``clk_core`` port registers lay within 26.3 ps of their
+mean at the slow corner (30.9 ps in release 1.1), after the top's last delay
+buffer at each partition's clock pin was sized to the gap.
 
 The Liberty views are written by the timer from the routed layout and its
 parasitics, with propagated clocks. Every arc in them, clock to output as
@@ -113,7 +130,7 @@ insertion delay inside the block. Each clock pin also carries that insertion del
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables, which give the
 SoC's clock tree builder the latency to balance the pin against.
 
-.. list-table:: Insertion delay at the clock pins, run 018 (Liberty clock tree path, least to greatest, rising edge at 20 ps input transition, from ``scripts/clock_pin_delays.py``)
+.. list-table:: Insertion delay at the clock pins, run 020 (Liberty clock tree path, least to greatest, rising edge at 20 ps input transition, from ``scripts/clock_pin_delays.py``)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -122,15 +139,15 @@ SoC's clock tree builder the latency to balance the pin against.
      - Typical (ps)
      - Fast (ps)
    * - ``tr_top`` ``clk_core``
-     - 332.9 to 410.6
-     - 255.8 to 309.4
-     - 210.1 to 250.8
+     - 333.0 to 404.5
+     - 255.9 to 304.6
+     - 210.1 to 246.8
    * - ``tr_top`` ``clk_cfg``
-     - 384.7 to 395.8
-     - 285.9 to 294.1
-     - 226.7 to 233.2
+     - 385.8 to 396.4
+     - 286.7 to 294.6
+     - 227.2 to 233.6
    * - ``tr_top`` ``clk_buf``
-     - 207.3 to 217.7
+     - 207.4 to 217.7
      - 159.4 to 168.2
      - 131.3 to 139.1
    * - ``tr_reader`` ``clk_core``
@@ -146,7 +163,7 @@ registers its file does not see, so the top's figure is a mean over its AXI4-Lit
 registers on ``clk_cfg`` and its pass-through stages on ``clk_buf`` together.
 For a single clock of the top, the Liberty figures above apply.
 
-.. list-table:: Mean latency to the port registers, run 018 (``.latency`` files)
+.. list-table:: Mean latency to the port registers, run 020 (``.latency`` files)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -157,11 +174,11 @@ For a single clock of the top, the Liberty figures above apply.
    * - ``tr_reader_<corner>.latency``
      - 237.8
      - 180.5
-     - 147.7
+     - 147.8
    * - ``tr_top_<corner>.latency``
-     - 234.2
-     - 177.7
-     - 144.9
+     - 234.3
+     - 177.8
+     - 145.0
 
 Resets
 ======
@@ -304,7 +321,7 @@ partition's and 1.8% the top's. The drop of the SoC's grid above the feed
 points is outside these figures, and it must fit in what the SoC's own
 budget leaves beyond the block's 2.5%.
 
-.. list-table:: Power and drop, run 018 (workload, typical corner at 0.70 V)
+.. list-table:: Power and drop, run 020 (workload, typical corner at 0.70 V)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -313,7 +330,7 @@ budget leaves beyond the block's 2.5%.
      - ``tr_top``, whole block
    * - power
      - 36.6 mW
-     - 159.5 mW
+     - 159.7 mW
    * - current per rail
      - 52 mA
      - 228 mA
@@ -359,8 +376,10 @@ or write, so its contents after a scan test are undefined. The constraints hold 
 mode, so its change between shift and capture is not timed inside the block.
 ASAP7's scan flop has only an inverted output (QN), so the chains invert. The
 scan chain file gives every chain's clock, length and flops in shift order.
+Release 1.2's 40 new flops sit in chains 32 and 33, which grew from 257 and 258
+flops. The spare flops are on no chain.
 
-.. list-table:: Scan chains, run 018
+.. list-table:: Scan chains, run 020
    :header-rows: 1
    :widths: 24 30 20 26
 
@@ -375,7 +394,7 @@ scan chain file gives every chain's clock, length and flops in shift order.
    * - 32 and 33
      - top
      - clk_core
-     - 257 and 258
+     - 291 and 264
    * - 34
      - top
      - clk_cfg
@@ -384,6 +403,23 @@ scan chain file gives every chain's clock, length and flops in shift order.
      - top
      - clk_buf
      - 580
+
+Spare cells
+===========
+
+Both levels hold spare cells for a later change in metal alone: 24 groups in
+each partition and 66 in the top, one group on each point of a grid of about
+20 um over the standard-cell rows. A group is an SDFHx1, two NAND2x1, two
+NOR2x1, an AOI22x1, an OAI22x1, two INVx2, a BUFx4f, an AO22x1 (with an
+inverter, the multiplexer) and a TIEHIx1, all RVT, with every input tied to
+the group's TIELOx1 and every output open. Their instances are named
+``spare_<group>_<kind>_<n>``. From any point of the rows, the nearest spare of
+each kind is at most 27.7 um away along x plus y at the top and 23.7 um in a
+partition, where the scan flop's is 40.2 um (run 020; the specification,
+section Spare cells, gives each kind). The spare flops' clock pins are tied
+low, so a timer lists them as unclocked registers (24 in a partition, 66 at
+the top); the hand-off constraints leave them untimed, and the read-back
+accepts that only where the clock pin is constant.
 
 Views
 =====
@@ -423,7 +459,7 @@ file, and then reads every view back to check it.
        timer after the clock tree with every port delay against a named
        register clock pin, since each corner's mean clock arrival has its own
        nearest register. Read back in a fresh timer session, each gives
-       sign-off's worst setup and hold slack within 0.85 ps (run 018). In
+       sign-off's worst setup and hold slack within 0.36 ps (run 020). In
        ``shift`` the scan enable's constant stands on the pins it reaches, 1
        on the scan flops and 0 on the register clock gates' test enables, because a
        stock timer drops a clock gate's rising clock arc when its test enable

@@ -1436,7 +1436,8 @@ the parameter and status registers.
    :width: 250
    :alt: routed partition with its macros and M5 supply straps
 
-   The routed partition of run 018, drawn by ``flow/picture.tcl`` with its
+   The routed partition of run 020 (release 1.2), drawn by
+   ``flow/picture.tcl`` with its
    cells, the eight replay macros and the M3 and M5 supply straps, without
    signal wires, rails or fill. The pins are too small to show at this scale.
    The 47 south pins lie between the replay columns, from 17.9 to 43.1 um, and
@@ -1616,7 +1617,7 @@ rebuilds its layouts exactly, and the change stands apart from them:
 Functional patch
 ----------------
 
-No tool computes the patch, so we take it from synthesis. The patched RTL of
+No tool computes the patch, so it is taken from synthesis. The patched RTL of
 the top is synthesized by the same script as the release and against the same
 partition views, so that the two netlists differ only where the RTL does.
 ``eco/cones.py`` pairs their registers by the synthesis register record and
@@ -1662,6 +1663,24 @@ that sign-off had passed. The wires of every net whose pins changed are then
 removed and routed again in an incremental global and detailed route, and the
 fill goes back.
 
+.. figure:: images/tr_top_changes.png
+   :width: 600
+   :alt: the top's cells added by the change
+
+   The cells that release 1.2's change added to the top, drawn by
+   ``flow/picture.tcl`` (view ``changes``, ``make eco-pictures``) from the
+   layout of run 020 with every other standard cell left out: the patch's
+   cells (``eco_``) in the north strip between the table macros, and the 66
+   spare groups (``spare_``) in the strips and columns around the
+   partitions.
+
+.. figure:: images/tr_reader_changes.png
+   :width: 250
+   :alt: the partition's spare cells
+
+   The partition's 24 spare groups in the same view, run 020: three columns
+   of eight groups.
+
 Clock pin trim
 --------------
 
@@ -1683,26 +1702,27 @@ start keeps its place, and the rule can not take a buffer out.
      - Trim
    * - u_reader0
      - 361.8
-     - 361.8
+     - 362.8
      - BUFx4 kept
    * - u_reader1
-     - 386.9
-     - 381.2
+     - 387.0
+     - 381.7
      - BUFx4 to BUFx3 (BUFx6f would have come nearer, but is wider than the
        free sites beside it)
    * - u_reader2
      - 360.1
-     - 360.1
+     - 361.1
      - BUFx4 kept
    * - u_reader3
      - 386.6
-     - 376.0
+     - 376.9
      - BUFx4 to BUFx6f
 
-The figures are the port registers' latency at the slow corner against a mean
-of 366.6 ps at the start and 367.7 ps after, from a trial of the stage before
-release 1.2's run. Readers 1 and 3 keep two delay buffers each, and stay 8 to
-14 ps above the mean. The spread of the four falls from 26.8 to 21.1 ps.
+The figures are the port registers' latency at the slow corner, from the
+stage's report in run 020, against a mean of 368.9 ps on the routed layout.
+Readers 1 and 3 keep two delay buffers each, and stay 8 to 13 ps above the
+mean. Over all clk_core port registers of both levels, the targets check gives
+26.3 ps from their mean at the slow corner, where release 1.1 had 30.9 ps.
 
 What sign-off holds
 -------------------
@@ -1746,4 +1766,4 @@ For release 1.2 the freeze is lifted again, for the replay count alone, because
 the change of function was asked for. The change stands as a patch of
 ``status_regs``, ``axi_slave`` and ``tr_top`` in ``eco/``, and ``rtl/`` keeps
 release 1.1's sources, from which the start layouts are built. The patched RTL
-is frozen from release 1.2's commit on.
+is frozen from release 1.2's commit, 0b3a652, on.

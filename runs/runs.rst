@@ -37,6 +37,8 @@ record                 level      stage reached       WNS (ps)  TNS (ps)  hold (
 018-release-1.1        tr_reader  sign-off (release)  +15.2     0         +9.6       --        0      5,250 um2
 018-release-1.1        tr_top     sign-off (release)  +46.5     0         +6.9       --        0      1,216 um2
 019-clock-pin-trim      tr_top     sign-off (whole)    +38.1     0         +6.0       --        0      1,221 um2
+020-release-1.2        tr_reader  sign-off (release)  +15.2     0         +9.6       --        0      5,285 um2
+020-release-1.2        tr_top     sign-off (release)  +38.6     0         +7.0       --        0      1,347 um2
 =====================  =========  ==================  ========  ========  =========  ========  =====  ============
 
 Runs 003 and 004 had the replay buffer stood in by its ports and macros; their
