@@ -151,8 +151,11 @@ power breakdown, own checks, hand-off, read-back      6.4
 
 The ECO's sessions take half a minute where the start's layouts take 5.6
 minutes from synthesis. A full build of the patched RTL from synthesis
-(``make eco-full``) runs the same flow as the start; its only trial took 9.8
-minutes on a busier machine and was not part of this run.
+(``make eco-full``), the way a derivative would start, ran after this run at
+07d68e8 in 5.2 minutes to both levels' views; ``flow/check_routed.py
+build/eco/full`` passed 10 of 10 (no router violation, the top's setup +16.0
+ps and hold +7.0 ps by the flow's own timer, against +28.4 and +5.1 ps for the
+ECO's layout). That build was not signed off.
 
 The functional patch
 --------------------
@@ -257,15 +260,15 @@ constraints' read-back                     within 1.0 ps     12 sessions       1
 Two figures got worse. The top's setup slack fell from +46.5 to +38.6 ps: its
 worst path is now one of the new count paths, from ``u_reader3/st_replaying``
 to ``u_status.replays[28]``. The patch's cells stand in the middle of the
-north strip (the specification's picture of the change), so the count of the
-easternmost reader comes from furthest away. The port
-registers of the top and the partitions now lie 8.6 ps apart at the slow
-corner, against 3.2 ps: the trim lowered readers 1 and 3 by 5 and 10 ps, which
-brought the clk_core registers together (30.9 to 26.3 ps) but moved the
-partitions' mean (386.8 to 382.2 ps) away from the top's clk_cfg port
-registers (390.0 to 390.8 ps). At the fast corner the two came nearer (7.1 to
-4.0 ps). Both stay inside their limits. Power rose by 0.13 mW at the top (the
-count and the spares) and by 2 uW a partition (the spares' leakage).
+north strip (the specification's picture of the change), so the counts of the
+outer readers, 0 and 3, come from furthest away. The port registers of the top
+and the partitions now lie 8.6 ps apart at the slow corner, against 3.2 ps:
+the trim lowered readers 1 and 3 by 5 and 10 ps, which brought the clk_core
+registers together (30.9 to 26.3 ps) but moved the partitions' mean (386.8 to
+382.2 ps) away from the top's clk_cfg port registers (390.0 to 390.8 ps). At
+the fast corner the two came nearer (7.1 to 4.0 ps). Both stay inside their
+limits. Power rose by 0.13 mW at the top (the count and the spares) and by 2
+uW a partition (the spares' leakage).
 
 What was not run
 ----------------
@@ -274,6 +277,6 @@ What was not run
   release 1.2's layouts; sign-off's DRC judged its seeded windows.
 - No case moved a start cell by hand against the frozen check, since that
   would test sign-off's own check (design review, DR32).
-- ``make eco-full`` builds the patched RTL from synthesis; its only trial was
-  not signed off and, before its folder was fixed, wrote over the ECO's
-  results in a working build, which were built again the same.
+- ``make eco-full`` builds the patched RTL from synthesis. Neither of its two
+  builds was signed off, and the first, before its folder was fixed, wrote
+  over the ECO's results in a working build, which were built again the same.
