@@ -505,7 +505,8 @@ bench replays in its case run of the group given.
        takes them away before the fill, and spare points skip row-edge
        sites.
      - routed check, item edge, of both ECO layouts (run 020); the
-       whole-die DRC was not run on them
+       whole-die DRC ran on the partition's after run 020 (markers in the
+       same 9 rules as run 016, GATE.S.1 not among them), not on the top's
    * - DR37
      - NAND2xp5, NOR2xp33, AOI22xp5 and OAI22xp5 are among the layout's
        barred cells (``*xp*_ASAP7*``), so a later metal change would put

@@ -273,10 +273,58 @@ uW a partition (the spares' leakage).
 What was not run
 ----------------
 
-- The kit's DRC deck over each whole die (``make drc-full``) was not run on
-  release 1.2's layouts; sign-off's DRC judged its seeded windows.
+- The kit's DRC deck over the top's whole die (``make drc-full``) was not run
+  on release 1.2's layout; sign-off's DRC judged its seeded windows.
 - No case moved a start cell by hand against the frozen check, since that
   would test sign-off's own check (design review, DR32).
 - ``make eco-full`` builds the patched RTL from synthesis. Neither of its two
   builds was signed off, and the first, before its folder was fixed, wrote
   over the ECO's results in a working build, which were built again the same.
+
+After the release run
+---------------------
+
+Three runs followed on a working build at 57497e3, whose layouts have the same
+DEFs as this run's.
+
+The kit's DRC deck over the partition's whole die (``make -C build/eco/src
+BUILD=build drc-full-tr_reader``, five klayout jobs, 69 minutes) found
+markers in the same 9 rules as run 016's layout (excerpt
+``020-drc-full-tr_reader.txt``), all among those that sign-off leaves
+unjudged because the kit's stock blocks break them too:
+
+===============  ==============  ==============
+rule             run 016, die    run 020, die
+===============  ==============  ==============
+LIG.LISD.S.7     1,072           1,520
+LIG.S.4-5        21,469          21,517
+M1.S.2           21,594          21,630
+M4.S.3           32              50
+M4.S.4           22              32
+M4.S.5           3,534           3,392
+V0.S.1           298             432
+V2.M3.AUX.2      46,102          46,102
+V4.M5.AUX.2      29,800          29,800
+===============  ==============  ==============
+
+Run 016's layout is not release 1.1's, which was not run through the deck, so
+the differences belong to releases 1.1 and 1.2 together; which cells or wires
+the added markers of LIG.LISD.S.7, V0.S.1, M4.S.3 and M4.S.4 lie in was not
+traced. Each job ran to its end and wrote its report,
+but the script then stopped with ``klayout wrote no report in
+build/tr_reader/drc_full/jobs/0``: a ``make eco-full`` started meanwhile had
+copied the tree into ``build/eco/src`` again, which removed the folder that
+the script ran in, so it could no longer find the reports by their relative
+paths. The five reports were merged with the script's own ``load`` and
+``merge`` and counted with ``--recount``. Anything that runs inside the
+patched copy must not share the machine with a make that copies it again.
+
+``make signoff-start`` signed release 1.1's layouts off again from this tree:
+``SIGNOFF PASS tr_reader: 30 passed`` and ``SIGNOFF FAIL tr_top: 31 passed;
+failed: record``, with ``cell_area_um2: 1216.1, recorded as 1347.2`` and
+``synth_cells: 4085, recorded as 4333``. Every other check passed; the record
+check compares with ``runs/signoff.csv``, which now holds release 1.2's
+figures, and release 1.1's stay in run 018's record.
+
+``make eco-full`` is described under Run time.
+
