@@ -26,13 +26,13 @@ help:
 	@echo "make sim-benches        every run of both benches in the simulator of tools/"
 	@echo "make early              sign-off's early checks on each level's placed DEF"
 	@echo "make early-synth        the same on each level's synthesized netlist"
-	@echo "make route              both levels through routing to GDS"
+	@echo "make route              both levels from synthesis to GDS on this tree (the derivative path, $(BUILD))"
 	@echo "make checks             the own checks: scan shift, four-state, flat timing, targets"
+	@echo "make eco-checks         the same on release 1.3's layouts"
 	@echo "make handoff            every hand-off view of both levels in $(BUILD)/handoff, with a manifest, read back"
-	@echo "make eco                release 1.2: the change's ECO stages on release 1.1's layouts ($(BUILD)/eco)"
-	@echo "make eco-bench          sign-off's lock, design, bench, coverage and mutant checks of the changed top"
-	@echo "make signoff            release 1.2: start, ECO, the whole sign-off of each level, own checks, hand-off"
-	@echo "make signoff-start      release 1.1, the start: both levels to GDS, their sign-off, own checks, hand-off"
+	@echo "make base               release 1.2's layouts, built by its own commit's make ($(BUILD)/base), held to run 020's DEFs"
+	@echo "make eco                release 1.3: the top's metal-only change on the base's layouts ($(BUILD)/eco)"
+	@echo "make signoff            release 1.3: base, change, the whole sign-off of each level, own checks, hand-off"
 	@echo "make power-breakdown    sum each level's sign-off power report by unit and kind ($(BUILD)/checks/power_LEVEL.txt)"
 	@echo "make ir-flat            the top's static drop with the partitions flat, beside the abstract model"
 	@echo "make drc-full           the kit's DRC deck over each routed level's whole die, every rule"
@@ -162,29 +162,18 @@ include checks/handoff.mk
 -include flow/drc_full.mk
 include eco/eco.mk
 
-# Whole sign-off of release 1.2 from what make builds: release 1.1's layouts as the
-# start, the change's ECO stages on them, the sign-off of both levels of the change,
-# the partition first, since the top's levels check reads the partition's run; then the
-# power breakdown, the spares' reach, the own checks and the hand-off with its
-# constraints read back against sign-off's slack (eco/eco.mk). This is the release run:
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from it. signoff-start signs off the
-# start, release 1.1, in the same way.
+# Whole sign-off of release 1.3 from what make builds: release 1.2's layouts as the
+# base, the change's stage on them, the sign-off of both levels, the partition first,
+# since the top's levels check reads the partition's run; then the power breakdown, the
+# spares' reach, the own checks and the hand-off with its constraints read back against
+# sign-off's slack (eco/eco.mk). This is the release run: SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from it.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-start $(addprefix signoff-,$(LEVELS))
+.PHONY: signoff $(addprefix signoff-,$(LEVELS))
 
 signoff: eco-signoff
 
-signoff-start: signoff-tr_top
-	$(MAKE) --no-print-directory power-breakdown
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory check-handoff-sdc
-
-signoff-tr_reader: route-tr_reader
-	$(SIGNOFF) run signoff/tr_reader.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-signoff-tr_top: route-tr_top signoff-tr_reader
-	$(SIGNOFF) run signoff/tr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+$(addprefix signoff-,$(LEVELS)): signoff-%: eco-signoff-%
 
 # Power of each level by unit and kind of cell, from its whole sign-off run
 .PHONY: power-breakdown

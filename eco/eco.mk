@@ -1,130 +1,130 @@
-# Release 1.2: the replay count, made as an engineering change on release 1.1's routed layouts
+# Release 1.3: the layout revision and ST_ALL, made in metal alone on release 1.2's layouts
 # Included by the top Makefile after the flow's and the checks' includes.
 #
-# Release 1.1's sources stay as they are, so the flow above still builds its layouts, and
-# those are the change's start. The change to the RTL and the bench is a set of patches,
-# applied to a copy of the tree in build/eco/src whose build folder is build/eco. The ECO
-# stages run here on the start databases and save into build/eco. The copy's own make then
-# finishes, extracts and streams their results with the flow's rules, and runs the own
-# checks and the hand-off on them; it is told never to remake the ECO databases.
+# Release 1.2's layouts are the base. Release 1.2's own commit builds them with its own
+# make, in a checkout at build/base/src whose build folder is build/base, and a check
+# holds them to run 020's DEFs. The partition of release 1.3 is the base's, copied to
+# build/eco. The top's change is one scripted stage on the base top, which saves
+# build/eco/tr_top/11_eco.odb; this tree's make then finishes, extracts and streams it
+# with the flow's rules, with build/eco as its build folder, and runs the own checks and
+# the hand-off there. The full flow from synthesis on this tree (make route) is the
+# derivative path, in build.
 
+BASE_COMMIT := 0b3a65221ba9d2a9c3e0729d54cc78ef722222b8
+BASE_DIR := $(BUILD)/base
+BASE_SRC := $(BASE_DIR)/src
+BASE_LAYOUTS := $(BASE_DIR)/eco
 ECO_BUILD := $(BUILD)/eco
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_LEVELS := tr_reader tr_top
-ECO_KEPT := $(foreach level,$(ECO_LEVELS),build/$(level)/11_eco.odb build/$(level)/scan_chains.json) \
-  build/tr_top/power_sources.toml build/$(LAYOUT_PARTITION)/synth.v
-ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=build SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
-  $(addprefix -o ,$(ECO_KEPT))
 
-.PHONY: eco eco-start eco-src eco-tr_reader eco-tr_top eco-full eco-bench eco-sim-benches eco-equiv eco-checks \
-  eco-handoff eco-spares eco-signoff eco-signoff-tr_reader eco-signoff-tr_top test-eco-start test-spare-reach \
-  test-targets-spare test-eco-sweep eco-pictures eco-test-handoff-sdc
+# Files of the base that the release's make takes as they are
+ECO_KEPT := $(addprefix $(ECO_BUILD)/tr_reader/,11_eco.odb final.odb final.def final.v final.spef final.gds \
+    scan_chains.json synth.v reports/replay_path.rpt abstract/tr_reader.lef) \
+  $(foreach corner,slow typical fast,$(ECO_BUILD)/tr_reader/abstract/tr_reader_$(corner).lib \
+    $(ECO_BUILD)/tr_reader/abstract/tr_reader_$(corner).latency) \
+  $(addprefix $(ECO_BUILD)/tr_top/,11_eco.odb scan_chains.json synth.v)
+RELEASE_MAKE = MAKEFLAGS= $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) LAYOUT_DIR=$(ECO_BUILD) \
+  SIGNOFF_JOBS=$(SIGNOFF_JOBS) $(addprefix -o ,$(ECO_KEPT))
 
-# Start
-# Release 1.1's layouts, built by the flow above and held to run 018's checksums.
-eco-start: route-tr_reader route-tr_top
-	@$(PYTHON) eco/start_check.py eco/start.sha256
+.PHONY: base test-base eco eco-tr_reader eco-tr_top eco-equiv eco-checks eco-handoff eco-spares \
+  test-spare-reach test-targets-spare eco-pictures eco-test-handoff-sdc test-eco-sweep test-splice
 
-test-eco-start: route-tr_reader route-tr_top
-	@BUILD=$(BUILD) PYTHON=$(PYTHON) sh tests/faults/eco_start.sh
+# Base
+# The base's make runs with none of this make's settings.
+base:
+	@sh eco/base_src.sh $(BASE_COMMIT) $(BASE_SRC)
+	@MAKEFLAGS= $(MAKE) --no-print-directory -C $(BASE_SRC) BUILD=build eco
+	@$(PYTHON) eco/start_check.py eco/base.sha256 --root $(BASE_SRC)
 
-# Patched copy
-# The top's cases are generated again in the copy from the patched model. The top's
-# design description and its bench fault are written again with paths from the
-# project's root, for sign-off, which runs from here.
-eco-src:
-	@$(PYTHON) eco/copy_tree.py --out $(ECO_SRC) --build .. $(addprefix --patch ,$(ECO_PATCHES)) \
-	  --then "$(PYTHON) model/gen_cases.py --level top" 
-	@$(PYTHON) eco/reroot.py design $(ECO_SRC)/designs/tr_top.json --prefix $(ECO_SRC) --out $(ECO_BUILD)/tr_top.json
-	@$(PYTHON) eco/reroot.py patch $(ECO_SRC)/tests/faults/request_dropped.patch --prefix $(ECO_SRC) \
-	  --out $(ECO_BUILD)/faults/request_dropped.patch
-	@$(PYTHON) eco/reroot.py patch eco/faults/count_wraps.patch --prefix $(ECO_SRC) \
-	  --out $(ECO_BUILD)/faults/count_wraps.patch
+test-base: base
+	@BUILD=$(BUILD) PYTHON=$(PYTHON) sh tests/faults/eco_base.sh
 
-# ECO stages
-# Each runs in one router session, since the incremental global route must see every edit,
-# and saves 11_eco.odb, which the copy's finish stage fills and checks. A new ECO database
-# takes the old finish with it. Its products are secondary files, which make would not
-# remake from a new database while they exist, so they go too.
-eco_env = LEVEL=$(1) RESULTS_DIR=$(ECO_BUILD)/$(1) SDC_FILE=$(SDC_$(1)) PNR_HOOK=$(PNR_HOOK) \
-  PARTITION_VIEWS=$(ECO_BUILD)/$(LAYOUT_PARTITION)/abstract SRAM_LEF="$(LAYOUT_SRAM_LEF)" SRAM_LIB="$(LAYOUT_SRAM_LIB)" \
-  ECO_START=$(BUILD)/$(1)/final.odb ECO_START_SPEF=$(BUILD)/$(1)/final.spef ECO_START_CHAINS=$(BUILD)/$(1)/scan_chains.json
-
-# $(1) level, $(2) extra environment
-define eco_run
-	@mkdir -p $(ECO_BUILD)/$(1)/logs $(ECO_BUILD)/$(1)/stamps
-	@if $(call stage_unchanged,$(ECO_BUILD)/$(1)/stamps/11_eco.inputs,$(call eco_env,$(1)) $(2) $(PNR_CMD)); then \
-	  touch $@; echo "eco $(1): unchanged"; \
-	else \
-	  echo "eco $(1): log in $(ECO_BUILD)/$(1)/logs/11_eco.log"; \
-	  rm -f $(addprefix $(ECO_BUILD)/$(1)/,final.odb final.def final.v final.spef final.gds); \
-	  $(call eco_env,$(1)) $(2) $(PNR_CMD) eco/$(1).tcl > $(ECO_BUILD)/$(1)/logs/11_eco.log 2>&1 \
-	    || { tail -20 $(ECO_BUILD)/$(1)/logs/11_eco.log; exit 1; }; \
-	  $(call stage_stamp,$(ECO_BUILD)/$(1)/stamps/11_eco.inputs,$(call eco_env,$(1)) $(2) $(PNR_CMD)); \
+# Partition
+# The base's partition, copied whole while its DEF differs from the copy's
+eco-tr_reader: base
+	@if ! cmp -s $(BASE_LAYOUTS)/tr_reader/final.def $(ECO_BUILD)/tr_reader/final.def; then \
+	  rm -rf $(ECO_BUILD)/tr_reader; mkdir -p $(ECO_BUILD); \
+	  cp -a $(BASE_LAYOUTS)/tr_reader $(ECO_BUILD)/tr_reader; \
+	  echo "eco tr_reader: copied from the base"; \
 	fi
-endef
+	@$(PYTHON) eco/start_check.py eco/release.sha256
 
-ECO_COMMON := eco/spares.tcl $(LAYOUT_COMMON) $(ROUTE_COMMON)
+# Top
+# The new RTL is synthesized on the same partition views as the base top's netlist,
+# release 1.1's, so that the two netlists differ only where the RTL does.
+$(ECO_BUILD)/tr_top/synth.v: base FORCE
+	@$(RELEASE_MAKE) READER_VIEWS=$(BASE_DIR)/tr_reader/abstract $@
 
-$(ECO_BUILD)/tr_reader/11_eco.odb: $(addprefix $(BUILD)/tr_reader/,final.odb final.spef scan_chains.json) \
-  eco/tr_reader.tcl flow/tr_reader.route.tcl flow/tr_reader.cfg.tcl $(SDC_tr_reader) $(SDC_DEPENDS_tr_reader) $(ECO_COMMON)
-	$(call eco_run,tr_reader)
+eco_env = LEVEL=tr_top RESULTS_DIR=$(ECO_BUILD)/tr_top SDC_FILE=$(SDC_tr_top) PNR_HOOK=$(PNR_HOOK) \
+  PARTITION_VIEWS=$(ECO_BUILD)/$(LAYOUT_PARTITION)/abstract SRAM_LEF="$(LAYOUT_SRAM_LEF)" SRAM_LIB="$(LAYOUT_SRAM_LIB)" \
+  ECO_START=$(BASE_LAYOUTS)/tr_top/final.odb ECO_START_SPEF=$(BASE_LAYOUTS)/tr_top/final.spef \
+  ECO_START_NETLIST=$(BASE_LAYOUTS)/tr_top/synth.v ECO_NETLIST=$(ECO_BUILD)/tr_top/synth.v
+ECO_LAYERS := M2-M4
+ECO_SCRIPTS := eco/metal.tcl eco/patch_gates.tcl eco/route_held.tcl eco/splice_def.py eco/metal_load.tcl \
+  eco/cones.py eco/changed_registers.txt eco/spares.tcl eco/patch.tcl
 
-$(ECO_BUILD)/tr_top/11_eco.odb: $(addprefix $(BUILD)/tr_top/,final.odb final.spef scan_chains.json synth.v) \
-  $(ECO_BUILD)/tr_top/synth.v $(foreach corner,$(LAYOUT_CORNERS),$(ECO_BUILD)/$(LAYOUT_PARTITION)/abstract/$(LAYOUT_PARTITION)_$(corner).lib) \
-  eco/tr_top.tcl eco/patch.tcl eco/cones.py eco/changed_registers.txt flow/tr_top.route.tcl flow/tr_top.cfg.tcl $(SDC_tr_top) $(SDC_DEPENDS_tr_top) \
-  $(ECO_COMMON)
-	$(call eco_run,tr_top,ECO_NETLIST=$(ECO_BUILD)/tr_top/synth.v ECO_START_NETLIST=$(BUILD)/tr_top/synth.v)
+# The change, one stage of four steps: the patch on the spares, writing the patched
+# DEF; the route of the changed nets alone, every other wire held; the splice of their
+# wiring into the patched DEF; and the database with its routed timing. A new database
+# takes the old finish with it.
+# The base's files are not prerequisites, since this make's rules would take them for
+# its own; the base check holds them to the checksums, which the stamp reads.
+$(ECO_BUILD)/tr_top/11_eco.odb: $(ECO_BUILD)/tr_top/synth.v eco/base.sha256 \
+  $(ECO_SCRIPTS) flow/tr_top.route.tcl flow/tr_top.cfg.tcl $(SDC_tr_top) $(SDC_DEPENDS_tr_top) $(LAYOUT_COMMON) $(ROUTE_COMMON) \
+  | eco-tr_reader
+	@mkdir -p $(ECO_BUILD)/tr_top/logs $(ECO_BUILD)/tr_top/stamps $(ECO_BUILD)/tr_top/reports
+	@if $(call stage_unchanged,$(ECO_BUILD)/tr_top/stamps/11_eco.inputs,$(eco_env) $(ECO_LAYERS) $(PNR_CMD)); then \
+	  touch $@; echo "eco tr_top: unchanged"; \
+	else \
+	  echo "eco tr_top: logs in $(ECO_BUILD)/tr_top/logs/m*.log"; \
+	  rm -f $(addprefix $(ECO_BUILD)/tr_top/,final.odb final.def final.v final.spef final.gds); \
+	  started=$$(date +%s); \
+	  $(eco_env) ROUTE_LAYERS=$(ECO_LAYERS) $(PNR_CMD) eco/metal.tcl > $(ECO_BUILD)/tr_top/logs/m1_patch.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/tr_top/logs/m1_patch.log; exit 1; }; \
+	  $(eco_env) ROUTE_DEF=$(ECO_BUILD)/tr_top/m1_patched.def ROUTE_NETS=$(ECO_BUILD)/tr_top/m1_nets.txt \
+	    ROUTE_LAYERS=$(ECO_LAYERS) $(PNR_CMD) eco/route_held.tcl > $(ECO_BUILD)/tr_top/logs/m2_route.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/tr_top/logs/m2_route.log; exit 1; }; \
+	  $(PYTHON) eco/splice_def.py --patched $(ECO_BUILD)/tr_top/m1_patched.def --routed $(ECO_BUILD)/tr_top/m2_routed.def \
+	    --nets $(ECO_BUILD)/tr_top/m1_nets.txt --out $(ECO_BUILD)/tr_top/m3_spliced.def || exit 1; \
+	  $(eco_env) ECO_DEF=$(ECO_BUILD)/tr_top/m3_spliced.def $(PNR_CMD) eco/metal_load.tcl \
+	    > $(ECO_BUILD)/tr_top/logs/m4_load.log 2>&1 || { tail -20 $(ECO_BUILD)/tr_top/logs/m4_load.log; exit 1; }; \
+	  echo "stage: $$(( $$(date +%s) - started )) s" >> $(ECO_BUILD)/tr_top/reports/m4_routed.txt; \
+	  cat $(ECO_BUILD)/tr_top/reports/m1_spares.txt $(ECO_BUILD)/tr_top/reports/m4_routed.txt; \
+	  $(call stage_stamp,$(ECO_BUILD)/tr_top/stamps/11_eco.inputs,$(eco_env) $(ECO_LAYERS) $(PNR_CMD)); \
+	fi
 
-# The partition's ECO, then its views. Its netlist and synthesis records are the start's.
-ECO_PARTITION_SYNTH := $(addprefix $(BUILD)/$(LAYOUT_PARTITION)/,synth.v synth_registers.tsv synth_results.txt synth_stages)
+# The top's chains are the base's, since the change adds no flop.
+eco-tr_top: $(ECO_BUILD)/tr_top/11_eco.odb
+	@cp -p $(BASE_LAYOUTS)/tr_top/scan_chains.json $(ECO_BUILD)/tr_top/scan_chains.json
+	@$(RELEASE_MAKE) route-tr_top
+	@$(PYTHON) eco/changed_layers.py --start $(BASE_LAYOUTS)/tr_top/final.def --final $(ECO_BUILD)/tr_top/final.def \
+	  --lef $(ROUTE_TECH_LEF) --allow $(ECO_ALLOWED_LAYERS) > $(ECO_BUILD)/tr_top/reports/m5_layers.txt \
+	  || { cat $(ECO_BUILD)/tr_top/reports/m5_layers.txt; exit 1; }
+	@cat $(ECO_BUILD)/tr_top/reports/m5_layers.txt
 
-eco-tr_reader: eco-start eco-src
-	@$(MAKE) --no-print-directory $(ECO_BUILD)/tr_reader/11_eco.odb
-	@cp -a $(ECO_PARTITION_SYNTH) $(ECO_BUILD)/$(LAYOUT_PARTITION)/
-	@$(ECO_MAKE) route-tr_reader
-
-$(foreach corner,$(LAYOUT_CORNERS),$(ECO_BUILD)/$(LAYOUT_PARTITION)/abstract/$(LAYOUT_PARTITION)_$(corner).lib): eco-tr_reader
-
-# The top's new RTL is synthesized on the start's partition views, exactly as release
-# 1.1's was, so that the two netlists differ only where the RTL does.
-ECO_START_VIEWS := ../../$(LAYOUT_PARTITION)/abstract
-
-$(ECO_BUILD)/tr_top/synth.v: eco-start eco-src
-	@$(ECO_MAKE) READER_VIEWS=$(ECO_START_VIEWS) build/tr_top/synth.v
-
-eco-tr_top: eco-tr_reader
-	@$(MAKE) --no-print-directory $(ECO_BUILD)/tr_top/11_eco.odb
-	@$(ECO_MAKE) route-tr_top
+# Layers that the change may touch: the router's pin access on M1 and V1, and M2 to M4
+ECO_ALLOWED_LAYERS := M1 V1 M2 V2 M3 V3 M4
 
 eco: eco-tr_top
 
-# The whole flow from synthesis on the patched sources, for derivative work. It builds in
-# a folder of its own, build/eco/full, and is not part of the release.
-eco-full: eco-src
-	@$(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=build/full LAYOUT_DIR=build/full route
+# The splice and the layer comparison on damaged inputs
+test-splice:
+	@PYTHON=$(PYTHON) sh tests/faults/eco_splice.sh
 
-# Benches and equivalence of the patched sources
-eco-bench: eco-src
-	$(SIGNOFF) run signoff/eco/tr_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
-	  --out $(ECO_BUILD)/signoff-tr_top-bench
-
-eco-sim-benches: eco-src
-	@$(ECO_MAKE) sim-benches
-
+# Equivalence of the release's netlists
 eco-equiv: eco-tr_top
-	@$(ECO_MAKE) equiv-tr_reader equiv-tr_top
+	@$(RELEASE_MAKE) equiv-tr_top
 
-# Sign-off of both levels of the change, the partition first, since the top's levels check
-# reads the partition's run
+# Sign-off of both levels, the partition first, since the top's levels check reads the
+# partition's run
+.PHONY: eco-signoff-tr_reader eco-signoff-tr_top
 eco-signoff-tr_reader: eco-tr_reader
-	$(SIGNOFF) run signoff/eco/tr_reader.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff/tr_reader
+	$(SIGNOFF) run signoff/tr_reader.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff/tr_reader
 
 eco-signoff-tr_top: eco-tr_top eco-signoff-tr_reader
-	$(SIGNOFF) run signoff/eco/tr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff/tr_top
+	$(SIGNOFF) run signoff/tr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff/tr_top
 
-# Own checks and hand-off of the change's layouts, with the spares' reach
+# Own checks and hand-off of the release's layouts, with the spares' reach
 # No row in the partition's north 20 um has room for a scan flop next to the grid's M2,
 # so its spare flops stand further south and reach farther.
 ECO_SPARE_REACH_tr_reader := --max-um 30 --max-um SDFHx1=45
@@ -140,41 +140,41 @@ eco-spares: eco-tr_top
 	  cat $(ECO_BUILD)/checks/spares_$(level).txt;) exit $$status
 
 eco-checks: eco-tr_top
-	@$(ECO_MAKE) checks
+	@$(RELEASE_MAKE) checks
 
 eco-handoff: eco-tr_top
-	@$(ECO_MAKE) handoff
+	@$(RELEASE_MAKE) handoff
 
 test-spare-reach:
 	@PYTHON=$(PYTHON) sh tests/faults/spare_reach.sh
 
-# Pictures of the change's routed layouts for the documents: each level whole, and the
-# cells that the change added
+# Pictures of the release's routed layouts for the documents: each level whole, and the
+# cells and wires that the change touched
 ECO_PICTURES := tr_top/routed.png:tr_top_routed.png tr_reader/routed_grid.png:tr_reader_routed.png \
-  tr_top/changes.png:tr_top_changes.png tr_reader/changes.png:tr_reader_changes.png
+  tr_top/changes.png:tr_top_changes.png
 
 eco-pictures: eco-tr_top
-	@$(ECO_MAKE) $(foreach picture,$(ECO_PICTURES),build/$(word 1,$(subst :, ,$(picture))))
+	@$(RELEASE_MAKE) $(foreach picture,$(ECO_PICTURES),$(ECO_BUILD)/$(word 1,$(subst :, ,$(picture))))
 	@$(foreach picture,$(ECO_PICTURES),cp $(ECO_BUILD)/$(word 1,$(subst :, ,$(picture))) doc/images/$(word 2,$(subst :, ,$(picture)));)
 	@ls -l doc/images
 
-# The constraints' read-back on the change's top with a spare flop clocked from data;
+# The constraints' read-back on the release's top with a spare flop clocked from data;
 # it needs the top's sign-off report, so it runs after make signoff
 eco-test-handoff-sdc: eco-handoff
-	@$(ECO_MAKE) test-handoff-sdc-spare HANDOFF_SDC_INPUTS_ROOT=$(CURDIR)
+	@$(RELEASE_MAKE) test-handoff-sdc-spare
 
-# The sweep's rules on a small case, clean and damaged
+# The release 1.2 sweep's rules on a small case, clean and damaged
 test-eco-sweep:
 	@PNR="$(PNR_CMD)" sh tests/faults/eco_sweep.sh
 
-# The targets' row on spare flops, on a copy of the change's chains with a spare in one
+# The targets' row on spare flops, on a copy of the release's chains with a spare in one
 test-targets-spare: eco-tr_top
 	@BUILD=$(ECO_BUILD) PYTHON=$(PYTHON) sh tests/faults/targets_spare.sh
 
 eco-signoff: eco-signoff-tr_top
-	@$(ECO_MAKE) power-breakdown
+	@$(RELEASE_MAKE) power-breakdown
 	@$(MAKE) --no-print-directory eco-spares
 	@$(MAKE) --no-print-directory eco-checks
 	@$(MAKE) --no-print-directory eco-handoff
-	@$(ECO_MAKE) check-handoff-sdc HANDOFF_SDC_INPUTS_ROOT=$(CURDIR)
-	@$(ECO_MAKE) test-handoff-sdc-spare HANDOFF_SDC_INPUTS_ROOT=$(CURDIR)
+	@$(RELEASE_MAKE) check-handoff-sdc
+	@$(RELEASE_MAKE) test-handoff-sdc-spare

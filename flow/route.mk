@@ -144,8 +144,7 @@ $(LAYOUT_DIR)/$(LAYOUT_PARTITION)/reports/replay_path.rpt: $(LAYOUT_DIR)/$(LAYOU
 	$(call layout_run,$(LAYOUT_PARTITION),15_replay_path,replay_path)
 
 # Entry points
-.PHONY: route $(addprefix route-,$(LAYOUT_LEVELS)) $(addprefix route-clean-,$(LAYOUT_LEVELS)) \
-  $(addprefix route-signoff-,$(LAYOUT_LEVELS))
+.PHONY: route $(addprefix route-,$(LAYOUT_LEVELS)) $(addprefix route-clean-,$(LAYOUT_LEVELS))
 
 route: $(addprefix route-,$(LAYOUT_LEVELS))
 
@@ -153,10 +152,6 @@ route-tr_reader: $(addprefix $(LAYOUT_DIR)/tr_reader/,final.def final.spef final
   $(ROUTED_VIEW_FILES)
 
 route-tr_top: $(addprefix $(LAYOUT_DIR)/tr_top/,final.def final.spef final.gds routed.png) $(TOP_VIEW_FILES)
-
-# Slack and electrical checks of a routed level, the short sign-off run between layouts
-route-signoff-%: $(LAYOUT_DIR)/%/final.def $(LAYOUT_DIR)/%/final.gds
-	$(SIGNOFF) run signoff/$*.toml --only slack,electrical --out $(LAYOUT_DIR)/signoff-route-$*
 
 route-clean-%:
 	rm -rf $(addprefix $(LAYOUT_DIR)/$*/,8_cts.odb 9_global_route.odb 10_detail_route.odb 11_eco.odb \

@@ -54,7 +54,8 @@ module axi_slave
   input  logic [STREAMS-1:0]     st_refused,
   input  logic [STREAMS-1:0]     st_replaying,
   input  logic [8*STREAMS-1:0]   st_drops,
-  input  logic [F_W*STREAMS-1:0] st_freq
+  input  logic [F_W*STREAMS-1:0] st_freq,
+  input  logic [8*STREAMS-1:0]   st_replays
 );
 
   // register map (byte addresses)
@@ -69,8 +70,11 @@ module axi_slave
   localparam logic [11:0] ADDR_STATUS = 12'h080;
   localparam logic [11:0] ADDR_FREQ = 12'h084;
   localparam logic [11:0] ADDR_ST_CLEAR = 12'h0C0;
+  localparam logic [11:0] ADDR_ST_ALL = 12'h0C4;
 
-  localparam logic [31:0] ID_VALUE = 32'h4754_0000 | 32'(LANES);
+  // ID: bits [31:16] 'GT', [15:8] the layout revision (1 from release 1.3), [7:0] LANES
+  localparam logic [7:0] LAYOUT_REVISION = 8'd1;
+  localparam logic [31:0] ID_VALUE = 32'h4754_0000 | {16'd0, LAYOUT_REVISION, 8'd0} | 32'(LANES);
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam int WORDS_PER_ENTRY = ENTRY_BITS / 32;
@@ -298,6 +302,8 @@ module axi_slave
       ADDR_TBL_INDEX: read_value = {24'd0, index_q};
       ADDR_ZONE_H0: read_value = 32'(zone_q[0]);
       ADDR_ZONE_H1: read_value = 32'(zone_q[1]);
+      // ST_ALL: each stream's overflow or refused in bits [3:0], replaying in [7:4]
+      ADDR_ST_ALL: read_value = {24'd0, st_replaying, st_overflow | st_refused};
       default: read_mapped = 1'b0;
     endcase
     for (int word = 0; word < WORDS_PER_ENTRY; word++) begin
@@ -312,8 +318,8 @@ module axi_slave
     end
     for (int stream = 0; stream < STREAMS; stream++) begin
       if (raddr_q == ADDR_STATUS + 12'(16 * stream)) begin
-        read_value = {16'd0, st_drops[8*stream +: 8], 5'd0, st_replaying[stream],
-                      st_refused[stream], st_overflow[stream]};
+        read_value = {8'd0, st_replays[8*stream +: 8], st_drops[8*stream +: 8], 5'd0,
+                      st_replaying[stream], st_refused[stream], st_overflow[stream]};
         read_mapped = 1'b1;
       end
       if (raddr_q == ADDR_FREQ + 12'(16 * stream)) begin

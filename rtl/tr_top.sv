@@ -114,6 +114,7 @@ module tr_top
   logic [STREAMS-1:0]     status_replaying;
   logic [8*STREAMS-1:0]   status_drops;
   logic [F_W*STREAMS-1:0] status_freq;
+  logic [8*STREAMS-1:0]   status_replays;
 
   // reset synchronizers
   reset_sync u_core_reset_sync (
@@ -269,7 +270,8 @@ module tr_top
     .st_refused    (status_refused),
     .st_replaying  (status_replaying),
     .st_drops      (status_drops),
-    .st_freq       (status_freq)
+    .st_freq       (status_freq),
+    .st_replays    (status_replays)
   );
 
   cfg_core_link u_link (
@@ -314,6 +316,8 @@ module tr_top
 
   status_regs u_status (
     .clk          (clk_core),
+    .rst_n        (core_rst_local_n),
+    .clear        (status_clear),
     .overflow_in  (st_overflow),
     .refused_in   (st_refused),
     .replaying_in (st_replaying),
@@ -323,7 +327,8 @@ module tr_top
     .refused      (status_refused),
     .replaying    (status_replaying),
     .drops        (status_drops),
-    .freq         (status_freq)
+    .freq         (status_freq),
+    .replays      (status_replays)
   );
 
   passthrough u_passthrough (

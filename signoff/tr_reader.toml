@@ -1,11 +1,17 @@
-# Partition tr_reader, placed four times in the top
+# Partition tr_reader of release 1.3, which is release 1.2's routed partition unchanged
 include = "signoff/tr_reader.limits.toml"
 design = "designs/tr_reader.json"
 
 [files]
-synth = "build/tr_reader/synth.v"
-def = "build/tr_reader/final.def"
-gds = "build/tr_reader/final.gds"
+synth = "build/eco/tr_reader/synth.v"
+def = "build/eco/tr_reader/final.def"
+gds = "build/eco/tr_reader/final.gds"
+
+# Release 1.3 changes the top in metal alone, so the partition is release 1.2's.
+[frozen]
+start = "build/base/eco/tr_reader/final.def"
+keep = ["netlist", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+reason = "release 1.3 is a metal-only change of the top; the partition is release 1.2's layout as it was signed off"
 
 [[mode]]
 name = "func"

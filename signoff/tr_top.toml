@@ -1,4 +1,5 @@
-# Top level: four tr_reader partitions, the parameter table, AXI4-Lite and the pass-through
+# Top level of release 1.3: release 1.2's routed top with the layout revision and ST_ALL
+# made on its spare cells in metal alone, judged against that start
 include = ["signoff/tr_top.limits.toml", "signoff/tr_top.power.toml"]
 design = "designs/tr_top.json"
 
@@ -6,9 +7,16 @@ design = "designs/tr_top.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
 [files]
-synth = "build/tr_top/synth.v"
-def = "build/tr_top/final.def"
-gds = "build/tr_top/final.gds"
+synth = "build/eco/tr_top/synth.v"
+def = "build/eco/tr_top/final.def"
+gds = "build/eco/tr_top/final.gds"
+
+# Only wires and vias up to M4 change; every cell, fill included, stays where it was.
+[frozen]
+start = "build/base/eco/tr_top/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4"]
+reason = "release 1.3 rewires spare cells of release 1.2's routed top in metal alone; the changed nets are routed on M2 to M4, and the router's pin access adds and removes V1 cuts and their M1 landings"
 
 [[mode]]
 name = "func"
@@ -26,9 +34,10 @@ model = ["tb/models/fakeram7_128x64.sv"]
 # The hardened partition, as its own layout writes it
 [[macro]]
 name = "tr_reader"
-lef = "build/tr_reader/abstract/tr_reader.lef"
-gds = "build/tr_reader/final.gds"
-lib = { slow = "build/tr_reader/abstract/tr_reader_slow.lib", typical = "build/tr_reader/abstract/tr_reader_typical.lib", fast = "build/tr_reader/abstract/tr_reader_fast.lib" }
+lef = "build/eco/tr_reader/abstract/tr_reader.lef"
+gds = "build/eco/tr_reader/final.gds"
+lib = { slow = "build/eco/tr_reader/abstract/tr_reader_slow.lib", typical = "build/eco/tr_reader/abstract/tr_reader_typical.lib", fast = "build/eco/tr_reader/abstract/tr_reader_fast.lib" }
+report = "build/eco/signoff/tr_reader/report.json"
 
 # Ports that the specification's limits leave out: clock and reset drivers, the scan
 # ports, and every port in shift, where the logic outside keeps its functional delays.
@@ -115,6 +124,11 @@ says = "names the withdrawn"
 patch = "tests/faults/request_dropped.patch"
 fails = "bench"
 
+# Bench fault: a replay count that wraps past 255 must fail the bench.
+[[fault]]
+patch = "tests/faults/count_wraps.patch"
+fails = "bench"
+
 # The registers are 32-bit words at word addresses, so the byte offset within a
 # word is not decoded.
 [[allow]]
@@ -126,7 +140,7 @@ reason = "every register is a 32-bit word at a word address; address bits 1 and 
 # configuration reads without a build; this keeps the copy equal to the built one.
 [[rebuilt]]
 committed = "signoff/tr_top.power.toml"
-built = "build/tr_top/power_sources.toml"
+built = "build/base/tr_top/power_sources.toml"
 
 # Each partition counts with the power of its own whole run on the workload, sign-off's
 # default for a hardened block, so the top's power and drop follow the partition's
