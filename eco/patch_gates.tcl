@@ -7,6 +7,9 @@
 # which is 0 at every other address. The load term is the slave's ar_held_q out of the
 # clk_cfg reset, as the old logic loads rdata_q and rresp_q.
 #
+# The address register's bits [1:0] load as 0 but have no reset, and the RTL compares
+# all twelve bits, so the decode takes them too.
+#
 # Leaves are a register's QN net (qn), which every scan flop of the kit has instead of
 # Q, so each carries the complement of the register; the register's true value (q), an
 # inverter's output on that net; and a register's present D net (d), the old next
@@ -26,9 +29,12 @@ set patch_gates {
   addr_hi_a      nand2 {qn:u_axi.raddr_q[11] qn:u_axi.raddr_q[10]}
   addr_hi_b      nand2 {qn:u_axi.raddr_q[9] qn:u_axi.raddr_q[8]}
   addr_hi        nor2  {addr_hi_a addr_hi_b}
-  addr_mid_a     nand2 {qn:u_axi.raddr_q[5] qn:u_axi.raddr_q[4]}
-  addr_mid_b     nand2 {qn:u_axi.raddr_q[3] addr_hi}
-  addr_mid       nor2  {addr_mid_a addr_mid_b}
+  addr_lo_a      nand2 {qn:u_axi.raddr_q[1] qn:u_axi.raddr_q[0]}
+  addr_lo_b      nand2 {qn:u_axi.raddr_q[5] qn:u_axi.raddr_q[4]}
+  addr_lo        nor2  {addr_lo_a addr_lo_b}
+  addr_mid_a     nand2 {addr_hi addr_lo}
+  addr_bit3      inv   {qn:u_axi.raddr_q[3]}
+  addr_mid       nor2  {addr_mid_a addr_bit3}
   load_n         nand2 {q:u_axi.ar_held_q q:u_cfg_reset_sync.stage2_n}
   load           inv   {load_n}
   addr_c0        nor2  {qn:u_axi.raddr_q[7] qn:u_axi.raddr_q[6]}

@@ -11,12 +11,14 @@ synth = "build/eco/tr_top/synth.v"
 def = "build/eco/tr_top/final.def"
 gds = "build/eco/tr_top/final.gds"
 
-# Only wires and vias up to M4 change; every cell, fill included, stays where it was.
+# A metal-only change: every cell, fill included, stays where it was, and the masks from
+# V4 up are release 1.2's. The changed nets are routed on M2 to M4, with the router's pin
+# access on V1 and M1.
 [frozen]
 start = "build/base/eco/tr_top/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4"]
-reason = "release 1.3 rewires spare cells of release 1.2's routed top in metal alone; the changed nets are routed on M2 to M4, and the router's pin access adds and removes V1 cuts and their M1 landings"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.3 rewires spare cells of release 1.2's routed top in metal alone; M1 to M4 and V1 to V3 change, every layer above stays"
 
 [[mode]]
 name = "func"
