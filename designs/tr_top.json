@@ -94,7 +94,9 @@
       "+test=replay",
       "+test=cases +group=1",
       "+test=cases +group=2",
-      "+test=cases +group=3"
+      "+test=cases +group=3",
+      "+test=replay_count +watchdog=80000",
+      "+test=count_resets"
     ]
   },
   "spec": "doc/specification.rst",

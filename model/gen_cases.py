@@ -878,6 +878,7 @@ class AxiMaster:
                 v["s_axi_araddr"] = r["addr"]
                 if out["s_axi_arready"]:
                     r["ar_done"] = True
+                    r["taken"] = line + 2
         self.values = v
         return v
 
@@ -959,19 +960,31 @@ class TopCase:
         top = tm.Top(self.lanes, self.cfg_phase, self.buf_period, self.buf_phase)
         master = AxiMaster(self.script)
         self.active_lines = [0] * tm.STREAMS
+        self.clear_lines = [[] for _ in range(tm.STREAMS)]
+        self.rise_edges = [[] for _ in range(tm.STREAMS)]
+        self.status_lines = []
+        self.cfg_reset_lines = set()
         trace = []
         for line, port in enumerate(self.ports):
             out = top.outputs()
+            self.status_lines.append(([top.status_word(n) for n in range(tm.STREAMS)], top.status_all()))
+            if not top.cfg_sync.out:
+                self.cfg_reset_lines.add(line)
             if line % 2 == self.cfg_phase:
                 values = master.cycle(line, out, in_reset=not port["rst_cfg_n"])
             else:
                 values = master.values
             port.update(values)
             trace.append((out, top.known()))
+            replaying = [reader.outputs()["st_replaying"] for reader in top.readers]
             top.step(port)
             for n, reader in enumerate(top.readers):
                 if reader.rst_q_n:
                     self.active_lines[n] += 1
+                if top.status_clear_q[n]:
+                    self.clear_lines[n].append(line + 1)
+                if reader.outputs()["st_replaying"] and not replaying[n]:
+                    self.rise_edges[n].append(line + 1)
         self.top = top
         self.master = master
         self.trace = trace
@@ -1110,8 +1123,10 @@ def case_top_axi_zone(lanes, cfg_phase):
                axi_write(tm.ADDR_TBL_WDATA, 0x12345678, strb=0),
                axi_write(0x0F0, 1, note="unmapped"),
                axi_write(tm.ADDR_ID, 1, note="read-only"),
+               axi_write(tm.ADDR_ST_ALL, 0xFF, note="read-only"),
                axi_read(tm.ADDR_TBL_WDATA, 860), axi_read(0x0F0), axi_read(tm.ADDR_ST_CLEAR),
-               axi_read(tm.ADDR_STATUS + 16), axi_read(tm.ADDR_FREQ + 32)]
+               axi_read(tm.ADDR_STATUS + 16), axi_read(tm.ADDR_FREQ + 32), axi_read(tm.ADDR_ST_ALL),
+               axi_read(tm.ADDR_ST_ALL + 4)]
     case.script = script
     case.latency_cycle = 400
     return case
@@ -1189,8 +1204,10 @@ def case_top_workload(lanes):
             case.ports[c]["dl_s%d_ready" % n] = 0
     script = setup_script(16)
     script += [axi_read(tm.ADDR_STATUS + 16 * n, 700 + 60 * n) for n in range(tm.STREAMS)]
+    script.insert(-3, axi_read(tm.ADDR_ST_ALL, 730))
     script += [axi_read(tm.ADDR_FREQ + 16 * n, 1000 + 20 * n) for n in range(tm.STREAMS)]
-    script += [axi_write(tm.ADDR_ST_CLEAR, 0x5, 1200), axi_read(tm.ADDR_STATUS, 1300)]
+    script += [axi_write(tm.ADDR_ST_CLEAR, 0x5, 1200), axi_read(tm.ADDR_STATUS, 1300),
+               axi_read(tm.ADDR_ST_ALL, 1310)]
     case.script = script
     case.latency_cycle = 500
     return case
@@ -1273,10 +1290,297 @@ def case_top_gate_mid_load(lanes):
     return case
 
 
+COUNT_PERIOD = 200
+COUNT_REQUEST = 45
+
+
+def count_sectors(n, count, first=330):
+    return ch.back_to_back(first + 7 * n, 60, COUNT_PERIOD - 60, count)
+
+
+def align_clear(case, stream, clear_at, rise_after):
+    """Places a request of `stream` so that its st_replaying is 1 from the line
+    `rise_after` lines after the st_clear pulse of the ST_CLEAR write issued at
+    `clear_at`. Returns the request line and the pulse line."""
+    case.run()
+    pulse = next(line for line in case.clear_lines[stream] if line > clear_at)
+    key = "dl_s%d_replay" % stream
+    for before in range(2, 8):
+        request = pulse + rise_after - before
+        case.ports[request][key] = 1
+        case.run()
+        if pulse + rise_after in case.rise_edges[stream]:
+            return request, pulse
+        case.ports[request][key] = 0
+    raise AssertionError("no request line gives a rise %d lines after the st_clear line" % rise_after)
+
+
+def status_reads(at, spacing=8):
+    return [axi_read(tm.ADDR_STATUS + 16 * n, at + spacing * n) for n in range(tm.STREAMS)]
+
+
+def case_top_replay_count(lanes):
+    case = TopCase("replay_count", lanes, 1860,
+                   "replay counts on four streams: a restart during a replay counted, two requests in one "
+                   "cutover counted once, a refused request not counted, and clears that meet a rise")
+    top_start(case)
+    case.streams([(ch.ZONE_PR2, 0.002 * (n + 1), count_sectors(n, 8), 200 + n)
+                  for n in range(tm.STREAMS)])
+    case.buffer_traffic(20, 1840, 15)
+    requests = {0: [0, 1, 2, 3], 1: [0, 1, 2, 5], 2: [1, 3], 3: [0, 1, 2, 5, 6]}
+    for n, periods in requests.items():
+        for k in periods:
+            first, _ = count_sectors(n, 8)[k]
+            case.ports[first + COUNT_REQUEST]["dl_s%d_replay" % n] = 1
+
+    # a restart during stream 0's second replay, refusals at a lag below 64 on streams 2 and 3
+    restart = count_sectors(0, 8)[1][0] + COUNT_REQUEST + 12
+    refused = count_sectors(2, 8)[0][0] + 3
+    case.ports[restart]["dl_s0_replay"] = 1
+    case.ports[refused]["dl_s2_replay"] = 1
+    case.ports[count_sectors(3, 8)[3][0] + 3]["dl_s3_replay"] = 1
+
+    # second requests one and two lines after the first, inside its cutover
+    pairs = {2: (5, 1), 1: (3, 2)}
+    for n, (k, gap) in pairs.items():
+        first, _ = count_sectors(n, 8)[k]
+        case.ports[first + COUNT_REQUEST]["dl_s%d_replay" % n] = 1
+        case.ports[first + COUNT_REQUEST + gap]["dl_s%d_replay" % n] = 1
+
+    # Stream 3's clear meets a rise one line after its pulse, which is cleared, and
+    # stream 1's a rise two lines after it, which is kept. Both are read back to
+    # back from the line before the clear acts, which the first read shows.
+    clear_stream3 = 330 + 3 * COUNT_PERIOD + 190
+    clear_stream1 = count_sectors(1, 8)[4][0] + COUNT_REQUEST - 8
+    across = {3: [axi_read(tm.ADDR_STATUS + 48, clear_stream3, note="across the clear of stream 3")
+                  for _ in range(3)],
+              1: [axi_read(tm.ADDR_STATUS + 16, clear_stream1, note="across the clear of stream 1")
+                  for _ in range(3)]}
+    reads = across[3] + across[1]
+    for k in range(7):
+        reads += status_reads(330 + COUNT_PERIOD * k + 150)
+    reads += status_reads(1820)
+    script = setup_script(16)
+    script += [axi_write(tm.ADDR_ST_CLEAR, 0x8, clear_stream3, note="clear of stream 3 after a rise"),
+               axi_write(tm.ADDR_ST_CLEAR, 0x2, clear_stream1, note="clear of stream 1 meeting a rise")]
+    script += sorted(reads, key=lambda t: t["at"])
+    case.script = script
+    request3, pulse3 = align_clear(case, 3, clear_stream3, 1)
+    request1, pulse1 = align_clear(case, 1, clear_stream1, 2)
+    for n, pulse in ((3, pulse3), (1, pulse1)):
+        for read in across[n]:
+            read["at"] = pulse - 2
+    case.meta["restart_line"] = restart
+    case.meta["refused_line"] = refused
+    case.meta["clear_after_rise_request"] = request3
+    case.meta["clear_after_rise_pulse"] = pulse3
+    case.meta["clear_meets_rise_request"] = request1
+    case.meta["clear_meets_rise_pulse"] = pulse1
+    return case
+
+
+def case_top_count_resets(lanes):
+    # clk_cfg rises with odd lines, so the first core cycle out of the reset,
+    # line 813, begins with a clk_cfg edge, which takes the ST_S0 address.
+    case = TopCase("count_resets", lanes, 1700,
+                   "replay counts across a core reset and a clk_cfg reset, each alone in mid-traffic",
+                   cfg_phase=1)
+    top_start(case)
+    core_first = case.reset("rst_core_n", 796, 13)
+    cfg_first = case.reset("rst_cfg_n", 1300, 5)
+    plans = []
+    for n in range(tm.STREAMS):
+        sectors = count_sectors(n, 2) + [(730 + 7 * n, 70)] + count_sectors(n, 4, core_first + 20)
+        plans.append((ch.ZONE_PR2, 0.002 * (n + 1), sectors, 220 + n))
+    case.streams(plans)
+    case.buffer_traffic(20, 1680, 16)
+
+    # Two replays on every stream and a third on stream 0, which runs into the core
+    # reset. After it, a refused request in the first cycle, then replays in three
+    # more sectors, the third of them starting while clk_cfg is in reset.
+    for n in range(tm.STREAMS):
+        for first, _ in count_sectors(n, 2):
+            case.ports[first + COUNT_REQUEST]["dl_s%d_replay" % n] = 1
+        case.ports[core_first]["dl_s%d_replay" % n] = 1
+        after = count_sectors(n, 4, core_first + 20)
+        case.ports[after[0][0] + COUNT_REQUEST]["dl_s%d_replay" % n] = 1
+        if n % 2:
+            case.ports[after[1][0] + COUNT_REQUEST]["dl_s%d_replay" % n] = 1
+        case.ports[1296 + 2 * n]["dl_s%d_replay" % n] = 1
+        case.ports[after[3][0] + COUNT_REQUEST]["dl_s%d_replay" % n] = 1
+    case.ports[750]["dl_s0_replay"] = 1
+
+    script = setup_script(16)
+    script += status_reads(757)
+    script += [axi_read(tm.ADDR_STATUS + 16, 801, note="during the core reset"),
+               axi_read(tm.ADDR_STATUS, core_first - 2, note="first core cycle"),
+               axi_read(tm.ADDR_CTRL_STATUS, core_first + 2, poll=1)]
+    script += status_reads(core_first + 60)
+    script += status_reads(1240)
+    script += [axi_read(tm.ADDR_STATUS + 48, 1296, note="cut by the clk_cfg reset"),
+               axi_read(tm.ADDR_STATUS, cfg_first, note="first read after the clk_cfg reset")]
+    script += status_reads(cfg_first + 16)
+    script += status_reads(1640)
+    case.script = script
+    case.meta["core_release_line"] = 809
+    case.meta["first_core_cycle"] = core_first
+    case.meta["cfg_release_line"] = 1305
+    return case
+
+
+# ST_ALL reads placed on the line at which a stream's status copy first shows an
+# event, or on the line next to it
+
+def status_shown(case, stream, kind, after):
+    """First line after `after` whose status copy shows the event of `kind` on
+    `stream`: a sticky bit or st_replaying rising, both sticky bits cleared, or
+    every copy back at its reset value (stream None)."""
+    for line in range(after + 1, case.cycles):
+        words, value = case.status_lines[line]
+        previous, previous_value = case.status_lines[line - 1]
+        if kind == "reset":
+            if value == 0 and previous_value != 0 and not any(words):
+                return line
+            continue
+        word, before = words[stream], previous[stream]
+        if kind == "clear":
+            if before & 3 and not word & 3:
+                return line
+            continue
+        bit = {"overflow": 0, "refused": 1, "replaying": 2}[kind]
+        if word >> bit & 1 and not before >> bit & 1:
+            return line
+    raise AssertionError("stream %s shows no %s after line %d" % (stream, kind, after))
+
+
+class StatusProbe:
+    """An event and the ST_ALL read that samples the line `offset` lines from
+    the one that first shows it. A dl_replay pulse (refused, replaying) or a
+    dl_ready stall (overflow) at `line` causes the event and may move by a
+    line or two until the sampled line falls on a clk_cfg read; a clear or a
+    reset comes from the script or the reset pins, and `line` is where to
+    look from."""
+
+    def __init__(self, stream, kind, line, offset=0, stall=0):
+        self.stream = stream
+        self.kind = kind
+        self.line = line
+        self.offset = offset
+        self.stall = stall
+
+    def apply(self, case, value):
+        if self.kind in ("refused", "replaying"):
+            case.ports[self.line]["dl_s%d_replay" % self.stream] = value
+        elif self.kind == "overflow":
+            for line in range(self.line, self.line + self.stall):
+                case.ports[line]["dl_s%d_ready" % self.stream] = 1 - value
+
+    def note(self):
+        where = {0: "first line", -1: "line before", 1: "line after"}[self.offset]
+        what = "reset" if self.stream is None else "stream %d %s" % (self.stream, self.kind)
+        return "ST_ALL on the %s of the %s" % (where, what)
+
+
+def place_status_probes(case, probes, reads):
+    """Moves the stimulus of each probe until its sampled line is one that an
+    ST_ALL read can sample (the line after a clk_cfg edge that takes its
+    address), then adds the reads to `reads`."""
+    parity = (case.cfg_phase + 1) % 2
+    for probe in probes:
+        probe.apply(case, 1)
+    for _ in range(8):
+        case.run()
+        moved = False
+        for probe in probes:
+            probe.shown = status_shown(case, probe.stream, probe.kind, probe.line)
+            probe.sample = probe.shown + probe.offset
+            if probe.sample % 2 != parity:
+                assert probe.kind in ("refused", "replaying", "overflow"), probe.note()
+                probe.apply(case, 0)
+                probe.line += 1
+                probe.apply(case, 1)
+                moved = True
+        if not moved:
+            break
+    else:
+        raise AssertionError("status probes did not settle")
+    for probe in probes:
+        probe.read = axi_read(tm.ADDR_ST_ALL, probe.sample - 3, note=probe.note(), sample=probe.sample)
+        reads.append(probe.read)
+
+
+def case_top_status_all(lanes):
+    # clk_cfg rises with even lines, so an ST_ALL read samples the status copies
+    # of an odd line. The core reset's pins are placed so that the first line
+    # with every copy at its reset value is odd and the first core cycle out of
+    # it begins with a clk_cfg edge.
+    case = TopCase("status_all", lanes, 1300,
+                   "ST_ALL read on the lines at which overflows, refusals, replays, clears and a core "
+                   "reset first show in the status copies, and on the lines next to them, in the first "
+                   "core cycle out of a core reset and first after a clk_cfg reset; a write to ST_ALL")
+    top_start(case)
+    core_first = case.reset("rst_core_n", 805, 13)
+    cfg_first = case.reset("rst_cfg_n", 1000, 10)
+    plans = []
+    for n in range(tm.STREAMS):
+        sectors = count_sectors(n, 3) + count_sectors(n, 3, core_first + 20)
+        if n == 2:
+            sectors.insert(4, (998, 20))
+        plans.append((ch.ZONE_PR2, 0.002 * (n + 1), sectors, 240 + n))
+    case.streams(plans)
+    case.buffer_traffic(20, 1280, 17)
+    script = setup_script(16)
+    script += [axi_write(tm.ADDR_ST_ALL, 0xFF, 630, note="read-only ST_ALL"),
+               axi_write(tm.ADDR_ST_CLEAR, 0x5, 670, note="clear of streams 0 and 2"),
+               axi_write(tm.ADDR_ST_CLEAR, 0xA, 700, note="clear of streams 1 and 3"),
+               axi_write(tm.ADDR_ST_CLEAR, 0xF, 1200, note="clear of every stream")]
+
+    # refused and overflow in bits 0 to 3, replaying in bits 4 to 7, each read on
+    # the line that first shows the event or on the line before it
+    probes = [StatusProbe(0, "refused", 333), StatusProbe(1, "refused", 540, -1),
+              StatusProbe(1, "replaying", 382), StatusProbe(2, "overflow", 364, stall=40),
+              StatusProbe(0, "replaying", 575), StatusProbe(2, "replaying", 589, -1),
+              StatusProbe(3, "overflow", 590, -1, stall=40),
+              StatusProbe(0, "clear", 670, -1), StatusProbe(3, "clear", 700, 1),
+              StatusProbe(1, "refused", 740, -1), StatusProbe(3, "refused", 754),
+              StatusProbe(0, "replaying", 775), StatusProbe(None, "reset", 805)]
+
+    # requests in the first core cycle, refused; after the reset a replay on
+    # stream 3, then a replay rising on stream 0 and a refusal on stream 2 while
+    # clk_cfg is in reset
+    for n in (1, 3):
+        case.ports[core_first]["dl_s%d_replay" % n] = 1
+    probes.append(StatusProbe(3, "replaying", count_sectors(3, 1, core_first + 20)[0][0] + COUNT_REQUEST))
+    case.ports[1003]["dl_s0_replay"] = 1
+    case.ports[1004]["dl_s2_replay"] = 1
+
+    reads = [axi_read(tm.ADDR_ST_ALL, 650, note="after the write to ST_ALL"),
+             axi_read(tm.ADDR_ST_ALL, core_first - 2, note="first core cycle"),
+             axi_read(tm.ADDR_ST_ALL, core_first + 14, note="after the refusals of the first core cycle"),
+             axi_read(tm.ADDR_ST_ALL, 996, note="cut by the clk_cfg reset"),
+             axi_read(tm.ADDR_ST_ALL, cfg_first, note="first read after the clk_cfg reset"),
+             axi_read(tm.ADDR_ST_ALL, 1220, note="after the clear of every stream")]
+    reads += status_reads(1240)
+    case.script = script
+    place_status_probes(case, probes, reads)
+    case.script = script + sorted(reads, key=lambda t: t["at"])
+    case.run()
+    for probe in probes:
+        assert probe.read["taken"] + 1 == probe.sample, "%s waits for an earlier read" % probe.note()
+    case.probes = probes
+    case.meta["probe_samples"] = " ".join("%s:%d" % (p.kind if p.stream is None else "%s%d" % (p.kind, p.stream),
+                                                     p.sample) for p in probes)
+    case.meta["core_release_line"] = 818
+    case.meta["first_core_cycle"] = core_first
+    case.meta["cfg_release_line"] = 1010
+    return case
+
+
 def top_cases(lanes):
     return [case_top_axi_zone(lanes, 0), case_top_axi_zone(lanes, 1),
             case_top_core_reset(lanes), case_top_cfg_buf_reset(lanes), case_top_workload(lanes),
-            case_top_replay_chain(lanes), case_top_double_close(lanes), case_top_gate_mid_load(lanes)]
+            case_top_replay_chain(lanes), case_top_double_close(lanes), case_top_gate_mid_load(lanes),
+            case_top_replay_count(lanes), case_top_count_resets(lanes), case_top_status_all(lanes)]
 
 
 def top_figures(case):

@@ -415,7 +415,7 @@ def test_top_table_and_zone_load():
     writes = [t for t in case.master.done if t["op"] == "write"]
     assert all(t["bresp"] == tm.RESP_OKAY for t in writes)
     assert sum(t["rdata"] << (32 * w) for w, t in enumerate(reads[:4])) == entry
-    assert reads[4]["rdata"] == 0x47540005
+    assert reads[4]["rdata"] == 0x47540105
     assert reads[5]["rresp"] == tm.RESP_SLVERR
     used = (1 << 108) - 1
     for n in (2, 3):
@@ -425,3 +425,337 @@ def test_top_table_and_zone_load():
     assert not case.top.readers[0].shd_complete
     acks = [e for e in case.top.events if e[0] == "ack"]
     assert len(acks) == 3
+
+
+# Replay counts
+
+class ScriptedReader:
+    """Stands in for a partition whose st_replaying, and any other status
+    output given in `others`, follows a list of levels, one a line."""
+
+    def __init__(self, levels, others=None):
+        self.levels = levels
+        self.others = others or {}
+        self.cycle = 0
+        self.requests = []
+        self.rst_q_n = 1
+        self.known = True
+
+    def outputs(self):
+        def at(levels):
+            return levels[self.cycle] if self.cycle < len(levels) else 0
+
+        out = {"dl_data": 0, "dl_valid": 0, "st_overflow": 0, "st_drops": 0, "st_refused": 0,
+               "st_replaying": at(self.levels), "st_freq": 0}
+        out.update({key: at(levels) for key, levels in self.others.items()})
+        return out
+
+    def step(self, port):
+        self.cycle += 1
+
+
+def scripted_top(levels, clears=(), core_low=(), cfg_low=(), others=None):
+    """Top with scripted readers after a reset of all domains in lines 0 to 7.
+    `clears` are (line, stream) of st_clear pulses; returns the counts after
+    every line."""
+    top = tm.Top(5)
+    top.readers = [ScriptedReader(levels[n], (others or {}).get(n)) for n in range(tm.STREAMS)]
+    port = dict(tm.TOP_DEFAULTS)
+    for n in range(tm.STREAMS):
+        port.update({"fe_s%d_sample" % n: [0] * 5, "fe_s%d_gate" % n: 0,
+                     "dl_s%d_ready" % n: 1, "dl_s%d_replay" % n: 0})
+    counts = []
+    for line in range(len(levels[0])):
+        for at, stream in clears:
+            if at == line:
+                top.status_clear_q[stream] = 1
+        top.step(dict(port, rst_core_n=int(line >= 8 and line not in core_low),
+                      rst_cfg_n=int(line >= 8 and line not in cfg_low), rst_buf_n=int(line >= 8)))
+        counts.append(list(top.replay_count_q))
+    return top, counts
+
+
+def pulses(count, first=20, period=4, length=200):
+    levels = [0] * length
+    for k in range(count):
+        levels[first + period * k] = levels[first + period * k + 1] = 1
+    return levels
+
+
+def test_replay_count_takes_rises_only():
+    held = [0] * 20 + [1] * 30 + [0] * 10 + [1] * 20 + [0] * 20
+    top, counts = scripted_top([held, pulses(3, length=100), [0] * 100, [1] * 100])
+    assert counts[-1] == [2, 3, 0, 0]
+
+    # the rise is counted at the edge at which the copy takes it
+    assert counts[19][0] == 0 and counts[20][0] == 1
+    top.raddr_q = tm.ADDR_STATUS + 16
+    value, mapped = top._read_value()
+    assert mapped and value >> 16 == 3
+
+
+def test_replay_count_stops_at_255():
+    top, counts = scripted_top([pulses(300, length=1300)] + [[0] * 1300] * 3)
+    assert max(c[0] for c in counts) == 255
+    assert counts[-1][0] == 255
+    first = next(line for line, c in enumerate(counts) if c[0] == 255)
+    assert all(c[0] == 255 for c in counts[first:])
+
+
+def test_replay_count_clear_of_one_stream():
+    levels = [pulses(5, length=120)] * 4
+    top, counts = scripted_top(levels, clears=[(60, 2)])
+    assert counts[-1] == [5, 5, 0, 5]
+
+
+@pytest.mark.parametrize("offset,expected", [(-2, 0), (-1, 0), (0, 0), (1, 0), (2, 1), (3, 1)])
+def test_replay_count_clear_meets_rise(offset, expected):
+    """st_clear in line 60 and st_replaying 1 from line 60 + offset. The count
+    reads 0 from line 63 unless the rise is in line 62, which is kept; a rise
+    in line 63 is counted after the clear."""
+    levels = pulses(3, length=120)
+    rise = 60 + offset
+    levels[rise:rise + 3] = [1, 1, 1]
+    top, counts = scripted_top([levels] + [[0] * 120] * 3, clears=[(60, 0)])
+
+    # counts[line] is the count in line + 1
+    assert counts[61][0] == (4 if offset <= 1 else 3)
+    assert counts[62][0] == (1 if offset == 2 else 0)
+    assert counts[-1][0] == expected
+
+
+def test_replay_count_clear_at_255_meets_rise():
+    levels = pulses(300, length=1300)
+    levels[1262:1265] = [1, 1, 1]
+    top, counts = scripted_top([levels] + [[0] * 1300] * 3, clears=[(1260, 0)])
+    assert counts[1261][0] == 255 and counts[1262][0] == 1 and counts[-1][0] == 1
+
+
+def test_replay_count_resets():
+    """A core reset sets the counts to 0; a clk_cfg reset keeps them, and
+    rises during it are counted."""
+    levels = pulses(10, length=200)
+    top, counts = scripted_top([levels] * 4, core_low=range(70, 78))
+    assert counts[69] == [10] * 4 and counts[-1] == [0] * 4
+    levels = pulses(20, length=200)
+    top, counts = scripted_top([levels] * 4, cfg_low=range(40, 70))
+    assert counts[-1] == [20] * 4
+
+
+def test_restarts_and_refusals_in_top_replay_count():
+    """Stream 0 restarts its second replay, which counts again. Streams 1 and 2
+    each have two requests in one cutover, one and two lines apart, which give
+    one rise and count once. The refused requests of streams 2 and 3 count
+    nothing."""
+    case = gen.case_top_replay_count(5)
+    case.run()
+    top = case.top
+    assert len(top.readers[0].requests) == 5 and len(case.rise_edges[0]) == 5
+    assert top.replay_count_q[0] == 5
+
+    for n, gap in ((1, 2), (2, 1)):
+        reader = top.readers[n]
+        pair = [r for r in reader.requests if r + gap in reader.requests]
+        assert len(pair) == 1
+        rises = [e for e in case.rise_edges[n] if pair[0] < e < pair[0] + 20]
+        assert len(rises) == 1
+        assert len(case.rise_edges[n]) == len(reader.requests) - 1
+
+    assert top.readers[2].refusals and top.readers[3].refusals
+    assert top.replay_count_q[2] == 3
+    assert [top.replay_count_q[n] for n in range(tm.STREAMS)] == [5, 2, 3, 2]
+
+
+def test_top_replay_count_case_timing():
+    """Stream 3's clear meets a rise one line after its pulse and clears it;
+    stream 1's meets one two lines after it and keeps it. The first read across
+    each clear shows the line before the clear acts, the next the cleared count,
+    and the sticky bit goes with the count."""
+    case = gen.case_top_replay_count(5)
+    case.run()
+    pulse = case.meta["clear_after_rise_pulse"]
+    assert pulse in case.clear_lines[3] and pulse + 1 in case.rise_edges[3]
+    pulse = case.meta["clear_meets_rise_pulse"]
+    assert pulse in case.clear_lines[1] and pulse + 2 in case.rise_edges[1]
+    assert pulse + 1 not in case.rise_edges[1]
+
+    def across(n):
+        return [t["rdata"] for t in case.master.done if t.get("note") == "across the clear of stream %d" % n]
+
+    assert across(3) == [4 << 16 | 0x6, 0x4, 0x4]
+    assert across(1) == [4 << 16, 1 << 16 | 0x4, 1 << 16 | 0x4]
+
+    case = gen.case_top_count_resets(5)
+    case.run()
+    first = [t for t in case.master.done if t.get("note") == "first core cycle"][0]
+    assert first["taken"] == case.meta["first_core_cycle"] and first["rdata"] >> 16 == 0
+    before = [t for t in case.master.done if t["op"] == "read" and t["addr"] == tm.ADDR_STATUS][0]
+    assert before["rdata"] >> 16 == 3
+    after_cfg = [t for t in case.master.done if t.get("note") == "first read after the clk_cfg reset"][0]
+    assert after_cfg["rdata"] >> 16 == 2
+
+
+# ID and ST_ALL
+
+def gathered(words):
+    """ST_ALL as the register map builds it from the four ST_S words."""
+    value = 0
+    for n, word in enumerate(words):
+        value |= (word & 1 | word >> 1 & 1) << n | (word >> 2 & 1) << (4 + n)
+    return value
+
+
+@pytest.mark.parametrize("lanes", [2, 3, 4, 5])
+def test_id_carries_the_layout_revision(lanes):
+    top = tm.Top(lanes)
+    top.raddr_q = tm.ADDR_ID
+    value, mapped = top._read_value()
+    assert mapped and value == 0x47540100 | lanes
+    assert value >> 8 & 0xFF == tm.LAYOUT_REVISION == 1
+
+
+def test_st_all_bits():
+    """Overflow or refused of stream n in bit n, replaying in bit 4 + n, and
+    nothing of the drops or counts."""
+    length = 60
+    zeros = [0] * length
+
+    def level(first):
+        return [int(line >= first) for line in range(length)]
+
+    others = {0: {"st_overflow": level(20), "st_drops": level(20)},
+              1: {"st_refused": level(24)},
+              2: {"st_overflow": level(28), "st_refused": level(28)},
+              3: {"st_drops": level(10)}}
+    replaying = [zeros, level(32), zeros, level(36)]
+    top = tm.Top(5)
+    top.readers = [ScriptedReader(replaying[n], others[n]) for n in range(tm.STREAMS)]
+    port = dict(tm.TOP_DEFAULTS)
+    for n in range(tm.STREAMS):
+        port.update({"fe_s%d_sample" % n: [0] * 5, "fe_s%d_gate" % n: 0,
+                     "dl_s%d_ready" % n: 1, "dl_s%d_replay" % n: 0})
+    values = []
+    for line in range(length):
+        level_n = int(line >= 8)
+        top.step(dict(port, rst_core_n=level_n, rst_cfg_n=level_n, rst_buf_n=level_n))
+        words = [top.status_word(n) for n in range(tm.STREAMS)]
+        assert top.status_all() == gathered(words)
+        values.append(top.status_all())
+    assert values[19] == 0
+    assert values[20] == 0x01 and values[24] == 0x03 and values[28] == 0x07
+    assert values[32] == 0x27 and values[36] == 0xA7 and values[-1] == 0xA7
+    top.raddr_q = tm.ADDR_ST_ALL
+    assert top._read_value() == (0xA7, True)
+
+
+def test_st_all_read_okay_and_write_slverr():
+    """0x0C4 reads OKAY; a write to it answers SLVERR and clears nothing. Its
+    neighbours stay as they were: ST_CLEAR write-only, 0x0C8 unmapped."""
+    case = gen.TopCase("unit", 5, 400, "")
+    gen.top_start(case)
+    for n in range(tm.STREAMS):
+        case.ports[40 + 2 * n]["fe_s%d_gate" % n] = 1
+        case.ports[42 + 2 * n]["dl_s%d_replay" % n] = 1
+    case.script = [gen.axi_read(tm.ADDR_ST_ALL, 100), gen.axi_write(tm.ADDR_ST_ALL, 0xFF, 100),
+                   gen.axi_read(tm.ADDR_ST_ALL, 150), gen.axi_read(tm.ADDR_ST_CLEAR),
+                   gen.axi_read(tm.ADDR_ST_ALL + 4), gen.axi_write(tm.ADDR_ST_ALL + 4, 1)]
+    case.run()
+    reads = [t for t in case.master.done if t["op"] == "read"]
+    writes = [t for t in case.master.done if t["op"] == "write"]
+    assert [t["rresp"] for t in reads] == [tm.RESP_OKAY, tm.RESP_OKAY, tm.RESP_SLVERR, tm.RESP_SLVERR]
+    assert reads[0]["rdata"] == reads[1]["rdata"] == 0xF
+    assert reads[2]["rdata"] == reads[3]["rdata"] == 0
+    assert [t["bresp"] for t in writes] == [tm.RESP_SLVERR, tm.RESP_SLVERR]
+    assert all(reader.st_refused_q for reader in case.top.readers)
+
+
+def test_st_all_follows_st_s_in_every_line():
+    """ST_ALL and ST_S come from the same copies in the same line, in and out
+    of both resets."""
+    for case in (gen.case_top_status_all(5), gen.case_top_count_resets(5)):
+        case.run()
+        for words, value in case.status_lines:
+            assert value == gathered(words)
+
+
+def test_top_status_all_case_timing():
+    """Each probe's read samples the line that it was placed on, and the one
+    bit of its event changes between that line and its neighbour."""
+    case = gen.case_top_status_all(5)
+    case.run()
+    lines = [value for _, value in case.status_lines]
+    for probe in case.probes:
+        read = probe.read
+        sample = probe.sample
+        assert read["taken"] + 1 == sample and read["rresp"] == tm.RESP_OKAY
+        assert read["rdata"] == lines[sample]
+        if probe.kind == "reset":
+            assert lines[sample - 1] != 0 and lines[sample] == 0
+            assert case.ports[sample]["rst_core_n"] == 0 or case.ports[sample - 4]["rst_core_n"] == 0
+            continue
+        bit = probe.stream + (4 if probe.kind == "replaying" else 0)
+        rises = probe.kind != "clear"
+        if probe.offset == 0:
+            before, after = lines[sample - 1], lines[sample]
+        elif probe.offset == -1:
+            before, after = lines[sample], lines[sample + 1]
+        else:
+            before, after = lines[sample - 2], lines[sample - 1]
+        if rises:
+            assert before ^ after == 1 << bit, probe.note()
+        else:
+            assert (before ^ after) >> bit & 1 and not (before ^ after) & 0xF0, probe.note()
+        assert (after >> bit & 1) == rises
+        if probe.offset == 1:
+            assert lines[sample] == lines[sample - 1]
+
+    # every kind and mode, and every bit of ST_ALL changed by some probe
+    kinds = {(p.kind, p.offset) for p in case.probes}
+    for kind in ("refused", "overflow", "replaying"):
+        assert (kind, 0) in kinds and (kind, -1) in kinds
+    assert ("clear", -1) in kinds and ("clear", 1) in kinds and ("reset", 0) in kinds
+    bits = {p.stream + (4 if p.kind == "replaying" else 0) for p in case.probes if p.stream is not None}
+    assert bits == set(range(8))
+
+    def note(text):
+        return [t for t in case.master.done if t.get("note") == text][0]
+
+    # a write to ST_ALL answers SLVERR and changes nothing
+    write = note("read-only ST_ALL")
+    assert write["bresp"] == tm.RESP_SLVERR
+    after_write = note("after the write to ST_ALL")
+    assert after_write["rdata"] == lines[after_write["taken"] + 1] == 0x5F
+
+    # the core reset: zero while it holds, and zero in the first core cycle out of it
+    first = note("first core cycle")
+    assert first["taken"] == case.meta["first_core_cycle"] and first["rdata"] == 0
+    assert note("after the refusals of the first core cycle")["rdata"] == 0x0A
+
+    # the clk_cfg reset: a read cut, events while the logic is in reset, and the
+    # first read taken at the first edge with arready high
+    assert "cut" in note("cut by the clk_cfg reset")
+    for stream, kind in ((2, "refused"), (0, "replaying")):
+        assert status_line_in(case, stream, kind, 1000) in case.cfg_reset_lines
+    after_cfg = note("first read after the clk_cfg reset")
+    ready = next(line for line in range(case.meta["cfg_release_line"], case.cycles)
+                 if case.trace[line][0]["s_axi_arready"])
+    assert after_cfg["taken"] == ready + 2
+    assert after_cfg["rdata"] == lines[after_cfg["taken"] + 1] == 0x1E
+
+
+def status_line_in(case, stream, kind, after):
+    return gen.status_shown(case, stream, kind, after)
+
+
+def test_st_all_in_axi_zone_and_workload():
+    for case in (gen.case_top_axi_zone(5, 0), gen.case_top_axi_zone(5, 1)):
+        case.run()
+        done = [t for t in case.master.done if t["addr"] in (tm.ADDR_ST_ALL, tm.ADDR_ST_ALL + 4)]
+        assert [(t["op"], t.get("bresp", t.get("rresp"))) for t in done] == [
+            ("write", tm.RESP_SLVERR), ("read", tm.RESP_OKAY), ("read", tm.RESP_SLVERR)]
+    case = gen.case_top_workload(5)
+    case.run()
+    reads = [t for t in case.master.done if t["addr"] == tm.ADDR_ST_ALL]
+    assert len(reads) == 2
+    for read in reads:
+        assert read["rdata"] == gathered(case.status_lines[read["taken"] + 1][0])

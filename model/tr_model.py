@@ -848,6 +848,9 @@ ADDR_ZONE_H1 = 0x054
 ADDR_STATUS = 0x080
 ADDR_FREQ = 0x084
 ADDR_ST_CLEAR = 0x0C0
+ADDR_ST_ALL = 0x0C4
+LAYOUT_REVISION = 1
+ID_BASE = 0x4754 << 16
 RESP_OKAY = 0
 RESP_SLVERR = 2
 HEADS = 2
@@ -975,6 +978,9 @@ class Top:
         self.prm_beat_q = [0, 0]
         self.prm_data_q = [0, 0]
         self.status = [self._status_reset() for _ in range(STREAMS)]
+        self.replay_count_q = [0] * STREAMS
+        self.count_clear_q = [0] * STREAMS
+        self.count_clear_qq = [0] * STREAMS
 
     def _status_reset(self):
         return {"st_overflow": 0, "st_refused": 0, "st_replaying": 0, "st_drops": 0, "st_freq": 0}
@@ -1024,7 +1030,7 @@ class Top:
     def _read_value(self):
         addr = self.raddr_q & 0xFFC
         if addr == ADDR_ID:
-            return 0x47540000 | self.lanes, True
+            return ID_BASE | LAYOUT_REVISION << 8 | self.lanes, True
         if addr == ADDR_CTRL_STATUS:
             return (self.core_up() | self.table_busy_q << 1 | self.zone_wait_q[0] << 2
                     | self.zone_wait_q[1] << 3), True
@@ -1040,13 +1046,28 @@ class Top:
             if addr == ADDR_TBL_RDATA + 4 * word:
                 return self.rdata_word_q[word], True
         for stream in range(STREAMS):
-            st = self.status[stream]
             if addr == ADDR_STATUS + 16 * stream:
-                return (st["st_overflow"] | st["st_refused"] << 1 | st["st_replaying"] << 2
-                        | st["st_drops"] << 8), True
+                return self.status_word(stream), True
             if addr == ADDR_FREQ + 16 * stream:
-                return st["st_freq"], True
+                return self.status[stream]["st_freq"], True
+        if addr == ADDR_ST_ALL:
+            return self.status_all(), True
         return 0, False
+
+    def status_word(self, stream):
+        st = self.status[stream]
+        return (st["st_overflow"] | st["st_refused"] << 1 | st["st_replaying"] << 2
+                | st["st_drops"] << 8 | self.replay_count_q[stream] << 16)
+
+    def status_all(self):
+        """ST_ALL from the same copies as ST_S: per stream, overflow or refused
+        in bit n and replaying in bit 4 + n."""
+        value = 0
+        for stream in range(STREAMS):
+            word = self.status_word(stream)
+            value |= (word & 1 | word >> 1 & 1) << stream
+            value |= (word >> 2 & 1) << (4 + stream)
+        return value
 
     def step(self, port):
         """One clk_core edge. `port` holds the top's inputs of the line:
@@ -1244,6 +1265,20 @@ class Top:
         # status copies, one cycle behind the readers
         status = [{key: s[key] for key in self._status_reset()} for s in reader_status]
 
+        # Replay counts take each rise of st_replaying together with the copy, so a
+        # restart, whose cutover drops st_replaying, counts again. The clear acts at
+        # the edge at which the copies take the partition's cleared sticky bits, and a
+        # rise that the copy takes at that edge is kept.
+        counts = list(self.replay_count_q)
+        for n in range(STREAMS):
+            rise = reader_status[n]["st_replaying"] and not self.status[n]["st_replaying"]
+            count = 0 if self.count_clear_qq[n] else self.replay_count_q[n]
+            if rise and count < 255:
+                count += 1
+            counts[n] = count if rst_n else 0
+        count_clear = list(self.status_clear_q) if rst_n else [0] * STREAMS
+        count_clear_late = list(self.count_clear_q) if rst_n else [0] * STREAMS
+
         # commit
         self.core_reset_seen_q, self.core_down_q = reset_seen, down
         self.ack_q, self.busy_q, self.quick_q = ack, busy, quick
@@ -1259,6 +1294,7 @@ class Top:
         self.rdata_q = rdata
         self.prm_valid_q, self.prm_beat_q, self.prm_data_q = prm_valid, prm_beat, prm_data
         self.status = status
+        self.replay_count_q, self.count_clear_q, self.count_clear_qq = counts, count_clear, count_clear_late
 
     def _cfg_edge(self, port, rst_n, core_up, acked, tbl_rdata, read):
         if not rst_n:

@@ -50,14 +50,18 @@
       tick();
   endtask
 
-  // A case of the reference model. Its expected lines end at the first line
-  // that the file left at all ones.
+  // A case of the reference model, from the folder that +cases gives
+  // (tests/cases by default). Its expected lines end at the first line that
+  // the file left at all ones.
   function automatic bit read_case(input string name);
+    string folder;
+    if (!$value$plusargs("cases=%s", folder))
+      folder = "tests/cases";
     case_name = name;
     for (int i = 0; i < CASE_LINES; i++)
       case_exp[i] = '1;
-    $readmemh({"tests/cases/", name, ".stim.hex"}, case_stim);
-    $readmemh({"tests/cases/", name, ".exp.hex"}, case_exp);
+    $readmemh({folder, "/", name, ".stim.hex"}, case_stim);
+    $readmemh({folder, "/", name, ".exp.hex"}, case_exp);
     case_lines = 0;
     while (case_lines < CASE_LINES && case_exp[case_lines] !== '1)
       case_lines++;

@@ -66,6 +66,7 @@ module stream_agent
   int fall_index;
   bit replay_belief;
   int replay_request_cycle;
+  int replay_accept_cycle;
   int replay_low_run;
   int last_transfer;
   bit refused_expected;
@@ -119,6 +120,7 @@ module stream_agent
     shape_to = 0;
     replay_low_run = 0;
     replay_request_cycle = -100;
+    replay_accept_cycle = -100;
     last_transfer = -1;
     shadow_done_cycle = -100;
     shadow_cancel_cycle = -100;
@@ -294,8 +296,12 @@ module stream_agent
     if ($test$plusargs("sector_debug"))
       $display("stream %0d cycle %0d: replay request, lag %0d, accept %0d, instance %0d", STREAM, cycle, lag, accept,
                monitor.select_instance);
+    // A request within two cycles of an accepted one comes before that replay's
+    // first samples, so the replay sends nothing and the new one takes its place.
     if (accept) begin
-      monitor.expect_replay();
+      if (replay_request_cycle - replay_accept_cycle > 2)
+        monitor.expect_replay();
+      replay_accept_cycle = replay_request_cycle;
       replay_belief = 1;
     end else begin
       refused_expected = 1;

@@ -88,6 +88,8 @@ module tr_top_tb;
   int          write_next;
   int          write_current;
   int          write_started;
+  int          write_start_cycle;
+  bit          steady_writes = 0;
   bit          aw_done;
   bit          w_done;
   int          w_delay;
@@ -97,6 +99,7 @@ module tr_top_tb;
   int          read_next;
   int          read_current;
   int          read_started;
+  int          read_taken[$];
   bit          awready_seen;
   bit          wready_seen;
   bit          arready_seen;
@@ -122,6 +125,9 @@ module tr_top_tb;
 
   // figures
   int workload_cycles;
+
+  // replay counts in ST_S [23:16] as the bench expects them
+  int count_expected [4];
 
   // cases of the reference model: one line per clk_core cycle
   localparam int CASE_LINES = 4096;
@@ -281,6 +287,7 @@ module tr_top_tb;
     read_addr.push_back(addr);
     read_resp.push_back(PENDING);
     read_data.push_back('0);
+    read_taken.push_back(-1);
     return read_resp.size() - 1;
   endfunction
 
@@ -309,11 +316,19 @@ module tr_top_tb;
       write_resp[write_current] = bresp_seen;
       write_current = -1;
     end
+    if (s_axi_arvalid && arready_seen && read_current >= 0)
+      read_taken[read_current] = cycle;
     if (s_axi_arvalid && arready_seen)
       read_started = -1;
     if (s_axi_rready && rvalid_seen && read_current >= 0) begin
       read_resp[read_current] = rresp_seen;
       read_data[read_current] = rdata_seen;
+      if (read_addr[read_current] >= REG_ST && read_addr[read_current] <= REG_ST + 48
+          && read_addr[read_current][3:0] == 4'h0 && (rdata_seen[31:24] !== 0 || rdata_seen[7:3] !== 0))
+        fail($sformatf("ST_S read at %h gives %h, with bits that are not listed set", read_addr[read_current],
+                       rdata_seen));
+      if (read_addr[read_current] == REG_ST_ALL && rdata_seen[31:8] !== 0)
+        fail($sformatf("ST_ALL reads %h, with bits that are not listed set", rdata_seen));
       read_current = -1;
     end
 
@@ -365,9 +380,12 @@ module tr_top_tb;
       write_current = write_next;
       write_next++;
       write_started = cfg_cycle;
+      write_start_cycle = cycle;
       aw_done = 0;
       w_done = 0;
       w_delay = random_range(0, 3) == 0 ? random_range(1, 2) : 0;
+      if (steady_writes)
+        w_delay = 0;
       s_axi_awaddr = write_addr[write_current];
       s_axi_wdata = write_data[write_current];
       s_axi_wstrb = write_strb[write_current];
@@ -722,13 +740,92 @@ module tr_top_tb;
 
   task automatic check_streams(input string what);
     logic [31:0] status;
+    logic [31:0] words [4];
     for (int n = 0; n < 4; n++) begin
       if (freq_follows_f0)
         check_read(REG_FREQ + 16 * n, stream_f0(n), 32'h3ffff, $sformatf("%s, stream %0d frequency", what, n));
       axi_read(REG_ST + 16 * n, status, RESP_OKAY);
+      words[n] = status;
       if (status[1] !== stream_refused(n) || status[0] !== 1'b0 || status[15:8] !== 8'd0)
         fail($sformatf("%s: ST_S%0d reads %h, refused expected %0d", what, n, status, stream_refused(n)));
     end
+    check_status_all(words, what);
+  endtask
+
+  // ST_ALL as the register map gathers it from the four ST_S words
+  function automatic logic [31:0] gather_status(input logic [31:0] words [4]);
+    logic [31:0] value;
+    value = '0;
+    for (int n = 0; n < 4; n++) begin
+      value[n] = words[n][0] | words[n][1];
+      value[4 + n] = words[n][2];
+    end
+    return value;
+  endfunction
+
+  // ST_ALL against the ST_S words just read. A stream whose bits differ is read
+  // again, and passes only if its status changed in between to what ST_ALL shows.
+  task automatic check_status_all(input logic [31:0] words [4], input string what);
+    logic [31:0] all;
+    logic [31:0] again;
+    logic [31:0] expected;
+    axi_read(REG_ST_ALL, all, RESP_OKAY);
+    expected = gather_status(words);
+    for (int n = 0; n < 4; n++)
+      if ({all[4 + n], all[n]} !== {expected[4 + n], expected[n]}) begin
+        axi_read(REG_ST + 16 * n, again, RESP_OKAY);
+        if ({all[4 + n], all[n]} !== {again[2], again[0] | again[1]})
+          fail($sformatf("%s: ST_ALL reads %h, but ST_S%0d reads %h before it and %h after it", what, all, n,
+                         words[n], again));
+      end
+  endtask
+
+  // ST_S<n> and ST_ALL read in turn, back to back, with ST_S<n> first and last
+  // so that every ST_ALL read lies between two of them. Returns the first id.
+  function automatic int watch_start(input int n, input int pairs);
+    int first;
+    first = issue_read(REG_ST + 16 * n);
+    for (int k = 0; k < pairs; k++) begin
+      void'(issue_read(REG_ST_ALL));
+      void'(issue_read(REG_ST + 16 * n));
+    end
+    return first;
+  endfunction
+
+  // The reads of watch_start, each as stream n's pair {replaying, overflow or
+  // refused}. An ST_ALL read must agree with the ST_S<n> reads around it where
+  // those two agree, and bit `watched` of the pair must change exactly once,
+  // to `rising`. `all_first` tells whether an ST_ALL read showed the change first.
+  task automatic watch_finish(input int n, input int first, input int pairs, input int watched, input bit rising,
+                              input string what, output bit all_first);
+    logic [1:0] seen [];
+    string text;
+    int changes;
+    seen = new[2 * pairs + 1];
+    text = "";
+    for (int k = 0; k <= 2 * pairs; k++) begin
+      logic [31:0] data;
+      wait_read(first + k, RESP_OKAY, what);
+      data = read_data[first + k];
+      seen[k] = k % 2 ? {data[4 + n], data[n]} : {data[2], data[0] | data[1]};
+      text = {text, $sformatf(" %s%0d:%b", k % 2 ? "ST_ALL" : "ST_S", read_taken[first + k], seen[k])};
+    end
+    for (int k = 1; k < 2 * pairs; k += 2)
+      if (((seen[k - 1] ~^ seen[k + 1]) & (seen[k] ^ seen[k - 1])) !== 2'b00)
+        fail($sformatf("%s, stream %0d: ST_ALL read %0d differs from ST_S%0d around it:%s", what, n, k / 2, n,
+                       text));
+    changes = 0;
+    all_first = 0;
+    for (int k = 1; k <= 2 * pairs; k++)
+      if (seen[k][watched] !== seen[k - 1][watched]) begin
+        changes++;
+        all_first = k % 2;
+      end
+    if (seen[0][watched] !== !rising || seen[2 * pairs][watched] !== rising || changes != 1)
+      fail($sformatf("%s, stream %0d: bit %0d of the reads does not change once to %0d:%s", what, n, watched, rising,
+                     text));
+    if ($test$plusargs("status_debug"))
+      $display("%s, stream %0d:%s", what, n, text);
   endtask
 
   task automatic poll_replaying();
@@ -821,6 +918,8 @@ module tr_top_tb;
     read_current = -1;
     read_started = -1;
     response_pause = 1;
+    for (int n = 0; n < 4; n++)
+      count_expected[n] = 0;
     scan_en = 0;
     scan_in = '0;
     armed = 0;
@@ -876,7 +975,7 @@ module tr_top_tb;
       run(90);
       stream_request(s % 4, 1);
       run(1);
-      check_read(REG_ID, 32'h4754_0000 | LANES, 32'hffff_ffff, "ID during traffic");
+      check_read(REG_ID, ID_VALUE, 32'hffff_ffff, "ID during traffic");
       run(90);
       `EACH_AGENT(gate_next = 0)
       run(6);
@@ -1011,6 +1110,7 @@ module tr_top_tb;
   // rst_core_n alone in mid-traffic; the first access at all four streams in one cycle
   task automatic test_reset_core();
     logic [31:0] data;
+    logic [31:0] words [4];
     int id;
     load_clean_table();
     zone_load(0, 1);
@@ -1042,8 +1142,14 @@ module tr_top_tb;
     axi_write(REG_ZONE_H0, 0, RESP_SLVERR);
     axi_write(REG_TBL_CMD, 32'd1, RESP_SLVERR);
     axi_write(REG_ST_CLEAR, 32'hf, RESP_SLVERR);
-    check_read(REG_ID, 32'h4754_0000 | LANES, 32'hffff_ffff, "ID with the core in reset");
+    check_read(REG_ID, ID_VALUE, 32'hffff_ffff, "ID with the core in reset");
     check_read(REG_TBL_INDEX, 3, 32'hff, "TBL_INDEX with the core in reset");
+    for (int n = 0; n < 4; n++) begin
+      axi_read(REG_ST + 16 * n, words[n], RESP_OKAY);
+      if (words[n] !== 32'h0)
+        fail($sformatf("ST_S%0d reads %h with the core in reset", n, words[n]));
+    end
+    check_read(REG_ST_ALL, 32'h0, 32'hffff_ffff, "ST_ALL with the core in reset");
 
     // identical streams from the first cycle that the partitions take
     agent2.ready_mode = READY_HIGH;
@@ -1102,7 +1208,7 @@ module tr_top_tb;
     cfg_reset(10);
 
     // the first clk_cfg cycle after the reset: a read waits for the slave
-    check_read(REG_ID, 32'h4754_0000 | LANES, 32'hffff_ffff, "first access after clk_cfg reset");
+    check_read(REG_ID, ID_VALUE, 32'hffff_ffff, "first access after clk_cfg reset");
     run(30);
     `EACH_AGENT(gate_next = 0)
     run(20);
@@ -1262,7 +1368,7 @@ module tr_top_tb;
   task automatic test_axi();
     logic [31:0] data;
     int id;
-    check_read(REG_ID, 32'h4754_0000 | LANES, 32'hffff_ffff, "ID");
+    check_read(REG_ID, ID_VALUE, 32'hffff_ffff, "ID");
     check_read(REG_CTRL_STATUS, 32'h1, 32'hf, "CTRL_STATUS idle");
 
     // staged words read back, wstrb = 0 changes nothing, unmapped addresses fail
@@ -1354,13 +1460,22 @@ module tr_top_tb;
     `EACH_AGENT(gate_next = 0)
     run(30);
     drain(100);
+
+    // ST_ALL with a refusal on every stream; a write to it answers SLVERR and clears nothing
+    check_read(REG_ST_ALL, 32'h0000_000f, 32'hffff_ffff, "ST_ALL with a refused request on every stream");
+    axi_write(REG_ST_ALL, 32'hffff_ffff, RESP_SLVERR);
+    check_read(REG_ST_ALL, 32'h0000_000f, 32'hffff_ffff, "ST_ALL after a write to it");
+    check_streams("after a write to ST_ALL");
+
     axi_write(REG_ST_CLEAR, 32'h5, RESP_OKAY);
     stream_clear_refused(0);
     stream_clear_refused(2);
+    check_read(REG_ST_ALL, 32'h0000_000a, 32'hffff_ffff, "ST_ALL after ST_CLEAR of streams 0 and 2");
     check_streams("ST_CLEAR of streams 0 and 2");
     axi_write(REG_ST_CLEAR, 32'ha, RESP_OKAY);
     stream_clear_refused(1);
     stream_clear_refused(3);
+    check_read(REG_ST_ALL, 32'h0, 32'hffff_ffff, "ST_ALL after ST_CLEAR of streams 1 and 3");
     check_streams("ST_CLEAR of streams 1 and 3");
 
     // read-only and write-only registers
@@ -1371,6 +1486,7 @@ module tr_top_tb;
     if (data !== 32'h0)
       fail($sformatf("read of TBL_CMD returns %h with SLVERR", data));
     axi_read(REG_ST_CLEAR, data, RESP_SLVERR);
+    axi_read(REG_ST_ALL + 4, data, RESP_SLVERR);
 
     // every equalizer tap of every stream, with constant samples
     table_write(6, all_taps_entry(2));
@@ -1444,9 +1560,51 @@ module tr_top_tb;
     drain(100);
   endtask
 
+  // A replay from live on stream n, requested `delay` cycles after ST_S<n> and
+  // ST_ALL reads in turn begin; ST_ALL bit 4 + n must rise with ST_S<n> bit 2.
+  task automatic rise_watched(input int n, input int delay, output bit all_first);
+    int first;
+    `EACH_AGENT(gate_next = 1)
+    run(18);
+    first = watch_start(n, 3);
+    run(delay);
+    stream_request(n, 1);
+    watch_finish(n, first, 3, 1, 1, "ST_ALL across a replay rise", all_first);
+    `EACH_AGENT(gate_next = 0)
+    wait_live(600);
+  endtask
+
+  // A request of stream n refused 1 to 4 cycles into a sector, with the reads in
+  // turn begun just before the sector; ST_ALL bit n must rise with ST_S<n> bit 1.
+  task automatic refusal_watched(input int n, input int delay, output bit all_first);
+    int first;
+    if (stream_refused(n)) begin
+      axi_write(REG_ST_CLEAR, 32'(1 << n), RESP_OKAY);
+      stream_clear_refused(n);
+      count_expected[n] = 0;
+    end
+    first = watch_start(n, 3);
+    run(2);
+    `EACH_AGENT(gate_next = 1)
+    run(1 + delay % 4);
+    `ON_AGENT(n, , request_replay(0))
+    watch_finish(n, first, 3, 0, 1, "ST_ALL across a refusal", all_first);
+    run(10);
+    `EACH_AGENT(gate_next = 0)
+    run(30);
+  endtask
+
   // replay rules, zone loads around replays, and link stalls at the top
   task automatic test_replay();
     logic [31:0] status;
+    int rise_firsts;
+    int refusal_firsts;
+    int overflow_firsts;
+    int clear_firsts;
+    rise_firsts = 0;
+    refusal_firsts = 0;
+    overflow_firsts = 0;
+    clear_firsts = 0;
     load_clean_table();
     zone_load(0, 1);
     zone_load(1, 1);
@@ -1518,6 +1676,502 @@ module tr_top_tb;
       fail("a stall of 300 cycles lost no beat");
     axi_write(REG_ST_CLEAR, 32'hf, RESP_OKAY);
     check_streams("after ST_CLEAR");
+
+    // ST_ALL across replay rises and refusals, on each stream at two delays
+    for (int k = 0; k < 8; k++) begin
+      bit all_first;
+      rise_watched(k % 4, k, all_first);
+      rise_firsts += all_first;
+      refusal_watched((k + 1) % 4, k, all_first);
+      refusal_firsts += all_first;
+    end
+    drain(300);
+    axi_write(REG_ST_CLEAR, 32'hf, RESP_OKAY);
+    for (int n = 0; n < 4; n++) begin
+      stream_clear_refused(n);
+      count_expected[n] = 0;
+    end
+
+    // ST_ALL across a new overflow and across its ST_CLEAR, on each stream in turn
+    for (int n = 0; n < 4; n++) begin
+      int first;
+      int id;
+      bit all_first;
+      `ON_AGENT(n, , monitor.drops_allowed = 1)
+      `EACH_AGENT(gate_next = 1)
+      run(20);
+      `ON_AGENT(n, , ready_mode = READY_HOLD)
+      `ON_AGENT(n, , hold_from = cycle)
+      `ON_AGENT(n, , hold_to = cycle + 40)
+      run(6 + 3 * n);
+      first = watch_start(n, 5);
+      watch_finish(n, first, 5, 0, 1, "ST_ALL across an overflow", all_first);
+      overflow_firsts += all_first;
+      `EACH_AGENT(gate_next = 0)
+      `ON_AGENT(n, , ready_mode = READY_HIGH)
+      run(20);
+      drain(300);
+      id = issue_write(REG_ST_CLEAR, 32'(1 << n), 4'hf);
+      first = watch_start(n, 3);
+      wait_write(id, RESP_OKAY, "ST_CLEAR of an overflow");
+      watch_finish(n, first, 3, 0, 0, "ST_ALL across ST_CLEAR", all_first);
+      clear_firsts += all_first;
+      count_expected[n] = 0;
+      stream_clear_refused(n);
+    end
+    $display("ST_ALL first to show: %0d of 8 replay rises, %0d of 8 refusals, %0d of 4 overflows, %0d of 4 clears",
+             rise_firsts, refusal_firsts, overflow_firsts, clear_firsts);
+    if (rise_firsts == 0 || refusal_firsts == 0 || overflow_firsts == 0 || clear_firsts == 0)
+      fail("for some kind of event no ST_ALL read was the first to show it");
+    check_streams("after the overflows and their clears");
+  endtask
+
+  // replay counts
+
+  // A replay from live or a restart, each of which raises st_replaying once.
+  // The count stops at 255.
+  function automatic void count_replay(input int n);
+    stream_request(n, 1);
+    if (count_expected[n] < 255)
+      count_expected[n]++;
+  endfunction
+
+  task automatic check_counts(input string what);
+    logic [31:0] status;
+    for (int n = 0; n < 4; n++) begin
+      axi_read(REG_ST + 16 * n, status, RESP_OKAY);
+      if (status[23:16] !== 8'(count_expected[n]) || status[1] !== stream_refused(n))
+        fail($sformatf("%s: ST_S%0d reads %h, expected %0d replays and refused %0d", what, n, status,
+                       count_expected[n], stream_refused(n)));
+    end
+  endtask
+
+  // One sector on every stream. Streams in `fresh` replay it from live, and
+  // those in `restart` are asked again while that replay runs. Streams in
+  // `twice` are asked again `gap` cycles after the first request, before its
+  // replayed samples arrive, which counts once. Those in `refuse` ask 4 cycles
+  // into the sector, at a lag below 64.
+  task automatic count_round(input bit [3:0] fresh, input bit [3:0] restart, input bit [3:0] twice,
+                             input int gap, input bit [3:0] refuse);
+    `EACH_AGENT(gate_next = 1)
+    run(4);
+    for (int n = 0; n < 4; n++)
+      if (refuse[n])
+        `ON_AGENT(n, , request_replay(0))
+    run(14);
+    for (int n = 0; n < 4; n++)
+      if (fresh[n])
+        count_replay(n);
+    run(gap);
+    for (int n = 0; n < 4; n++)
+      if (twice[n])
+        stream_request(n, 1);
+    run(12 - gap);
+    for (int n = 0; n < 4; n++)
+      if (restart[n])
+        count_replay(n);
+    run(2);
+    `EACH_AGENT(gate_next = 0)
+    wait_live(600);
+  endtask
+
+  // A replay from live on stream n, requested in a cycle that begins with a
+  // clk_cfg edge or not (`on_edge`), with ST_S<n> read back to back from
+  // `delay` cycles after the request. Bit 2 and the count must take the rise
+  // in the same read, and `crossed` tells whether the first read came before it.
+  task automatic count_watched(input int n, input bit on_edge, input int delay, output bit crossed);
+    int id [6];
+    int old_count;
+    bit risen;
+    `EACH_AGENT(gate_next = 1)
+    run(18);
+    if (cfg_rose == on_edge)
+      run(1);
+    old_count = count_expected[n];
+    count_replay(n);
+    run(delay);
+    for (int k = 0; k < 6; k++)
+      id[k] = issue_read(REG_ST + 16 * n);
+    risen = 0;
+    for (int k = 0; k < 6; k++) begin
+      wait_read(id[k], RESP_OKAY, "ST_S across a rise");
+      risen |= read_data[id[k]][2];
+      if (read_data[id[k]][23:16] !== 8'(risen ? count_expected[n] : old_count))
+        fail($sformatf("stream %0d: ST_S%0d reads %h across a rise, count %0d before it", n, n,
+                       read_data[id[k]], old_count));
+    end
+    if (!risen)
+      fail($sformatf("stream %0d: no read shows st_replaying after a replay request", n));
+    crossed = !read_data[id[0]][2];
+    `EACH_AGENT(gate_next = 0)
+    wait_live(600);
+  endtask
+
+  task automatic clear_streams(input bit [3:0] streams);
+    axi_write(REG_ST_CLEAR, 32'(streams), RESP_OKAY);
+    for (int n = 0; n < 4; n++)
+      if (streams[n]) begin
+        count_expected[n] = 0;
+        stream_clear_refused(n);
+      end
+  endtask
+
+  function automatic bit cfg_cycle_at(input int at);
+    return ((at - cycle) % 2 == 0) == cfg_rose;
+  endfunction
+
+  // An ST_CLEAR write of stream n that the master starts in clk_cfg cycle
+  // `start`, and a request of stream n at the pins in cycle start + delay, in a
+  // sector whose gate rises `lead` cycles before the request.
+  task automatic clear_with_request(input int n, input int delay, input int lead, input bit accept,
+                                    output int start, output int request, output int replay_instance);
+    int id;
+    int last;
+    start = cycle + 2 + (lead > delay ? lead - delay : 0);
+    if (!cfg_cycle_at(start))
+      start++;
+    request = start + delay;
+    last = start > request ? start : request;
+    replay_instance = -1;
+    steady_writes = 1;
+    while (cycle < last) begin
+      if (cycle == request - lead - 1)
+        `ON_AGENT(n, , gate_next = 1)
+      if (cycle == request - 1) begin
+        stream_request(n, accept);
+        replay_instance = stream_instance(n);
+      end
+      if (cycle == start - 1)
+        id = issue_write(REG_ST_CLEAR, 32'(1 << n), 4'hf);
+      tick();
+    end
+    if (write_start_cycle != start)
+      fail($sformatf("ST_CLEAR started in cycle %0d, planned %0d", write_start_cycle, start));
+    run(4);
+    `ON_AGENT(n, , gate_next = 0)
+    wait_write(id, RESP_OKAY, "ST_CLEAR against a request");
+    steady_writes = 0;
+    count_expected[n] = 0;
+    stream_clear_refused(n);
+  endtask
+
+  // The st_clear pulse at partition n is found from a refused request, which
+  // the pulse keeps from its own cycle k on and clears when it comes earlier.
+  // A replay is then started so that st_replaying rises at each edge around
+  // the pulse, the edge taken from the replay's first beat on the link. A rise
+  // into cycle k + 2 must be kept and one into k + 1 or earlier cleared, so the
+  // sweep must hit both. Returns the pulse's cycle after the write's start.
+  task automatic clear_meets_rise(input int n, output int pulse_delay);
+    logic [31:0] status;
+    int start;
+    int request;
+    int replay_instance;
+    bit kept [int];
+    int kept_from;
+    bit cleared_seen;
+    bit kept_seen;
+
+    // the pulse
+    for (int delay = -2; delay <= 12; delay++) begin
+      clear_with_request(n, delay, 4, 0, start, request, replay_instance);
+      run(6);
+      axi_read(REG_ST + 16 * n, status, RESP_OKAY);
+      kept[delay] = status[1];
+      `ON_AGENT(n, , refused_expected = status[1])
+    end
+    kept_from = 100;
+    for (int delay = 12; delay >= -2; delay--)
+      if (kept[delay])
+        kept_from = delay;
+    for (int delay = -2; delay <= 12; delay++)
+      if (kept[delay] !== (delay >= kept_from))
+        fail($sformatf("stream %0d: refused requests kept by ST_CLEAR at delays %0d to 12, but not at %0d",
+                       n, kept_from, delay));
+    if (kept_from <= -2 || kept_from > 12)
+      fail($sformatf("stream %0d: no delay from -2 to 12 puts a refused request on the st_clear pulse", n));
+    pulse_delay = kept_from;
+    $display("stream %0d: st_clear reaches the partition %0d cycles after ST_CLEAR starts", n, pulse_delay);
+
+    // rises around the pulse, st_replaying 1 from cycle k + rise
+    cleared_seen = 0;
+    kept_seen = 0;
+    for (int delay = pulse_delay - 7; delay <= pulse_delay; delay++) begin
+      int latency;
+      int rise;
+      clear_with_request(n, delay, 20, 1, start, request, replay_instance);
+      wait_live(600);
+      drain(300);
+      latency = stream_first_cycle(n, replay_instance) - request - replay_beat_delay();
+      if (latency != REPLAY_LATENCY && latency != REPLAY_LIMIT)
+        fail($sformatf("stream %0d: replay latency %0d, so the edge of the rise is not known", n, latency));
+      rise = request + latency - 1 - (start + pulse_delay);
+      axi_read(REG_ST + 16 * n, status, RESP_OKAY);
+      $display("stream %0d: st_replaying 1 from cycle k %s %0d, count %0d", n, rise < 0 ? "-" : "+",
+               rise < 0 ? -rise : rise, status[23:16]);
+      count_expected[n] = rise >= 2 ? 1 : 0;
+      if (status[23:16] !== 8'(count_expected[n]))
+        fail($sformatf("stream %0d: a rise into cycle k %s %0d of the st_clear pulse in k leaves a count of %0d",
+                       n, rise < 0 ? "-" : "+", rise < 0 ? -rise : rise, status[23:16]));
+      cleared_seen |= rise == 1;
+      kept_seen |= rise == 2;
+    end
+    if (!cleared_seen || !kept_seen)
+      fail($sformatf("stream %0d: the rises missed cycle k + 1 or k + 2 of the st_clear pulse", n));
+  endtask
+
+  // ST_CLEAR of stream n, which holds a refused request and a count, with
+  // ST_S<n> read back to back from `offset` cycles after the write starts.
+  // Every read must show the sticky bit and the count both old or both
+  // cleared. Returns how many reads taken from the pulse's cycle on still
+  // showed both old.
+  task automatic clear_across_reads(input int n, input int offset, input int pulse_delay, output int late_old);
+    int write_id;
+    int id [4];
+    int old_count;
+    int start;
+    logic [31:0] status;
+    count_round(4'(1 << n), 4'b0000, 4'b0000, 1, 4'(1 << n));
+    old_count = count_expected[n];
+    steady_writes = 1;
+    write_id = issue_write(REG_ST_CLEAR, 32'(1 << n), 4'hf);
+    while (write_current != write_id)
+      tick();
+    start = write_start_cycle;
+    run(offset);
+    for (int k = 0; k < 4; k++)
+      id[k] = issue_read(REG_ST + 16 * n);
+    wait_write(write_id, RESP_OKAY, "ST_CLEAR across reads");
+    steady_writes = 0;
+    late_old = 0;
+    for (int k = 0; k < 4; k++) begin
+      wait_read(id[k], RESP_OKAY, "ST_S across ST_CLEAR");
+      status = read_data[id[k]];
+      if (status[1] === 1'b1 && status[23:16] === 8'(old_count)) begin
+        if (read_taken[id[k]] >= start + pulse_delay)
+          late_old++;
+      end else if (status[1] !== 1'b0 || status[23:16] !== 8'd0) begin
+        fail($sformatf("stream %0d: ST_S%0d reads %h across ST_CLEAR, with %0d replays and refused before",
+                       n, n, status, old_count));
+      end
+    end
+    count_expected[n] = 0;
+    stream_clear_refused(n);
+  endtask
+
+  // counting on four streams, restarts, requests in one cutover and
+  // refusals, clears of single streams, saturation and clears that meet a rise
+  task automatic test_replay_count();
+    int pulse_delay;
+    int late_old;
+    int late_old_total;
+    bit crossed;
+    int crossings;
+    load_clean_table();
+    zone_load(0, 1);
+    zone_load(1, 2);
+    check_counts("after reset");
+
+    count_round(4'b1111, 4'b0000, 4'b0000, 1, 4'b0000);
+    check_counts("one replay on every stream");
+    count_round(4'b0011, 4'b0001, 4'b0000, 1, 4'b0100);
+    check_counts("a restart on stream 0, a refusal on stream 2");
+    count_round(4'b1101, 4'b1000, 4'b0000, 1, 4'b0010);
+    check_counts("a restart on stream 3, a refusal on stream 1");
+    count_round(4'b1111, 4'b0000, 4'b0101, 1, 4'b0000);
+    check_counts("second requests one cycle into the cutover on streams 0 and 2");
+    count_round(4'b1110, 4'b0100, 4'b1010, 2, 4'b0001);
+    check_counts("second requests two cycles into the cutover on streams 1 and 3, a restart on stream 2");
+    count_round(4'b0000, 4'b0000, 4'b0000, 1, 4'b1001);
+    check_counts("sectors without replays");
+    crossings = 0;
+    for (int delay = 0; delay < 16; delay++) begin
+      count_watched(delay % 4, delay % 2, delay / 2, crossed);
+      crossings += crossed;
+    end
+    $display("%0d of 16 replays read back to back from before their rise", crossings);
+    if (crossings == 0)
+      fail("no read across a rise came before it");
+    check_counts("reads across rises");
+
+    // a clear of one stream leaves the others
+    clear_streams(4'b0100);
+    check_counts("ST_CLEAR of stream 2");
+    clear_streams(4'b1001);
+    check_counts("ST_CLEAR of streams 0 and 3");
+
+    // stream 0 past 255; the others at rates that stay below it
+    for (int round = 0; round < 262; round++) begin
+      count_round({round % 4 == 0, round % 3 == 0, round % 2 == 0, 1'b1}, 4'b0000, 4'b0000, 1, 4'b0000);
+      if (count_expected[0] >= 253 && round % 2 == 0)
+        check_counts($sformatf("round %0d of the saturation", round));
+    end
+    check_counts("after 262 more replays on stream 0");
+    count_round(4'b0001, 4'b0001, 4'b0000, 1, 4'b0000);
+    check_counts("a restart at 255");
+    clear_streams(4'b0001);
+    check_counts("ST_CLEAR of the saturated stream");
+    count_round(4'b0001, 4'b0000, 4'b0000, 1, 4'b0000);
+    check_counts("counting again after the clear");
+
+    clear_meets_rise(2, pulse_delay);
+    clear_meets_rise(1, pulse_delay);
+    check_counts("after the clears against rises");
+    late_old_total = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      clear_across_reads(1, offset, pulse_delay, late_old);
+      late_old_total += late_old;
+    end
+    $display("stream 1: %0d reads taken from the st_clear pulse on still show the status before the clear",
+             late_old_total);
+    if (late_old_total == 0)
+      fail("no read across ST_CLEAR was taken between the st_clear pulse and the cleared status");
+    check_counts("after the reads across ST_CLEAR");
+    drain(300);
+    check_streams("replay count");
+  endtask
+
+  // Release the core reset so that the first cycle out of it begins with a
+  // clk_cfg edge (on_edge) or not, and read ST_S0 or ST_ALL (`address`) at the
+  // first clk_cfg edge of that cycle or after it.
+  task automatic count_core_reset(input bit on_edge, input logic [11:0] address);
+    int release_cycle;
+    int id;
+    int all_id;
+    logic [31:0] all_expected;
+    string name;
+    name = address == REG_ST_ALL ? "ST_ALL" : "ST_S0";
+
+    // the reset lands during sectors, a replay on stream 0 and a stall on stream 2
+    `EACH_AGENT(gate_next = 1)
+    run(24);
+    count_replay(0);
+    agent2.ready_mode = READY_HOLD;
+    agent2.hold_from = cycle;
+    agent2.hold_to = cycle + 80;
+    run(10);
+    check_counts("before the core reset");
+
+    // ST_ALL is taken before the reset reaches the status, with stream 0
+    // replaying; stream 2 may have overflowed in its stall
+    all_id = issue_read(REG_ST_ALL);
+    all_expected = 32'h10;
+    for (int n = 0; n < 4; n++)
+      all_expected[n] = stream_refused(n);
+    core_rst_next = 0;
+    clear_at = cycle + CORE_RESET_DEPTH + 3;
+    armed = 0;
+    for (int n = 0; n < 4; n++)
+      count_expected[n] = 0;
+    run(12);
+    wait_read(all_id, RESP_OKAY, "ST_ALL as the core reset begins");
+    if ((read_data[all_id] & 32'hffff_fffb) !== (all_expected & 32'hffff_fffb))
+      fail($sformatf("ST_ALL reads %h as the core reset begins, expected %h apart from bit 2", read_data[all_id],
+                     all_expected));
+    check_counts("core in reset");
+    check_read(REG_ST_ALL, 32'h0, 32'hffff_ffff, "ST_ALL with the core in reset");
+    agent2.ready_mode = READY_HIGH;
+    `EACH_AGENT(gate_next = 0)
+
+    // clk_cfg rises with every other cycle, so the parity of the release fixes
+    // whether cycle 4 out of it begins with a clk_cfg edge
+    while (cfg_rose == on_edge)
+      run(1);
+    core_rst_next = 1;
+    release_cycle = cycle + 1;
+    run(CORE_RESET_DEPTH - 1);
+    id = issue_read(address);
+    `EACH_AGENT(gate_next = 1)
+    run(2);
+    armed = 1;
+    `EACH_AGENT(request_replay(0))
+    wait_read(id, RESP_OKAY, {name, " in the first core cycle"});
+    $display("core reset released in cycle %0d, %s address taken in cycle %0d", release_cycle, name,
+             read_taken[id]);
+    if (read_taken[id] != release_cycle + 4 + (on_edge ? 0 : 1))
+      fail($sformatf("%s address taken in cycle %0d, planned %0d", name, read_taken[id],
+                     release_cycle + 4 + (on_edge ? 0 : 1)));
+    if (address == REG_ST_ALL && read_data[id] !== 32'h0)
+      fail($sformatf("ST_ALL reads %h in the first core cycle out of reset", read_data[id]));
+    if (address != REG_ST_ALL && read_data[id][23:16] !== 8'd0)
+      fail($sformatf("ST_S0 reads %h in the first core cycle out of reset", read_data[id]));
+    run(30);
+    `EACH_AGENT(gate_next = 0)
+    run(20);
+    drain(200);
+    check_counts("after the core reset, with the refused requests of its first cycle");
+  endtask
+
+  // the counts across a reset of each domain alone in mid-traffic
+  task automatic test_count_resets();
+    int id;
+    logic [31:0] words [4];
+    load_clean_table();
+    count_round(4'b1111, 4'b0000, 4'b0000, 1, 4'b0000);
+    count_round(4'b0111, 4'b0000, 4'b0000, 1, 4'b0000);
+    count_round(4'b0011, 4'b0000, 4'b0000, 1, 4'b0000);
+    check_counts("before the resets");
+
+    count_core_reset(1, REG_ST);
+    count_round(4'b1111, 4'b0000, 4'b0000, 1, 4'b0000);
+    count_round(4'b0101, 4'b0000, 4'b0000, 1, 4'b0000);
+    check_counts("counting again after the core reset");
+    count_core_reset(0, REG_ST);
+    count_round(4'b1010, 4'b0000, 4'b0000, 1, 4'b0000);
+    check_counts("counting again after the second core reset");
+
+    // replays that start while clk_cfg is in reset, and a read cut by it
+    `EACH_AGENT(gate_next = 1)
+    run(20);
+    void'(issue_read(REG_ST + 48));
+    run(1);
+    cfg_rst_next = 0;
+    run(4);
+    for (int n = 0; n < 4; n++)
+      count_replay(n);
+    run(16);
+    cfg_rst_next = 1;
+    id = issue_read(REG_ST);
+    `EACH_AGENT(gate_next = 0)
+    wait_read(id, RESP_OKAY, "first read after the clk_cfg reset");
+    if (read_data[id][23:16] !== 8'(count_expected[0]))
+      fail($sformatf("first ST_S0 read after the clk_cfg reset gives %h, expected %0d replays", read_data[id],
+                     count_expected[0]));
+    check_counts("after the clk_cfg reset");
+    wait_live(600);
+    count_round(4'b1001, 4'b0000, 4'b0000, 1, 4'b0000);
+    check_counts("counting on after the clk_cfg reset");
+
+    // both core resets again, with ST_ALL read in the first core cycle
+    count_core_reset(1, REG_ST_ALL);
+    count_core_reset(0, REG_ST_ALL);
+
+    // ST_ALL across a clk_cfg reset alone: a read cut by it, a refusal on stream 1
+    // and replays rising on streams 0 and 2 while it lasts, then ST_ALL as the
+    // first read after it, with both replays still running
+    clear_streams(4'b1111);
+    void'(issue_read(REG_ST_ALL));
+    run(1);
+    cfg_rst_next = 0;
+    run(6);
+    `EACH_AGENT(gate_next = 1)
+    run(4);
+    agent1.request_replay(0);
+    run(14);
+    count_replay(0);
+    count_replay(2);
+    run(6);
+    cfg_rst_next = 1;
+    id = issue_read(REG_ST_ALL);
+    wait_read(id, RESP_OKAY, "first ST_ALL read after the clk_cfg reset");
+    if (read_data[id] !== 32'h0000_0052)
+      fail($sformatf("first ST_ALL read after the clk_cfg reset gives %h, expected 00000052", read_data[id]));
+    for (int n = 0; n < 4; n++)
+      axi_read(REG_ST + 16 * n, words[n], RESP_OKAY);
+    check_status_all(words, "after the clk_cfg reset");
+    `EACH_AGENT(gate_next = 0)
+    wait_live(600);
+    check_counts("after ST_ALL across the clk_cfg reset");
+    drain(300);
   endtask
 
   task automatic play_case(input string name);
@@ -1555,10 +2209,13 @@ module tr_top_tb;
         play_case("top_axi_zone_p0");
         play_case("top_axi_zone_p1");
         play_case("top_gate_mid_load");
+        play_case("top_status_all");
       end
       3: begin
         play_case("top_core_reset");
         play_case("top_cfg_buf_reset");
+        play_case("top_replay_count");
+        play_case("top_count_resets");
       end
       default: fail($sformatf("unknown case group %0d", group));
     endcase
@@ -1590,6 +2247,8 @@ module tr_top_tb;
       "reset_buf": test_reset_buf();
       "axi": test_axi();
       "replay": test_replay();
+      "replay_count": test_replay_count();
+      "count_resets": test_count_resets();
       default: fail($sformatf("unknown test %s", test));
     endcase
     run(4);

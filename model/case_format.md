@@ -182,6 +182,7 @@ hung bus. A clk_cfg reset drops the master's transactions in flight.
 | `zone_loads` | zone loads started by the table controller |
 | `axi` | the master's transactions in order: `W<addr>=<data>` or `R<addr>=<rdata>`, the response and the line it was taken; `cut` for one ended by a clk_cfg reset |
 | `axi_unfinished` | transactions of the script that never finished (0) |
+| `probe_samples` | in `top_status_all`, `<event><stream>:<line>` for each ST_ALL read placed on an event, with the line whose status copies the read returns |
 | other keys | lines of resets, stalls, loads and releases that the case description names |
 
 ## Case list
@@ -203,11 +204,14 @@ hung bus. A clk_cfg reset drops the master's transactions in flight.
 | `reader_replay_lag` | requests at lag 8125 (accepted, its first read meets a write, latency 6) and 8130 (refused during the cutover, the replay goes on); the replay runs nearly a buffer behind the writer, replays a live sector that started meanwhile and returns to live in the long gap after it; a request after the lag has wrapped to 103 (refused, `sel_start_ok` stays cleared) |
 | `reader_replay_chain` | four chains of sectors that start during replays, at 1% offset; the request after each chain replays its last sector from a start recorded in lane 1, 2, 3 or 4 of a replayed set, and one replayed sector closes a full beat and its last beat of three entries in one cycle |
 | `reader_double_close` | a replay chain at 1% offset whose replayed sectors close a full beat and their last beat in one cycle with the full one closed at lane 0, 1 or 2, so that the second beats hold lanes 1 to 3 at every place below the lane's number |
-| `top_axi_zone_p0` | table read, write and write-then-read right behind zone loads of the same and the other head, plus writes without strobes, to unmapped and read-only addresses; clk_cfg rising with even lines |
+| `top_axi_zone_p0` | table read, write and write-then-read right behind zone loads of the same and the other head, plus writes without strobes, to unmapped and read-only addresses (ID and ST_ALL), a read of ST_ALL (OKAY) and of 0x0C8 (SLVERR); clk_cfg rising with even lines |
 | `top_axi_zone_p1` | the same with clk_cfg rising with odd lines, so every core event meets the other clk_cfg phase |
 | `top_gate_mid_load` | each head's readers hold a complete load that no gate has taken yet when the next zone load reaches them, and their gates rise one to three lines into its beats (`second_sector_lines`); those sectors keep the old set and the next ones take the new load |
 | `top_core_reset` | core reset alone in mid-traffic: a zone write during it answers SLVERR, CTRL_STATUS shows it, and in the first cycle out of reset all four streams start a sector and request a replay (refused) |
 | `top_cfg_buf_reset` | clk_cfg reset alone with a table read in flight and an access on the first edge after it, then clk_buf reset alone with words arriving in its first cycle out |
-| `top_workload` | four streams back to back with replays, 24-cycle stalls, status and frequency reads and a status clear |
+| `top_workload` | four streams back to back with replays, 24-cycle stalls, status and frequency reads, ST_ALL with all four streams replaying, and a status clear |
 | `top_replay_chain` | the replay chains of `reader_replay_chain` on all four streams at their own offsets, placed so that every start lies in the same lane as in the partition's case |
 | `top_double_close` | the chain of `reader_double_close` on all four streams at 1% offset, with the table's f0 at that offset so that each replay's restarted loop drops the same slots as in the partition's case |
+| `top_replay_count` | replay counts in ST_S [23:16] on four streams: replays in several sectors, a restart during a replay (counted), two requests in one cutover on streams 1 and 2, two lines and one line apart (counted once), and refused requests on streams 2 and 3 (not counted); ST_CLEAR of stream 3 with its `st_replaying` rising one line after the `st_clear` pulse (cleared, `clear_after_rise_pulse`, request in `clear_after_rise_request`), and of stream 1 with the rise two lines after it (kept, `clear_meets_rise_pulse` and `clear_meets_rise_request`); both clears read back to back from the line before the clear acts |
+| `top_count_resets` | the counts across a core reset alone in mid-traffic, with stream 0 replaying, an ST_S read during it and one whose address is taken at the first edge of the first core cycle out of it (`first_core_cycle`), then across a clk_cfg reset alone, with a read cut by it, a replay rising on every stream during it and the first read after it |
+| `top_status_all` | ST_ALL read on the line at which a stream's status copy first shows a refusal (streams 0 and 3), an overflow (stream 2) or a rising `st_replaying` (streams 0, 1 and 3), and on the line before it for a refusal (stream 1, twice), an overflow (stream 3), a rise (stream 2) and the clear of streams 0 and 2; on the first line that an ST_ALL read can sample after the clear of streams 1 and 3 (the clear's first line is never one); on the first line with every copy at its reset value during a core reset alone, with its address taken in the first core cycle out of it and after the refusals of that cycle; a read cut by a clk_cfg reset alone, a refusal and a rise while it lasts, and the first read after it; a write to ST_ALL (SLVERR, nothing cleared). Each read is compared with the model, which builds ST_ALL from the same copies as ST_S, so a read shows the bits of every stream of that line (`probe_samples`) |
