@@ -49,3 +49,8 @@ drc-full-change:
 	  --final $(ECO_BUILD)/tr_top/final.def --lef $(ROUTE_TECH_LEF) > $(ECO_BUILD)/tr_top/drc_full/compare.txt \
 	  || { cat $(ECO_BUILD)/tr_top/drc_full/compare.txt; exit 1; }
 	@cat $(ECO_BUILD)/tr_top/drc_full/compare.txt
+
+# The comparison on drawn reports: a new marker on a changed wire, and one elsewhere
+.PHONY: test-drc-compare
+test-drc-compare:
+	@$(PYTHON) tests/drc/compare_cases.py

@@ -124,9 +124,13 @@ The stages' own reports count 312 spare cells in the partition (24 groups of
 13), and at the top 40 new flops, 293 copied gates, 2 leaf clock buffers and
 858 spare cells (66 groups). The instance lists that sign-off's frozen check
 wrote agree: 312 and 1,193 more cells than at the start, besides fill. Its
-cells_added is lower by exactly one cell a spare group (24 and 66); each group
-has one spare scan flop, one TIELOx1 and one TIEHIx1, and which of them the
-figure leaves out was not traced. The top's 54 removed cells are the sweep's,
+cells_added is lower by exactly one cell a spare group (24 and 66). Traced
+after this run from the frozen check's instance lists (``start.v`` and
+``final.v`` in its folder): the cell left out is each group's TIEHIx1, which
+has no input and an open output, so the lists hold it with no connection
+(``TIEHIx1_ASAP7_75t_R spare_00_tiehi_0 ();``). Every other added cell has a
+connected pin and is counted, the spare scan flops included: 312 - 24 = 288
+and 1,193 - 66 = 1,127. The top's 54 removed cells are the sweep's,
 named in the frozen table, and the two resized ones are the trim's.
 
 Run time

@@ -38,7 +38,7 @@ STEPS = [
     ("equiv-tr_top", "make equiv-tr_top", ["layout-tr_top"]),
     ("own-checks-faults", "make test-checks", ["route-tr_top"]),
     ("base", "make base test-base", ["withdrawn"]),
-    ("eco-stage-faults", "make test-splice test-eco-sweep", []),
+    ("eco-stage-faults", "make test-splice test-eco-sweep test-drc-compare", []),
     ("eco-route", "make eco", ["base"]),
     ("eco-routed-check", "python3 flow/check_routed.py build/eco", ["eco-route"]),
     ("eco-equiv", "make eco-equiv", ["eco-route"]),
