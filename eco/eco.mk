@@ -101,15 +101,23 @@ eco-tr_top: $(ECO_BUILD)/tr_top/11_eco.odb
 	  --lef $(ROUTE_TECH_LEF) --allow $(ECO_ALLOWED_LAYERS) > $(ECO_BUILD)/tr_top/reports/m5_layers.txt \
 	  || { cat $(ECO_BUILD)/tr_top/reports/m5_layers.txt; exit 1; }
 	@cat $(ECO_BUILD)/tr_top/reports/m5_layers.txt
+	@$(PYTHON) flow/gds_layers.py --base $(BASE_LAYOUTS)/tr_top/final.gds --change $(ECO_BUILD)/tr_top/final.gds \
+	  --lyp $(ROUTE_PLATFORM)/KLayout/asap7.lyp --allow $(ECO_MASKS) > $(ECO_BUILD)/tr_top/reports/m6_masks.txt \
+	  || { cat $(ECO_BUILD)/tr_top/reports/m6_masks.txt; exit 1; }
+	@cat $(ECO_BUILD)/tr_top/reports/m6_masks.txt
 
-# Layers that the change may touch: the router's pin access on M1 and V1, and M2 to M4
+# Layers that the change may touch. In the DEF the router's pin access adds and removes
+# V1 cuts with their M1 landings; in the GDS those landings lie inside the cells' M1
+# pins, so the M1 mask stays as it was.
 ECO_ALLOWED_LAYERS := M1 V1 M2 V2 M3 V3 M4
+ECO_MASKS := V1 M2 V2 M3 V3 M4
 
 eco: eco-tr_top
 
-# The splice and the layer comparison on damaged inputs
+# The splice and the layer comparisons of DEF and GDS on damaged inputs
 test-splice:
 	@PYTHON=$(PYTHON) sh tests/faults/eco_splice.sh
+	@$(PYTHON) tests/eco/gds_cases.py
 
 # Equivalence of the release's netlists
 eco-equiv: eco-tr_top

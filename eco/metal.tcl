@@ -415,8 +415,14 @@ foreach kind {added removed resized moved} {
   }
 }
 
-# Wires of the touched nets go; the routing session gives them new ones.
+# Wires of the touched nets go; the routing session gives them new ones. A touched net
+# with wire above the routing layers would change those masks.
 set touched [lsort [dict keys $patch_nets]]
+foreach name $touched {
+  if {[wire_top_level [$block findNet $name]] > $eco_top_level} {
+    error "metal: touched net $name has wire above routing level $eco_top_level"
+  }
+}
 set destroyed [destroy_wires [lmap name $touched { $block findNet $name }]]
 write_def $results/m1_patched.def
 set channel [open $results/m1_nets.txt w]

@@ -3,7 +3,8 @@
 
 The reach of a kind is the largest distance, along x plus y, from any point of the
 standard-cell rows (less macros and partitions) to the centre of the nearest spare of
-that kind. It is taken exactly along the lower and upper edge of every row.
+that kind. It is taken exactly along the lower and upper edge of every row. A spare
+counts only while it is free: no pin of it on a net other than its group's tie net.
 """
 
 import argparse
@@ -137,7 +138,7 @@ def read_def(path, sites, macros, classes, prefix):
                         left, bottom, right, top = (int(value) / units for value in words[index:index + 4])
                     blocks.append((x - left, y - bottom, x + width + right, y + height + top))
                 if name.startswith(prefix):
-                    spares.append((VT_SUFFIX.sub("", master), x + width / 2, y + height / 2))
+                    spares.append((VT_SUFFIX.sub("", master), x + width / 2, y + height / 2, name))
         except (IndexError, TypeError, ValueError):
             raise ReachError(f"{path}:{number}: unparsed {' '.join(words[:3])}")
     if units is None or not rows:
@@ -145,6 +146,30 @@ def read_def(path, sites, macros, classes, prefix):
     if not in_components:
         raise ReachError(f"{path}: no COMPONENTS")
     return rows, blocks, spares
+
+
+def used_spares(path, prefix):
+    """Spares with a pin on a net other than a group's tie net."""
+    used = set()
+    in_nets = False
+    tie = re.compile(rf"^{re.escape(prefix)}\d+_tie$")
+    with open(path) as channel:
+        if not any(line.startswith("NETS ") for line in channel):
+            return used
+    for number, words in statements(path, "NETS"):
+        head = words[0] if words else ""
+        if head == "NETS":
+            in_nets = True
+        elif in_nets and head == "-":
+            if len(words) < 2:
+                raise ReachError(f"{path}:{number}: unparsed net")
+            if tie.match(words[1]):
+                continue
+            text = " ".join(words[2:]).split(" + ")[0]
+            for instance in re.findall(r"\(\s*(\S+)\s+\S+\s*\)", text):
+                if instance.startswith(prefix):
+                    used.add(instance)
+    return used
 
 
 def free_spans(rows, blocks):
@@ -228,7 +253,8 @@ def main(argv=None):
 
     try:
         sites, macros, classes = read_lefs(args.lef)
-        rows, blocks, spares = read_def(args.def_file, sites, macros, classes, args.prefix)
+        rows, blocks, placed = read_def(args.def_file, sites, macros, classes, args.prefix)
+        used = used_spares(args.def_file, args.prefix)
     except ReachError as error:
         print(f"spare_reach: FAIL, {error}")
         return 1
@@ -248,8 +274,9 @@ def main(argv=None):
     if unknown or not spans:
         print(f"spare_reach: FAIL, {'limits for kinds not checked: ' + ', '.join(unknown) if unknown else 'no free row'}")
         return 1
+    spares = [(kind, x, y) for kind, x, y, name in placed if name not in used]
     print(f"spare_reach: {args.def_file}, {len(rows)} rows, {len(blocks)} macros or partitions, "
-          f"{len(spares)} spares")
+          f"{len(placed)} spares, {len(placed) - len(spares)} of them used")
     print(f"{'kind':<10} {'count':>5} {'reach_um':>9}  farthest row point")
     failures = []
     for kind in kinds + sorted({spare[0] for spare in spares} - set(kinds)):

@@ -14,6 +14,12 @@ def nets_section(lines, path):
     return start, end
 
 
+def vias_section(lines):
+    start = next((index for index, line in enumerate(lines) if line.startswith("VIAS ")), None)
+    end = next((index for index, line in enumerate(lines) if line.startswith("END VIAS")), None)
+    return lines[start:end] if start is not None and end is not None else None
+
+
 def entries(lines, start, end, path):
     found = {}
     index = start + 1
@@ -52,6 +58,10 @@ def main():
         patched = handle.read().split("\n")
     with open(options.routed) as handle:
         routed = handle.read().split("\n")
+
+    # A via that only the routing session defines would reach the patched DEF undefined.
+    if vias_section(patched) != vias_section(routed):
+        sys.exit("splice_def: FAIL, the VIAS sections of the two DEFs differ")
 
     patched_entries = entries(patched, *nets_section(patched, options.patched), options.patched)
     routed_entries = entries(routed, *nets_section(routed, options.routed), options.routed)

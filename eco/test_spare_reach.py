@@ -35,7 +35,7 @@ def test_line_reach_matches_brute_force():
 def test_case_flop_reach():
     sites, macros, classes = spare_reach.read_lefs([LEF])
     rows, blocks, spares = spare_reach.read_def(DEF, sites, macros, classes, "spare_")
-    flops = [(x, y) for kind, x, y in spares if kind == "SDFHx1"]
+    flops = [(x, y) for kind, x, y, name in spares if kind == "SDFHx1"]
     distance, x, y = spare_reach.reach(flops, spare_reach.free_spans(rows, blocks))
     # Row 0 beside the macro, between the flops at (1.701, 0.675) and (17.091, 2.025)
     assert abs(distance - 9.045) < 1e-6

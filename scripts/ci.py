@@ -42,7 +42,8 @@ STEPS = [
     ("eco-route", "make eco", ["base"]),
     ("eco-routed-check", "python3 flow/check_routed.py build/eco", ["eco-route"]),
     ("eco-equiv", "make eco-equiv", ["eco-route"]),
-    ("eco-spares", "make eco-spares test-spare-reach test-targets-spare", ["eco-route"]),
+    ("eco-spares", "make eco-spares", ["eco-route"]),
+    ("eco-spares-faults", "make test-spare-reach test-targets-spare", ["eco-route"]),
     ("eco-own-checks", "make eco-checks", ["eco-route"]),
     ("eco-handoff", "make eco-handoff", ["eco-route"]),
 ]

@@ -13,11 +13,11 @@ gds = "build/eco/tr_top/final.gds"
 
 # A metal-only change: every cell, fill included, stays where it was, and the masks from
 # V4 up are release 1.2's. The changed nets are routed on M2 to M4, with the router's pin
-# access on V1 and M1.
+# access on V1 and M1 (whose landings lie inside the cells' pins in the GDS).
 [frozen]
 start = "build/base/eco/tr_top/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "release 1.3 rewires spare cells of release 1.2's routed top in metal alone; M1 to M4 and V1 to V3 change, every layer above stays"
 
 [[mode]]

@@ -1,7 +1,8 @@
 #!/bin/sh
 # The splice and the layer comparison of the metal-only stage on a small DEF: a good
 # splice and a wiring change on M2 and M3 must pass; a splice without wiring or with
-# other pins, a changed M5 wire and a moved cell must each fail.
+# other pins or with a via that only the routing session defines, a changed M5 wire and
+# a moved cell must each fail.
 set -u
 cd "$(dirname "$0")/../.."
 python=${PYTHON:-python3}
@@ -50,6 +51,8 @@ open(f"{folder}/routed.def", "w").write(text.replace(old, routed))
 open(f"{folder}/unrouted.def", "w").write(text.replace(old, bare))
 open(f"{folder}/other_pins.def", "w").write(text.replace(old, routed.replace("( load A )", "( load B )")))
 open(f"{folder}/nets.txt", "w").write("a\n")
+open(f"{folder}/new_via.def", "w").write(text.replace(old, routed).replace(
+    "VIAS 0 ;\nEND VIAS", "VIAS 1 ;\n    - via_new + RECT M2 ( 0 0 ) ( 10 10 ) ;\nEND VIAS"))
 long_old = """      + ROUTED M4 ( 5200 1300 ) ( 9100 * ) VIA45
       NEW M5 ( 9100 1300 ) ( * 5000 ) ;"""
 assert long_old in text
@@ -69,6 +72,7 @@ layers() {
 expect pass "splice of a routed net" "1 nets spliced" splice "$scratch/routed.def" "$scratch/spliced.def"
 expect fail "splice of a net without wire" "has no wire in the routed DEF" splice "$scratch/unrouted.def" "$scratch/bad.def"
 expect fail "splice of a net with other pins" "has other pins" splice "$scratch/other_pins.def" "$scratch/bad.def"
+expect fail "splice with a via of the routing session" "VIAS sections" splice "$scratch/new_via.def" "$scratch/bad.def"
 expect pass "layers of the spliced DEF" "masks changed: M2 M3 V2" layers "$scratch/spliced.def"
 expect fail "a wire taken off M5" "changed: M5 V4" layers "$scratch/m5.def"
 expect fail "a moved cell" "COMPONENTS differ" layers "$scratch/moved.def"

@@ -39,6 +39,11 @@ expect "no spares" "no spare SDFHx1" "$scratch/bare.def" --lef $case_lef
 grep -v spare_01_ $case_def | grep -v 'spare_00_ao22' > "$scratch/one_kind.def"
 expect "one kind gone" "no spare AO22x1" "$scratch/one_kind.def" --lef $case_lef
 
+# A spare that drives a net of its own is used, and no longer counts.
+grep -v 'spare_01_ao22' $case_def | sed 's/^END DESIGN$//' > "$scratch/used.def"
+printf 'NETS 1 ;\n    - patch ( spare_00_ao22_0 Y ) ( spare_00_nand2_0 A ) + USE SIGNAL ;\nEND NETS\nEND DESIGN\n' >> "$scratch/used.def"
+expect "used spare" "no spare AO22x1" "$scratch/used.def" --lef $case_lef
+
 sed 's/\(spare_01_inv_1 [^ ]* + PLACED\) (/\1/' $case_def > "$scratch/unparsed.def"
 expect "unparsed component" "unparsed component spare_01_inv_1" "$scratch/unparsed.def" --lef $case_lef
 
