@@ -14,7 +14,11 @@ which sign-off's power report of run 016 asked for, were reviewed before the
 RTL changed, which gave DR23 to DR27. The gates of the active parameter set and of the
 replay read register were reviewed in the same way, which gave DR28. The plan of
 release 1.2, a replay count added as an engineering change on release 1.1's
-routed layouts, was reviewed in the same way, which gave DR29 to DR39. Each row names the bench run or the flow run that
+routed layouts, was reviewed in the same way, which gave DR29 to DR39. The
+plan of release 1.3, the layout revision and ST_ALL made in metal alone on
+release 1.2's layouts, was reviewed once its first layout had been built and
+sign-off's equivalence, RTL and frozen checks had passed on it, which gave
+DR40 to DR47. Each row names the bench run or the flow run that
 covers the case. A case is one of the reference model's cases, which the
 bench replays in its case run of the group given.
 
@@ -542,6 +546,93 @@ bench replays in its case run of the group given.
        section Registers, where the rule stands once.
      - top bench, run test=replay_count, with the rise swept from k - 3 to
        k + 4 after ``st_clear`` (k + 1 reads 0, k + 2 reads 1)
+   * - DR40
+     - The spare reach check reads placement alone, so it counts the spares
+       that the change has used. It passes at 27.65 um, while with the 46
+       used spares taken out the nearest free NAND2x1 over the slave stands
+       65.2 um away and every other logic kind 43 to 56 um, against the
+       30 um bound. Groups 58 to 60 keep only their flops and one buffer.
+     - serious
+     - ``eco/spare_reach.py`` counts a spare only while no pin of it is on
+       a net other than its group's tie net, and a fault case plants a used
+       spare. The check now fails at the top, and the miss stays listed
+       with its figures (specification, section Engineering change of
+       release 1.3, Spares). Spares cannot be added in metal.
+     - ``make eco-spares`` (fails at the top, listed), ``make
+       test-spare-reach`` (used spare)
+   * - DR41
+     - The new paths' margin is not shown beside the start's, and 44 nets
+       that the patch taps (address, status copies, old next states, tie
+       nets) are routed again whole, which changes paths that do not end at
+       a changed register. The router's own extraction and sign-off's give
+       different figures for the same path.
+     - minor
+     - The stage reports the slack of each changed register at the start
+       and after the route. Sign-off's slack and electrical checks judge
+       every path; the release record gives sign-off's figures, and the
+       setup loss on paths that end elsewhere with its cause.
+     - sign-off slack and electrical of the release run
+   * - DR42
+     - The status copies in ``status_regs`` have no reset and take the
+       partitions' cleared status one clk_core edge after the partitions.
+       A read that samples the status at that edge shows the flags from
+       before the core reset in ST_ALL and ST_S bits [2:0], while the
+       interfaces said that ST_ALL reads 0 throughout the reset.
+     - minor
+     - The interfaces give that cycle (sections Where requests meet and
+       Resets). The RTL is not changed: the copies are cells of the base
+       and have no reset pin to wire in metal.
+     - top bench, run test=count_resets and case ``top_status_all`` (both
+       read at the first core cycle out of the reset, not at the first
+       edge inside it; that edge stays unread)
+   * - DR43
+     - The integration notes advised polling ST_ALL and reading ST_S only
+       when a bit is set. Bit 4 + n is a level, so a replay that starts and
+       ends between two polls never shows, while the replay count takes it.
+     - minor
+     - The notes say that bit 4 + n is not sticky and that replay counts
+       are read from ST_S.
+     - documentation only
+   * - DR44
+     - The mask claim was checked on the DEF, not on the GDS that the masks
+       come from. In the DEF the router's V1 landings count as M1, so M1
+       reads as changed although it is not.
+     - minor
+     - ``flow/gds_layers.py`` compares the two GDS files layer by layer as
+       merged geometry and allows only V1, M2, V2, M3, V3 and M4. Sign-off's
+       frozen layers also take V9 and Pad.
+     - ``make eco`` (its last step), ``tests/eco/gds_cases.py`` (an M5 shape
+       moved fails)
+   * - DR45
+     - The splice neither copies nor compares the DEF's VIAS section, so a
+       via that only the routing session defined would reach the patched
+       DEF undefined. Tie nets and old next-state nets had their wire
+       destroyed without the check that tapped nets get for wire above M4.
+     - minor
+     - The splice fails when the VIAS sections differ, and the patch fails
+       on any touched net with wire above the routing layers before it
+       destroys the wire.
+     - ``make test-splice`` (a via of the routing session)
+   * - DR46
+     - The layout revision cannot tell release 1.3's metal change from a
+       layout that the full flow builds from ``rtl/``, which also reads 1,
+       and the ID reset value in the register table holds only at
+       LANES = 5.
+     - note
+     - The interfaces and the specification say that the revision names a
+       release's masks, that a layout from the full flow is not a release,
+       and that the table's value is the one at LANES = 5.
+     - documentation only
+   * - DR47
+     - Only the base's two DEFs were checksummed, while the change also
+       takes the base's top database, netlists, partition views, synthesis
+       record, chains and feed points. A tool or kit change that left the
+       DEFs equal would pass unseen.
+     - minor
+     - The base check holds 18 files, each equal in two builds of release
+       1.2's commit (the SPEF and GDS files carry their write time and are
+       left out).
+     - ``make test-base`` (a changed LEF view fails)
 
 For DR15 the design differs from one obvious fix, which is to hold a further
 zone load until the pending set has been activated. A held load would need a

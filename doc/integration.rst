@@ -16,6 +16,10 @@ spare cells at both levels. Its pins, pin order, outline and placement are
 release 1.1's, and the partition's function and clock tree are too, so a
 floorplan made for release 1.1 takes release 1.2 unchanged.
 
+Release 1.3 adds the layout revision in ID and the ST_ALL register (section
+Registers) as a metal-only change of the top on release 1.2's layouts. The
+partition is unchanged.
+
 Outline and pins
 ================
 
@@ -81,6 +85,23 @@ before, now count the replays that each stream has started, stop at 255, and
 are cleared by ST_CLEAR with the stream's sticky bits. Firmware that masked
 ST_S to its old fields reads it as before. The count is kept through a reset
 of ``clk_cfg`` alone and reset with the core.
+
+Release 1.3 changes two addresses. ID bits [15:8] now hold the layout
+revision, which is 0 in releases 1.0 to 1.2 and 1 from release 1.3, so at
+LANES = 5 ID reads 0x4754_0105 where it read 0x4754_0005. Firmware that
+compares the whole ID word must mask bits [15:8]. ST_ALL at 0x0C4 gathers the
+status bits of the four streams in one read. Bit n is 1 while ST_Sn shows an
+overflow or a refused request (bit 0 or bit 1), bit 4 + n while ST_Sn shows
+stream n replaying (bit 2), and the other bits read 0. ST_ALL is taken from
+the same status as ST_S in the same cycle, so it follows ST_CLEAR and every
+reset exactly as ST_S does. Firmware can poll ST_ALL for overflows and
+refused requests, which stay set until ST_CLEAR, and read the ST_S of a stream
+when its bit n is set. Bit 4 + n is a level, not sticky: a replay that starts
+and ends between two polls never shows in ST_ALL, although the replay count in
+ST_S bits [23:16] takes it, so firmware that counts replays must read the
+counts from ST_S. A read of 0x0C4 answers OKAY, where
+it answered SLVERR as an unmapped address before release 1.3, and a write to
+it answers SLVERR, as for every read-only register.
 
 Clocks
 ======
@@ -471,3 +492,221 @@ file, and then reads every view back to check it.
        order
    * - bank map
      - the old SRAM banks against the new macros
+
+Known limitations
+=================
+
+These limitations of the block are known. Figures are from run 020 unless
+another run is named.
+
+Drop through the abstracts
+--------------------------
+
+The top's drop analysis reads each partition as its abstract. The abstract
+cuts the partition's M5 supply straps into pieces one grid square long, so
+that sign-off draws the current along them (with one shape a strap, the same
+layout read 9.55%). Each piece draws the same current, however, while 79% of a
+partition's power is drawn in its southern half. A flat analysis with every
+partition's own layout (run 013, ``make ir-flat``) read 1.63% for the whole
+block, within the 2.5% that the levels share, but it put the worst point at
+the replay SRAMs of the partitions' south ends, where the abstract reads less.
+The figure recorded is sign-off's.
+
+Grid density
+------------
+
+The grid was designed for release 1.0's draw of about 300 mW in 0.05 mm²,
+some four times the density that the plan assumed. The kit gives M6 to M9 the
+same sheet resistance, so the top's grid uses M7, M8 and M9 far more densely
+than a usual top (the specification, section Power).
+
+SRAM timing view
+----------------
+
+The SRAM macros have only a typical timing view, so every figure that rests
+on them is an estimate (section SRAM macros). That includes the power, which
+rests on the kit's view and the specification's 1.5 mW a macro.
+
+Power of other workloads
+------------------------
+
+The SRAM clock gates open only in access cycles, so the power figures hold for
+the bench's workload. A stream that replays more, or a table that is written
+more often, draws more.
+
+Hold margin of the top
+----------------------
+
+The top's hold slack at the fast corner is +7.0 ps at sign-off, the block's
+smallest margin, on a path from a pass-through input to its first stage. It
+comes on top of the 8 ps of hold uncertainty in the constraints.
+
+Port register skew
+------------------
+
+The ``clk_core`` port registers of the top and the partitions lie up to
+26.3 ps from their mean at the slow corner (30.9 ps in release 1.1), against a
+limit of 34.5 ps. Release 1.2's change could only resize the top's last delay
+buffer at each partition's clock pin, and only to sizes that fit the free sites
+at its place, so readers 1 and 3 keep two delay buffers and stand 8 to 13 ps
+above the mean. Run 019 reached 20.9 ps by changing the buffers freely in the
+clock tree stage, which a derivative layout can do.
+
+Clock slew in the partition
+---------------------------
+
+The partition's leaf clock buffers (BUFx4f and BUFx6f) raised the clock slew at
+its registers from 26.1 to 42.4 ps at the typical corner, against sign-off's
+limit of 60 ps.
+
+Mean clock arrival
+------------------
+
+The clock tree script takes a clock's mean register arrival from a command of
+the router's own rather than from OpenROAD's, so another router needs a
+procedure of the project's in its place.
+
+Buffers on scan_en
+------------------
+
+Between the ``scan_en`` port and readers 0 and 1 stand 16 and 17 buffers and
+inverters, most of them from the timing repair. The flow's constraints time
+``scan_en`` as an input at the core period so that shift paths get hold
+repair, while sign-off holds it constant in each mode, so these cells serve no
+timed path. Release 1.2's change keeps them, as it keeps every cell of its
+start, and the hand-off check follows such strings with a loop guard.
+
+Reach of the partition's spare flops
+------------------------------------
+
+The partition's spare scan flops reach 40.2 um, against 21.4 to 23.7 um for
+its other spare kinds, because no row in its northern 20 um has room for an
+SDFHx1 beside the grid's M2.
+
+DRC beyond sign-off's windows
+-----------------------------
+
+Sign-off's DRC judges a seeded share of each die's 10 um windows (103 of the
+top's 513), and it does not judge the rules that the kit's stock blocks break.
+The kit's deck over each whole die with every rule (run 016, ``make
+drc-full``, about two hours a level with 5 and 10 threads while other runs
+shared the machine) found markers only in such rules: 123,923 markers in 9
+rules on the partition's die and 1,067,014 in 13 rules on the top's. They lie inside the
+kit's scan flops, clock gates and tie cells, in the grid's via arrays, and
+between M4 and M5 wires, where the technology LEF gives the router no rule.
+The kit's bar cuts at 216 nm M5 straps remove most of V4.M5.AUX.2, but their
+pads on the SRAMs' supply bars break M4.W.3, which sign-off judges, so no grid
+change was kept. ACTIVE.LUP.1 ran in a stepwise form that gives the deck's
+region, not as the deck writes it. The whole-die run was not repeated on
+release 1.1's layouts nor on release 1.2's top, whose sign-off DRC (the seeded
+windows) passed. On release 1.2's partition it found markers in the same 9
+rules as in run 016.
+
+GDS time stamps
+---------------
+
+The GDS files carry the time at which they were written, so runs are compared
+by their DEFs. The start check does that, and run 020's three release runs gave
+the same DEFs byte for byte.
+
+Mutants explained rather than caught
+------------------------------------
+
+Six survivors of sign-off's mutant draw are explained in the testbench notes
+(Testbenches, section Equivalent mutants) as unable to reach a port, rather
+than caught by a test. Two of those arguments hold only at LANES = 5 or only
+for the instance drawn.
+
+Partition bench at the run limit
+--------------------------------
+
+The partition bench is at sign-off's limit of 12 runs, so the out-of-rule stall
+pattern is a step of the stall run, not a run of its own.
+
+Replay count in the top bench
+-----------------------------
+
+The top bench judges the replay count from the ports. It takes a rise of
+``st_replaying`` from the replay's first beat and the partition's replay
+latency, and it reads ST_S only on ``clk_cfg`` edges. Two requests three
+cycles apart may count once or twice, depending on a write collision that the
+bench cannot see, so it tests gaps of one and two cycles only. The top bench
+is at sign-off's limit of 12 runs.
+
+Four-state check of scan_out
+----------------------------
+
+The four-state check of the routed netlists does not judge ``scan_out``, which
+there carries the last flop of each chain, a data register that may have no
+reset. The check of the RTL still judges it.
+
+Sign-off's count of added cells
+-------------------------------
+
+Sign-off's frozen check gives cells_added one cell a spare group below the
+change's own counts: 288 against 312 in the partition and 1,127 against 1,193
+at the top. The cell left out is each group's TIEHIx1. Its output is open and
+it has no input, so the netlist holds it with no connection at all (for
+example ``TIEHIx1_ASAP7_75t_R spare_00_tiehi_0 ();``), and the check does not
+count it. The instance lists in the frozen check's folder show this at both
+levels: of the cells added besides fill, all but the 24 and 66 TIEHIx1 cells
+have a connected pin. The spare scan flops are counted in cells_added, and
+in the partition they are also the 24 clock tree changes that the frozen
+table's exception allows.
+
+Scan enable at the clock gates in shift
+---------------------------------------
+
+The hand-off constraints of shift mode hold the clock gates' SE at 0 where the
+mode holds it at 1, because a stock timer drops the gates' rising clock arc at
+1 (section Views). This kit's Liberty gives both values the same ENA checks,
+which was read by hand, not by a script.
+
+Reference pins of the hand-off constraints
+------------------------------------------
+
+The hand-off constraints' reference pins are chosen by the router's timer and
+can differ from sign-off's, which moved a port path's slack by up to 0.48 ps
+at the fast corner.
+
+Latency file of the top
+-----------------------
+
+The top's ``.latency`` file averages its AXI and pass-through port registers,
+which are on two clocks. Each clock's insertion delay is in the Liberty views
+(section Clocks).
+
+Spares over the slave
+---------------------
+
+Release 1.3 made its change on 46 spares of the top, in groups 28, 36 and 56
+to 61 next to the AXI slave and the status copies. Groups 59 and 60 keep only
+their SDFHx1 and group 58 its SDFHx1 and BUFx4f. Counting free spares only,
+the nearest free NAND2x1 over the slave is 65.2 um away and the other logic
+kinds 43 to 56 um, above the 30 um that the groups were placed for, so a next
+change at the slave needs longer wires or a layout from synthesis. The
+partition keeps its reach (specification, section
+Engineering change of release 1.3, Spares).
+
+Own equivalence of release 1.3's top
+------------------------------------
+
+The own equivalence run (``make eco-equiv``) on release 1.3's routed top ends
+without an answer: it finds no relation between the registers and suspects
+complements of registers that the change does not touch, also with the resets
+named and a budget of 900 s. The same run proves release 1.2's top in 5 s in
+the base checkout. Sign-off's equiv and rtl checks prove release 1.3's netlist
+equal to its synthesized netlist and to the RTL, register by register, from
+any state. The tools' README, section Equivalence, gives the verdict.
+
+Status in the first edge of a core reset
+----------------------------------------
+
+The copies of the partitions' status beside the register block have no reset.
+They take the partitions' cleared status one clk_core edge after the
+partitions clear it, so a read that samples the status at that first edge of
+a core reset can still show the overflows, refusals and replays from before
+it, in ST_ALL and in ST_S bits [2:0], while the replay counts and CTRL_STATUS
+bit 0 read 0 (interface specification, section Where requests meet). The
+benches read the status in the first cycle out of a core reset and during it,
+but not at that edge.

@@ -427,8 +427,8 @@ Registers
    * - 0x000
      - ID
      - RO
-     - 0x4754_0005
-     - 0x4754_0000 + LANES
+     - 0x4754_0105
+     - [31:16] 0x4754, [15:8] layout revision, [7:0] LANES
    * - 0x004
      - CTRL_STATUS
      - RO
@@ -484,10 +484,41 @@ Registers
      - WO
      -
      - [n] = 1 clears the sticky status of stream n
+   * - 0x0C4
+     - ST_ALL
+     - RO
+     -
+     - [n] overflow or refused of stream n, [4 + n] replaying of stream n,
+       n = 0 to 3
 
 CTRL_STATUS bit 1 is 1 while the table controller works on a command. Bits 2
-and 3 are 1 while a ZONE_H0 or ZONE_H1 write waits for the core. ST_S and FREQ_S are sampled directly from the partitions' status
-registers, which are levels on the related clk_core.
+and 3 are 1 while a ZONE_H0 or ZONE_H1 write waits for the core. ST_S, ST_ALL
+and FREQ_S are sampled directly from the partitions' status registers, which
+are levels on the related clk_core.
+
+The fields of ID are fixed for a build. The layout revision names the masks
+of a release: 0 in releases 1.0 to 1.2 and 1 from release 1.3 (the
+specification, section Status, lists each release's). A layout that the full
+flow builds from the RTL is not a release, and it reads the revision of the
+RTL it was built from. The reset value of ID that the register table gives is
+the one at LANES = 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Bits
+     - Field
+     - Value
+   * - [31:16]
+     - design code
+     - 0x4754 (ASCII "GT")
+   * - [15:8]
+     - layout revision
+     - 1
+   * - [7:0]
+     - LANES
+     - 5
 
 ST_S bits [23:16] count the replays that stream n has started since the last
 clear or core reset, that is the rising edges of the partition's
@@ -509,6 +540,17 @@ The count reads 0 from the same cycle k + 3, unless ``st_replaying`` rose at
 the start of cycle k + 2 (1 in cycle k + 2, 0 in cycle k + 1). That rise meets
 the clear and is kept, as an event in the cycle of a clear is kept in the
 sticky bits, and the count reads 1.
+
+ST_ALL gathers the status bits of the four streams in one read. Bit n is
+ST_Sn bit 0 OR bit 1, bit 4 + n is ST_Sn bit 2, and every other bit reads 0.
+It is taken from the same status copies as ST_S, in the same cycle, so a read
+of ST_ALL shows in bits n and 4 + n exactly what a read of ST_Sn that sampled
+the status in that cycle would show in bits [2:0]. ST_CLEAR, resets and new
+events therefore reach ST_ALL in the cycles given for ST_S, which section
+Where requests meet spells out. A read of ST_ALL answers OKAY and a write
+answers SLVERR with no effect, as at every read-only register. Before release
+1.3 the address 0x0C4 was not in the map, and a read there answered SLVERR
+with data 0.
 
 Core commands
 -------------
@@ -617,6 +659,48 @@ Where requests meet
    * - ``st_clear`` at a partition's pin in cycle k, and its
        ``st_replaying`` rising at the start of cycle k + 2
      - The rise is kept: from cycle k + 3 the replay count reads 1.
+   * - A read of ST_ALL and ``st_clear`` of stream n at the partition's pin
+       in cycle k
+     - Bit n shows the old value until cycle k + 2 and reads 0 from cycle
+       k + 3, as the sticky bits of ST_Sn do. An overflow or refused
+       request that meets the clear is kept, as in ST_Sn, and bit n then
+       reads 1. Bit 4 + n is not sticky and the clear does not change it,
+       nor the bits of any stream that was not selected.
+   * - A read of ST_ALL and a new overflow, refused request or replay of
+       stream n
+     - Bit n rises in the cycle in which ST_Sn bit 0 or 1 rises, and stays
+       1 if it was already 1. Bit 4 + n rises and falls with ST_Sn bit 2,
+       so it rises in the cycle in which the replay count takes that
+       replay. A read shows the new bit exactly when a read of ST_Sn that
+       sampled the status in the same cycle would show it.
+   * - A read of ST_ALL while the core is in reset alone
+     - OKAY. The copies of the partitions' status beside the register block
+       have no reset and take the partitions' cleared status one clk_core
+       edge after the partitions clear it, so a read that samples the status
+       at that first edge can still show, in ST_ALL and in ST_S bits [2:0],
+       the overflows, refusals and replays from before the reset, while the
+       replay counts and CTRL_STATUS bit 0 already read 0. From the next
+       clk_core edge on, ST_ALL reads 0, as ST_S reads its reset values
+       (section Resets).
+   * - A read of ST_ALL whose address is taken in the first cycle out of a
+       core reset
+     - 0, and ST_S reads 0 in bits [2:0] there as well. The partitions'
+       status was reset, no replay can start before a sector has been
+       recorded, and a request refused in that cycle sets bit n only for a
+       later read.
+   * - A read of ST_ALL during a reset of clk_cfg alone
+     - No read is taken or completed, since every ready and
+       ``s_axi_rvalid`` are low. The core keeps its status and flags
+       overflows, refusals and replays during the reset as usual.
+   * - The first read of ST_ALL after a reset of clk_cfg alone (AXI readies
+       up at edge 3)
+     - The bits as the core holds them when the read samples them, every
+       overflow and refusal flagged before or during the reset included
+       unless a clear has acted since, as ST_S returns the replay counts
+       after such a reset.
+   * - A write to ST_ALL
+     - SLVERR with no effect, also with ``wstrb`` = 0. It clears nothing
+       (ST_CLEAR does), and a read of 0x0C4 meanwhile answers OKAY.
    * - A core command and a core reset
      - SLVERR. A table write that the core did before the reset stays
        written, so after SLVERR for TBL_CMD [0] the entry holds the old or
@@ -649,8 +733,10 @@ domain alone neither creates nor repeats a command.
      - ``fe_s<n>_*`` ignored. ``dl_s<n>_valid`` low, also when a beat was
        waiting, which is then lost. ``dl_s<n>_ready`` and ``dl_s<n>_replay``
        ignored. The AXI slave answers core commands with SLVERR, CTRL_STATUS
-       bit 0 reads 0, and ST_S and FREQ_S read the reset values. The
-       replay counts are reset to 0.
+       bit 0 reads 0, and ST_S, ST_ALL and FREQ_S read the reset values
+       (0 for ST_ALL) from the second clk_core edge of the reset on; a read
+       that samples the first one can still show the status bits from before
+       (section Where requests meet). The replay counts are reset to 0.
    * - ``rst_cfg_n``
      - Clears the AXI registers (TBL_INDEX, TBL_WDATA, TBL_RDATA and the
        ZONE read-back). The partitions keep their parameters and run on, and

@@ -1125,6 +1125,46 @@ in the sticky fields, with the cycles that the interface specification gives
 in section Registers. The slave reads the count in ST_S bits [23:16]. The
 partitions are unchanged.
 
+From release 1.3 the slave also answers at ST_ALL (0x0C4), which gathers the
+four streams' status bits in one word. Bit n (n = 0 to 3) is the OR of ST_Sn
+bits 0 and 1 (overflow or refused), bit 4 + n is ST_Sn bit 2 (replaying), and
+every other bit is 0. ST_ALL is formed in the slave's read select from the
+same status copies as ST_S, in the same cycle, and has no register of its own.
+It therefore shows a new event, a clear and a reset in exactly the cycle in
+which ST_S does, and while the core is in reset it reads as ST_S reads. A read
+at 0x0C4 answers OKAY, where it answered SLVERR as an unmapped address before,
+and a write answers SLVERR, as at every read-only register. The outcome of a
+read that meets a clear, an event or a reset is given in the interface
+specification, section Where requests meet.
+
+ID (0x000) holds 0x4754 in bits [31:16], the layout revision in bits [15:8]
+and LANES in bits [7:0]. The layout revision of each release is in the table
+below. The other two fields are the same in every release, so at LANES = 5 ID
+reads 0x4754_0105 from release 1.3 on and 0x4754_0005 before. The revision
+names the masks of a release. A layout that the full flow builds from
+``rtl/`` is not a release and reads the revision of the RTL it was built
+from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Release
+     - Layout revision
+     - ID at LANES = 5
+   * - 1.0
+     - 0
+     - 0x4754_0005
+   * - 1.1
+     - 0
+     - 0x4754_0005
+   * - 1.2
+     - 0
+     - 0x4754_0005
+   * - 1.3
+     - 1
+     - 0x4754_0105
+
 Pass-through
 ------------
 
@@ -1598,13 +1638,15 @@ so that no macro takes an edge in shift (section SRAM clocks).
 Engineering change of release 1.2
 =================================
 
-Release 1.2 adds the replay count (section Status) to the top as an
-engineering change on release 1.1's routed layouts. Release 1.1's RTL,
-benches, constraints and layout scripts stay in the tree as they are, so make
-rebuilds its layouts exactly, and the change stands apart from them:
+Release 1.2 added the replay count (section Status) to the top as an
+engineering change on release 1.1's routed layouts. This section describes
+the tree at release 1.2's commit, 0b3a652, whose make builds the base of
+release 1.3. Release 1.1's RTL, benches, constraints and layout scripts stayed
+in that tree as they were, so its make rebuilt their layouts exactly, and the
+change stood apart from them:
 
-* ``eco/`` holds the change to the RTL, the model and the top's bench as
-  patches, which make applies to a copy of the sources in ``build/eco/src``.
+* ``eco/`` held the change to the RTL, the model and the top's bench as
+  patches, which make applied to a copy of the sources in ``build/eco/src``.
 * The start is release 1.1's routed database of each level, built by the
   normal flow. A check compares each start DEF with the checksum of run 018's,
   which sign-off passed for release 1.1.
@@ -1746,10 +1788,124 @@ What sign-off holds
 Equivalence is proved at both levels against the new synthesis and against the
 patched RTL.
 
+Engineering change of release 1.3
+=================================
+
+Release 1.3 adds the layout revision in ID and the ST_ALL register (section
+Status) to the top, made in metal alone on release 1.2's routed layouts. The
+partition does not change. From this release on, ``rtl/``, the model and the
+benches hold the latest release's function, and a release's layouts are its
+base release's layouts followed by its own change:
+
+* The base is release 1.2's layouts, built by release 1.2's own make in a
+  checkout of its commit, 0b3a652, under ``build/base``. A check holds their
+  DEFs to run 020's checksums. That build takes about 8 minutes.
+* The partition of release 1.3 is the base's, copied unchanged.
+* The top's change is one scripted stage on the base top, which saves the
+  database that the flow's finish, extraction and GDS rules then take.
+
+Changed registers
+-----------------
+
+The new RTL of the top is synthesized on release 1.1's partition views, as
+the base top's netlist was, and ``eco/cones.py`` compares the two netlists
+cone by cone. It finds exactly the registers of ``eco/changed_registers.txt``:
+``u_axi.rdata_q[8:0]`` and ``u_axi.rresp_q[1]``, and proves 447 cones of other
+structure unchanged in function. No register is new.
+
+Patch
+-----
+
+The old next state of each changed register is kept and widened. At the base,
+a read of 0x0C4 is unmapped, so it loads ``rdata`` 0 and ``rresp`` SLVERR, and
+a read of ID loads bit 8 as 0. Each changed D pin therefore takes its old next
+state ORed with the new term, or ANDed with its complement for the response.
+The new term is 0 at every other address:
+
+=================  ====================================================
+Register           Next state at release 1.3
+=================  ====================================================
+rdata_q[n], n<4    old | st_all_load & (overflow[n] | refused[n])
+rdata_q[4+n]       old | st_all_load & replaying[n]
+rdata_q[8]         old | id_load
+rresp_q[1]         old & ~st_all_load
+=================  ====================================================
+
+``st_all_load`` and ``id_load`` are the slave's read load (``ar_held_q`` out of
+the clk_cfg reset) at addresses 0x0C4 and 0x000. The decode compares all
+twelve address bits, as the RTL does: bits [1:0] of the address register
+always load as 0, but they have no reset. The status bits are the copies in
+``status_regs`` that ST_S reads, so ST_ALL follows ST_S in every cycle.
+
+The patch is written in the spare cells' own kinds in ``eco/patch_gates.tcl``:
+46 gates. Each spare group holds one AO22, AOI22 and OAI22, so bits [7:4] take
+an OAI22 on the inverted old state and bit 8 an AOI22 and an inverter. Where a
+group's NAND2, NOR2 or inverter is taken, an AOI22, OAI22, NAND2 or NOR2 with
+doubled inputs stands in, at a cost of 20 um in the choice.
+
+The old next state of ``rdata`` comes late, since ST_S and FREQ read the
+clk_core status copies with one clk_core period to the clk_cfg edge (about
+180 ps of slack at the base). Every gate on that leg is pinned to its
+register and chooses its spare first, the register with the least slack
+first. The status copies' outputs lie on that leg too, so they are tapped
+through a NAND2 or buffer pinned beside each copy, which adds one pin's load
+to the old path. Other gates take the free spare nearest the mean place of
+what they connect to.
+
+A leaf signal is tapped on the register's output net or on a buffered or
+inverted copy of it, the one fewest cells from the register, and only on a net
+whose wire lies on M1 to M4. The tapped net is routed again, so a net with
+wire on M5 or above would change those masks. The slave's ``ar_held_q`` and
+the clk_cfg reset have wire on M5 at their outputs, so the patch reads their
+inverted copies, which stay on M4 and below.
+
+Masks
+-----
+
+The target is to change nothing above M4, so that the masks from V4 to M9 are
+reused. The stage routes the changed nets alone, on M2 to M4. It writes the
+patched DEF, and a scratch session reads it, turns the wiring of every other
+net into special wiring, which the router neither moves nor reroutes, and
+routes the nets that the patch left without wire. Their wiring is then
+spliced into the patched DEF, and the database is read back from it. The
+router reaches each cell pin with a V1 cut and its M1 landing. In the DEF the
+landings count as M1 wiring, but in the GDS they lie inside the cells' M1
+pins, so the M1 mask does not change.
+
+``eco/changed_layers.py`` compares the base's and the change's DEFs: every
+component, pin and special net must be equal, and only the layers M1, V1, M2,
+V2, M3, V3 and M4 may differ. ``flow/gds_layers.py`` then compares the two
+GDS files layer by layer as merged geometry, and only V1, M2, V2, M3, V3 and
+M4 may differ there, so six masks change and every other mask, M1 and V0
+included, is release 1.2's. Sign-off's ``[frozen]`` table keeps
+``base_layers``, pins, pin order and outline, and holds the layers V4 to M9,
+V9 and Pad as they were.
+
+Spares
+------
+
+The top holds 66 spare groups of 13 cells (one SDFHx1, two NAND2x1, two
+NOR2x1, one each of AOI22x1, OAI22x1 and AO22x1, two INVx2, one BUFx4f, one
+TIEHIx1 and the TIELOx1 that ties the rest). The change uses 46 spares in
+8 groups near the slave and the status copies, every one of their inputs
+taken off the group's tie net, and leaves the spare flops, every TIEHIx1 and
+the 58 other groups as they were. The release record lists each spare used,
+its group and the length of each new net.
+
+The change takes most of what the groups near the slave held: groups 59 and
+60 keep only their SDFHx1, and group 58 its SDFHx1 and BUFx4f. The reach check
+(``eco/spare_reach.py``) counts a spare only while it is free, so over the
+slave the nearest free NAND2x1 now stands 65.2 um away and every other logic
+kind 43 to 56 um, against the 30 um that the spares were placed for. A next
+change at the slave will need longer wires or a layout from synthesis. The
+partition's 312 spares are untouched and its reach is as at release 1.2. The
+left-over count of each kind at the top is 119 NAND2x1, 123 NOR2x1, 125 INVx2,
+60 BUFx4f, 62 AO22x1, 63 AOI22x1, 62 OAI22x1 and 66 SDFHx1.
+
 RTL freeze
 ==========
 
-The RTL is frozen at commit 36486fb, the last change to ``rtl/``: the
+The RTL was frozen at commit 36486fb, then the last change to ``rtl/``: the
 handshake assertions of the cfg/core link and the shared Booth and filter-sum
 logic. From there on, a change to ``rtl/`` needs a reason from a sign-off or
 check report, a review case or a failing test, and its commit names that
@@ -1762,8 +1918,17 @@ SRAM clock gates (section SRAM clocks), the gates of the active parameter set
 and of the replay read register, their ports and the SRAM wrapper's assertion
 changed, and nothing else. The RTL is frozen again from that change on.
 
-For release 1.2 the freeze is lifted again, for the replay count alone, because
-the change of function was asked for. The change stands as a patch of
-``status_regs``, ``axi_slave`` and ``tr_top`` in ``eco/``, and ``rtl/`` keeps
-release 1.1's sources, from which the start layouts are built. The patched RTL
-is frozen from release 1.2's commit, 0b3a652, on.
+For release 1.2 the freeze was lifted again, for the replay count alone,
+because the change of function was asked for. The change stood as a patch of
+``status_regs``, ``axi_slave`` and ``tr_top`` in ``eco/``, while ``rtl/`` kept
+release 1.1's sources, from which the start layouts were built. The patched
+RTL is frozen from release 1.2's commit, 0b3a652, on.
+
+For release 1.3 the freeze is lifted for that release's change only, the
+layout revision in ID and the ST_ALL register (section Status). From release
+1.3 on, ``rtl/``, the model and the benches hold the latest release's
+function, so release 1.2's patches are folded into them together with release
+1.3's change. A release's layouts are built as its base release's layouts,
+from the base release's own commit by that commit's make, followed by the
+change's stages. The full flow from synthesis on ``rtl/`` keeps building as
+the derivative path. The RTL is frozen again from release 1.3's commit on.
