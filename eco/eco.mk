@@ -93,18 +93,24 @@ $(ECO_BUILD)/tr_top/11_eco.odb: $(ECO_BUILD)/tr_top/synth.v eco/base.sha256 \
 	  $(call stage_stamp,$(ECO_BUILD)/tr_top/stamps/11_eco.inputs,$(eco_env) $(ECO_LAYERS) $(PNR_CMD)); \
 	fi
 
-# The top's chains are the base's, since the change adds no flop.
+# The top's chains are the base's, since the change adds no flop. The layers of the DEF
+# and of the GDS are compared again whenever either file is newer than the reports.
+ECO_LAYER_REPORTS := $(ECO_BUILD)/tr_top/reports/m5_layers.txt $(ECO_BUILD)/tr_top/reports/m6_masks.txt
 eco-tr_top: $(ECO_BUILD)/tr_top/11_eco.odb
 	@cp -p $(BASE_LAYOUTS)/tr_top/scan_chains.json $(ECO_BUILD)/tr_top/scan_chains.json
 	@$(RELEASE_MAKE) route-tr_top
-	@$(PYTHON) eco/changed_layers.py --start $(BASE_LAYOUTS)/tr_top/final.def --final $(ECO_BUILD)/tr_top/final.def \
-	  --lef $(ROUTE_TECH_LEF) --allow $(ECO_ALLOWED_LAYERS) > $(ECO_BUILD)/tr_top/reports/m5_layers.txt \
-	  || { cat $(ECO_BUILD)/tr_top/reports/m5_layers.txt; exit 1; }
-	@cat $(ECO_BUILD)/tr_top/reports/m5_layers.txt
-	@$(PYTHON) flow/gds_layers.py --base $(BASE_LAYOUTS)/tr_top/final.gds --change $(ECO_BUILD)/tr_top/final.gds \
-	  --lyp $(ROUTE_PLATFORM)/KLayout/asap7.lyp --allow $(ECO_MASKS) > $(ECO_BUILD)/tr_top/reports/m6_masks.txt \
-	  || { cat $(ECO_BUILD)/tr_top/reports/m6_masks.txt; exit 1; }
-	@cat $(ECO_BUILD)/tr_top/reports/m6_masks.txt
+	@if [ -z "$$(find $(ECO_LAYER_REPORTS) -newer $(ECO_BUILD)/tr_top/final.gds 2>/dev/null | wc -l | grep -x 2)" ] \
+	    || [ $(ECO_BUILD)/tr_top/final.def -nt $(ECO_BUILD)/tr_top/reports/m5_layers.txt ]; then \
+	  $(PYTHON) eco/changed_layers.py --start $(BASE_LAYOUTS)/tr_top/final.def --final $(ECO_BUILD)/tr_top/final.def \
+	    --lef $(ROUTE_TECH_LEF) --allow $(ECO_ALLOWED_LAYERS) > $(ECO_BUILD)/tr_top/reports/m5_layers.txt.new \
+	    || { cat $(ECO_BUILD)/tr_top/reports/m5_layers.txt.new; exit 1; }; \
+	  $(PYTHON) flow/gds_layers.py --base $(BASE_LAYOUTS)/tr_top/final.gds --change $(ECO_BUILD)/tr_top/final.gds \
+	    --lyp $(ROUTE_PLATFORM)/KLayout/asap7.lyp --allow $(ECO_MASKS) > $(ECO_BUILD)/tr_top/reports/m6_masks.txt.new \
+	    || { cat $(ECO_BUILD)/tr_top/reports/m6_masks.txt.new; exit 1; }; \
+	  mv $(ECO_BUILD)/tr_top/reports/m5_layers.txt.new $(ECO_BUILD)/tr_top/reports/m5_layers.txt; \
+	  mv $(ECO_BUILD)/tr_top/reports/m6_masks.txt.new $(ECO_BUILD)/tr_top/reports/m6_masks.txt; \
+	fi
+	@cat $(ECO_LAYER_REPORTS)
 
 # Layers that the change may touch. In the DEF the router's pin access adds and removes
 # V1 cuts with their M1 landings; in the GDS those landings lie inside the cells' M1
