@@ -163,9 +163,9 @@ test-spare-reach:
 	@PYTHON=$(PYTHON) sh tests/faults/spare_reach.sh
 
 # Pictures of the release's routed layouts for the documents: each level whole, and the
-# cells and wires that the change touched
+# nets that the change made with the cells they join
 ECO_PICTURES := tr_top/routed.png:tr_top_routed.png tr_reader/routed_grid.png:tr_reader_routed.png \
-  tr_top/changes.png:tr_top_changes.png
+  tr_top/metal.png:tr_top_metal.png
 
 eco-pictures: eco-tr_top
 	@$(RELEASE_MAKE) $(foreach picture,$(ECO_PICTURES),$(ECO_BUILD)/$(word 1,$(subst :, ,$(picture))))

@@ -52,6 +52,44 @@ switch $view {
       lappend options -display_option [list Layers/$layer false]
     }
   }
+  metal {
+    # A metal-only change: the nets that it made (eco13_*) and the cells that they join,
+    # over the macros and partitions, every other wire and standard cell left out
+    set block [ord::get_db_block]
+    set kept {}
+    foreach net [$block getNets] {
+      if {[string match eco13_* [$net getName]]} {
+        foreach iterm [$net getITerms] {
+          dict set kept [[$iterm getInst] getName] 1
+        }
+      } elseif {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isCore] && ![dict exists $kept [$inst getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    puts "picture: [dict size $kept] cells on the change's nets"
+    lappend options -display_option [list Nets/Power false] -display_option [list Nets/Ground false]
+
+    # Only the part of the die that the change reaches, with 5 um around it
+    set units [$block getDbUnitsPerMicron]
+    set area {}
+    dict for {name unused} $kept {
+      set box [[$block findInst $name] getBBox]
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {![llength $area]} {
+        set area $corners
+      } else {
+        set area [list [expr {min([lindex $area 0], [lindex $corners 0])}] [expr {min([lindex $area 1], [lindex $corners 1])}] \
+          [expr {max([lindex $area 2], [lindex $corners 2])}] [expr {max([lindex $area 3], [lindex $corners 3])}]]
+      }
+    }
+    set area [lmap value $area sign {-1 -1 1 1} { expr {double($value) / $units + 5 * $sign} }]
+    lappend options -area $area
+  }
   default {
     error "picture: unknown view $view"
   }
@@ -59,4 +97,7 @@ switch $view {
 # The longer side is 1200 pixels.
 set die [[ord::get_db_block] getDieArea]
 set width [expr {[$die dx] >= [$die dy] ? 1200 : round(1200.0 * [$die dx] / [$die dy])}]
+if {$view eq "metal"} {
+  set width 1200
+}
 save_image -width $width {*}$options $::env(PICTURE_FILE)

@@ -125,6 +125,9 @@ $(LAYOUT_DIR)/%/routed_grid.png: $(LAYOUT_DIR)/%/final.def flow/picture.tcl $$(c
 $(LAYOUT_DIR)/%/changes.png: $(LAYOUT_DIR)/%/final.def flow/picture.tcl $$(call route_gds_lefs,$$*)
 	$(call route_picture,$*,$<,changes)
 
+$(LAYOUT_DIR)/%/metal.png: $(LAYOUT_DIR)/%/final.def flow/picture.tcl $$(call route_gds_lefs,$$*)
+	$(call route_picture,$*,$<,metal)
+
 $(LAYOUT_DIR)/%/placed_density.png: $(LAYOUT_DIR)/%/placed.def flow/picture.tcl $$(call route_gds_lefs,$$*)
 	$(call route_picture,$*,$<,density)
 
