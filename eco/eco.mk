@@ -23,8 +23,9 @@ ECO_KEPT := $(addprefix $(ECO_BUILD)/tr_reader/,11_eco.odb final.odb final.def f
   $(foreach corner,slow typical fast,$(ECO_BUILD)/tr_reader/abstract/tr_reader_$(corner).lib \
     $(ECO_BUILD)/tr_reader/abstract/tr_reader_$(corner).latency) \
   $(addprefix $(ECO_BUILD)/tr_top/,11_eco.odb scan_chains.json synth.v)
-RELEASE_MAKE = MAKEFLAGS= $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) LAYOUT_DIR=$(ECO_BUILD) \
-  SIGNOFF_JOBS=$(SIGNOFF_JOBS) $(addprefix -o ,$(ECO_KEPT))
+RELEASE_MAKE_ONLY = MAKEFLAGS= $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) LAYOUT_DIR=$(ECO_BUILD) \
+  SIGNOFF_JOBS=$(SIGNOFF_JOBS)
+RELEASE_MAKE = $(RELEASE_MAKE_ONLY) $(addprefix -o ,$(ECO_KEPT))
 
 .PHONY: base test-base eco eco-tr_reader eco-tr_top eco-equiv eco-checks eco-handoff eco-spares \
   test-spare-reach test-targets-spare eco-pictures eco-test-handoff-sdc test-eco-sweep test-splice
@@ -53,7 +54,7 @@ eco-tr_reader: base
 # The new RTL is synthesized on the same partition views as the base top's netlist,
 # release 1.1's, so that the two netlists differ only where the RTL does.
 $(ECO_BUILD)/tr_top/synth.v: base FORCE
-	@$(RELEASE_MAKE) READER_VIEWS=$(BASE_DIR)/tr_reader/abstract $@
+	@$(RELEASE_MAKE_ONLY) $(addprefix -o ,$(filter-out $@,$(ECO_KEPT))) READER_VIEWS=$(BASE_DIR)/tr_reader/abstract $@
 
 eco_env = LEVEL=tr_top RESULTS_DIR=$(ECO_BUILD)/tr_top SDC_FILE=$(SDC_tr_top) PNR_HOOK=$(PNR_HOOK) \
   PARTITION_VIEWS=$(ECO_BUILD)/$(LAYOUT_PARTITION)/abstract SRAM_LEF="$(LAYOUT_SRAM_LEF)" SRAM_LIB="$(LAYOUT_SRAM_LIB)" \
