@@ -7,11 +7,10 @@ synth = "build/eco/tr_reader/synth.v"
 def = "build/eco/tr_reader/final.def"
 gds = "build/eco/tr_reader/final.gds"
 
-# Release 1.3 changes the top in metal alone, so the partition is release 1.2's.
-[frozen]
-start = "build/base/eco/tr_reader/final.def"
-keep = ["netlist", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.3 is a metal-only change of the top; the partition is release 1.2's layout as it was signed off"
+# Release 1.3 changes the top in metal alone, so the partition is release 1.2's: its DEF
+# equals run 020's byte for byte (eco/release.sha256). There is no [frozen] table, since
+# sign-off does not take a start equal to the final layout ("frozen.start is the final
+# layout itself").
 
 [[mode]]
 name = "func"
