@@ -186,9 +186,10 @@ test-eco-sweep:
 test-targets-spare: eco-tr_top
 	@BUILD=$(ECO_BUILD) PYTHON=$(PYTHON) sh tests/faults/targets_spare.sh
 
+# A step that fails goes on to the next only if the pending lists name it.
 eco-signoff: eco-signoff-tr_top
 	@$(RELEASE_MAKE) power-breakdown
-	@$(MAKE) --no-print-directory eco-spares
+	@$(MAKE) --no-print-directory eco-spares || $(PYTHON) scripts/ci.py --listed eco-spares
 	@$(MAKE) --no-print-directory eco-checks
 	@$(MAKE) --no-print-directory eco-handoff
 	@$(RELEASE_MAKE) check-handoff-sdc

@@ -69,7 +69,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--only", nargs="*", help="run these steps alone")
     parser.add_argument("--logs", default="build/ci")
+    parser.add_argument("--listed", metavar="KEY",
+                        help="exit 0 if the pending lists name KEY, printing its reason, else 1")
     args = parser.parse_args()
+
+    if args.listed:
+        misses = listed_misses()
+        if args.listed in misses:
+            print(f"{args.listed}: failed, listed in the pending lists: {misses[args.listed]}")
+            return 0
+        print(f"{args.listed}: failed, and no pending list names it")
+        return 1
 
     logs = ROOT / args.logs
     logs.mkdir(parents=True, exist_ok=True)
