@@ -131,6 +131,11 @@ fails = "bench"
 patch = "tests/faults/count_wraps.patch"
 fails = "bench"
 
+# Bench fault: ST_ALL with its two nibbles swapped must fail the bench.
+[[fault]]
+patch = "tests/faults/st_all_swapped.patch"
+fails = "bench"
+
 # The registers are 32-bit words at word addresses, so the byte offset within a
 # word is not decoded.
 [[allow]]
