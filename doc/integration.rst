@@ -688,17 +688,6 @@ change at the slave needs longer wires or a layout from synthesis. The
 partition keeps its reach (specification, section
 Engineering change of release 1.3, Spares).
 
-Own equivalence of release 1.3's top
-------------------------------------
-
-The own equivalence run (``make eco-equiv``) on release 1.3's routed top ends
-without an answer: it finds no relation between the registers and suspects
-complements of registers that the change does not touch, also with the resets
-named and a budget of 900 s. The same run proves release 1.2's top in 5 s in
-the base checkout. Sign-off's equiv and rtl checks prove release 1.3's netlist
-equal to its synthesized netlist and to the RTL, register by register, from
-any state. The tools' README, section Equivalence, gives the verdict.
-
 Status in the first edge of a core reset
 ----------------------------------------
 
