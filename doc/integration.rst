@@ -6,10 +6,11 @@ Granadilla-TR is handed to chip integration as one hard block, ``tr_top``. It
 holds the four ``tr_reader`` partitions, the parameter table, the AXI4-Lite
 slave and the buffer manager's pass-through, and its views come with those of
 the partition. What each port and register does is in the interface
-specification. The figures below come from run 020, the whole sign-off runs of
-release 1.2, whose layouts are an engineering change on release 1.1's (release
-1.1's own figures are in run 018's record, release 1.0's in run 015's). Each
-table names its run, so that a later run replaces the figures in place.
+specification. The figures below come from run 021, the whole sign-off runs of
+release 1.3, whose top is a metal-only change on release 1.2's and whose
+partition is release 1.2's (release 1.2's own figures are in run 020's record,
+release 1.1's in run 018's, release 1.0's in run 015's). Each table names its
+run, so that a later run replaces the figures in place.
 
 Release 1.2 adds the replay count in ST_S bits [23:16] (next section) and
 spare cells at both levels. Its pins, pin order, outline and placement are
@@ -23,7 +24,7 @@ partition is unchanged.
 Outline and pins
 ================
 
-.. list-table:: Outlines, run 020
+.. list-table:: Outlines, run 021
    :header-rows: 1
    :widths: 14 22 18 46
 
@@ -138,9 +139,9 @@ SoC's tree must align the two pins' rising edges within it. Either
 ``clk_core`` edge may be the aligned one, because every transfer between the
 domains is a level or a toggle held until it is acknowledged. Inside, the
 top's tree brings the ``clk_cfg`` registers to the mean latency of the
-``clk_core`` port registers. In run 020 the AXI4-Lite port registers and the
-partitions' port registers were 8.6 ps apart at the slow corner and 4.0 ps at
-the fast one, and the ``clk_core`` port registers lay within 26.3 ps of their
+``clk_core`` port registers. In run 021 the AXI4-Lite port registers and the
+partitions' port registers were 9.5 ps apart at the slow corner and 3.6 ps at
+the fast one (8.6 and 4.0 ps in release 1.2), and the ``clk_core`` port registers lay within 26.3 ps of their
 mean at the slow corner (30.9 ps in release 1.1), after the top's last delay
 buffer at each partition's clock pin was sized to the gap.
 
@@ -151,7 +152,7 @@ insertion delay inside the block. Each clock pin also carries that insertion del
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables, which give the
 SoC's clock tree builder the latency to balance the pin against.
 
-.. list-table:: Insertion delay at the clock pins, run 020 (Liberty clock tree path, least to greatest, rising edge at 20 ps input transition, from ``scripts/clock_pin_delays.py``)
+.. list-table:: Insertion delay at the clock pins, run 021 (Liberty clock tree path, least to greatest, rising edge at 20 ps input transition, from ``scripts/clock_pin_delays.py``)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -164,9 +165,9 @@ SoC's clock tree builder the latency to balance the pin against.
      - 255.9 to 304.6
      - 210.1 to 246.8
    * - ``tr_top`` ``clk_cfg``
-     - 385.8 to 396.4
-     - 286.7 to 294.6
-     - 227.2 to 233.6
+     - 386.5 to 397.1
+     - 287.6 to 295.0
+     - 227.8 to 233.9
    * - ``tr_top`` ``clk_buf``
      - 207.4 to 217.7
      - 159.4 to 168.2
@@ -184,7 +185,7 @@ registers its file does not see, so the top's figure is a mean over its AXI4-Lit
 registers on ``clk_cfg`` and its pass-through stages on ``clk_buf`` together.
 For a single clock of the top, the Liberty figures above apply.
 
-.. list-table:: Mean latency to the port registers, run 020 (``.latency`` files)
+.. list-table:: Mean latency to the port registers, run 021 (``.latency`` files)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -197,8 +198,8 @@ For a single clock of the top, the Liberty figures above apply.
      - 180.5
      - 147.8
    * - ``tr_top_<corner>.latency``
-     - 234.3
-     - 177.8
+     - 234.5
+     - 177.9
      - 145.0
 
 Resets
@@ -342,7 +343,7 @@ partition's and 1.8% the top's. The drop of the SoC's grid above the feed
 points is outside these figures, and it must fit in what the SoC's own
 budget leaves beyond the block's 2.5%.
 
-.. list-table:: Power and drop, run 020 (workload, typical corner at 0.70 V)
+.. list-table:: Power and drop, run 021 (workload, typical corner at 0.70 V)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -400,7 +401,7 @@ scan chain file gives every chain's clock, length and flops in shift order.
 Release 1.2's 40 new flops sit in chains 32 and 33, which grew from 257 and 258
 flops. The spare flops are on no chain.
 
-.. list-table:: Scan chains, run 020
+.. list-table:: Scan chains, run 021
    :header-rows: 1
    :widths: 24 30 20 26
 
@@ -480,7 +481,7 @@ file, and then reads every view back to check it.
        timer after the clock tree with every port delay against a named
        register clock pin, since each corner's mean clock arrival has its own
        nearest register. Read back in a fresh timer session, each gives
-       sign-off's worst setup and hold slack within 0.36 ps (run 020). In
+       sign-off's worst setup and hold slack within 0.36 ps (run 021). In
        ``shift`` the scan enable's constant stands on the pins it reaches, 1
        on the scan flops and 0 on the register clock gates' test enables, because a
        stock timer drops a clock gate's rising clock arc when its test enable
@@ -681,7 +682,7 @@ Spares over the slave
 
 Release 1.3 made its change on 46 spares of the top, in groups 28, 36 and 56
 to 61 next to the AXI slave and the status copies. Groups 59 and 60 keep only
-their SDFHx1 and group 58 its SDFHx1 and BUFx4f. Counting free spares only,
+their SDFHx1 and TIEHIx1 and group 58 those and its BUFx4f. Counting free spares only,
 the nearest free NAND2x1 over the slave is 65.2 um away and the other logic
 kinds 43 to 56 um, above the 30 um that the groups were placed for, so a next
 change at the slave needs longer wires or a layout from synthesis. The

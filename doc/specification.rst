@@ -1710,7 +1710,8 @@ fill goes back.
    :alt: the top's cells added by the change
 
    The cells that release 1.2's change added to the top, drawn by
-   ``flow/picture.tcl`` (view ``changes``, ``make eco-pictures``) from the
+   ``flow/picture.tcl`` (view ``changes``, release 1.2's ``make
+   eco-pictures``) from the
    layout of run 020 with every other standard cell left out: the patch's
    cells (``eco_``) in the north strip between the table macros, and the 66
    spare groups (``spare_``) in the strips and columns around the
@@ -1876,6 +1877,17 @@ router reaches each cell pin with a V1 cut and its M1 landing. In the DEF the
 landings count as M1 wiring, but in the GDS they lie inside the cells' M1
 pins, so the M1 mask does not change.
 
+.. figure:: images/tr_top_metal.png
+   :width: 600
+   :alt: the nets that release 1.3's change made, over the north strip
+
+   The 46 nets that release 1.3's change made (``eco13_``) and the 56 cells
+   that they join, drawn by ``flow/picture.tcl`` (view ``metal``, ``make
+   eco-pictures``) from the layout of run 021 with every other wire and
+   standard cell left out: the north strip between two table macros, above
+   readers 1 and 2. The vertical wires run down the channels between the
+   readers to groups 36 and 28.
+
 ``eco/changed_layers.py`` compares the base's and the change's DEFs: every
 component, pin and special net must be equal, and only the layers M1, V1, M2,
 V2, M3, V3 and M4 may differ. ``flow/gds_layers.py`` then compares the two
@@ -1884,6 +1896,18 @@ M4 may differ there, so six masks change and every other mask, M1 and V0
 included, is release 1.2's. Sign-off's ``[frozen]`` table keeps
 ``base_layers``, pins, pin order and outline, and holds the layers V4 to M9,
 V9 and Pad as they were.
+
+Timing
+------
+
+Sign-off of run 021 gives the changed registers at least 87.5 ps of setup
+slack at the slow corner (``rdata_q[1]``, from ``u_status.refused[0]``
+through the old read multiplexer and the AO22), against 125.5 ps for the worst
+clk_cfg path of release 1.2, and leaves the top's hold at +7.0 ps. The top's
+worst setup path is still release 1.2's replay count, from
+``u_status.replays[28]`` to itself, which fell from +38.6 to +25.8 ps with no
+cell of it changed: the new wires on M2 to M4 run beside the count logic and
+add 0.1 to 0.6 fF to each of its nets.
 
 Spares
 ------
@@ -1897,7 +1921,7 @@ the 58 other groups as they were. The release record lists each spare used,
 its group and the length of each new net.
 
 The change takes most of what the groups near the slave held: groups 59 and
-60 keep only their SDFHx1, and group 58 its SDFHx1 and BUFx4f. The reach check
+60 keep only their SDFHx1 and TIEHIx1, and group 58 those and its BUFx4f. The reach check
 (``eco/spare_reach.py``) counts a spare only while it is free, so over the
 slave the nearest free NAND2x1 now stands 65.2 um away and every other logic
 kind 43 to 56 um, against the 30 um that the spares were placed for. A next

@@ -39,6 +39,8 @@ record                 level      stage reached       WNS (ps)  TNS (ps)  hold (
 019-clock-pin-trim      tr_top     sign-off (whole)    +38.1     0         +6.0       --        0      1,221 um2
 020-release-1.2        tr_reader  sign-off (release)  +15.2     0         +9.6       --        0      5,285 um2
 020-release-1.2        tr_top     sign-off (release)  +38.6     0         +7.0       --        0      1,347 um2
+021-release-1.3        tr_reader  sign-off (release)  +15.2     0         +9.6       --        0      5,285 um2
+021-release-1.3        tr_top     sign-off (release)  +25.8     0         +7.0       --        0      1,347 um2
 =====================  =========  ==================  ========  ========  =========  ========  =====  ============
 
 Runs 003 and 004 had the replay buffer stood in by its ports and macros; their

@@ -30,8 +30,8 @@ tr_top,hold_slack_ns,0.006999
 tr_top,lane_gsps,1.45001
 tr_top,max_delays_ns,8.06895
 tr_top,period_ns,0.68965
-tr_top,power_mw,159.677
-tr_top,setup_slack_ns,0.038632
-tr_top,synth_cells,4333
+tr_top,power_mw,159.683
+tr_top,setup_slack_ns,0.025791
+tr_top,synth_cells,4267
 tr_top,timed_endpoints,8740
-tr_top,wire_length_um,190717
+tr_top,wire_length_um,193163
