@@ -700,3 +700,17 @@ it, in ST_ALL and in ST_S bits [2:0], while the replay counts and CTRL_STATUS
 bit 0 read 0 (interface specification, section Where requests meet). The
 benches read the status in the first cycle out of a core reset and during it,
 but not at that edge.
+
+Frozen check of the unchanged partition
+---------------------------------------
+
+Release 1.3's partition is release 1.2's layout, and its DEF equals run 020's
+byte for byte. Sign-off's ``[frozen]`` check, asked to keep the netlist,
+``base_layers``, pins, pin order, outline and clock tree against release
+1.2's DEF, stopped with ``error run: frozen.start is the final layout
+itself`` (release attempt at 8945a39, run 021's record), since the start and
+the final layout are the same file content. A check that can't run can't
+pass, and a pending row would leave both levels open, so the partition's
+configuration has no ``[frozen]`` table. The own check ``eco/release.sha256``
+(``make eco-tr_reader``) holds the partition's DEF equal to run 020's instead,
+which keeps every item that the table would, and fails on any changed byte.
