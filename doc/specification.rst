@@ -1800,7 +1800,7 @@ base release's layouts followed by its own change:
 
 * The base is release 1.2's layouts, built by release 1.2's own make in a
   checkout of its commit, 0b3a652, under ``build/base``. A check holds their
-  DEFs to run 020's checksums. That build takes about 8 minutes.
+  DEFs to run 020's checksums. That build took 4.6 minutes in run 021.
 * The partition of release 1.3 is the base's, copied unchanged. A check holds
   its DEF equal to run 020's byte for byte. Its sign-off configuration has no
   ``[frozen]`` table, since sign-off refuses a start that equals the final
