@@ -196,7 +196,8 @@ bench replays in its case run of the group given.
        set.
      - serious
      - The rising flag at the start of the sector being replayed does not
-       activate (``sel_activate`` is 0 for it), so a replayed sector keeps
+       activate (``sel_activate`` is 0 for the replay's first gated sample,
+       the start that the replay was issued for), so a replayed sector keeps
        the set it was first read with. The replayed history before the
        sector carries gate flag 0, so the tail of a previous sector in it
        can not rise and activate either (found by the model check). A

@@ -227,7 +227,8 @@ least two rising edges of that clock to be seen for certain.
        their contents.
      - ``fe_s<n>_*``, ``dl_s<n>_ready`` and ``dl_s<n>_replay`` ignored.
        ``dl_s<n>_valid`` low, and a beat that was waiting is lost. Core
-       commands over AXI answer SLVERR.
+       commands over AXI answer SLVERR, and writes that are no command
+       (interface specification, section Core commands) answer OKAY.
      - ``clk_core`` cycle 4
    * - ``rst_cfg_n``
      - Clears the AXI registers. The partitions and the table run on.
@@ -694,10 +695,10 @@ Status in the first edge of a core reset
 
 The copies of the partitions' status beside the register block have no reset.
 They take the partitions' cleared status one clk_core edge after the
-partitions clear it, so a read that samples the status at that first edge of
-a core reset can still show the overflows, refusals and replays from before
-it, in ST_ALL and in ST_S bits [2:0], while the replay counts and CTRL_STATUS
-bit 0 read 0 (interface specification, section Where requests meet). The
+partitions clear it, so a read that samples the status in the clk_core cycle
+that begins at that first edge of a core reset can still show the overflows,
+refusals and replays from before it, in ST_ALL and in ST_S bits [2:0], while
+the replay counts and CTRL_STATUS bit 0 read 0 (interface specification, section Where requests meet). The
 benches read the status in the first cycle out of a core reset and during it,
 but not at that edge.
 

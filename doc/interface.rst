@@ -402,9 +402,10 @@ The slave runs on clk_cfg, with 32-bit data and word addresses (``awaddr`` and
 has one transaction outstanding. ``awready`` and ``wready`` are high while the
 write side is idle. The address and the data can come in either order or
 together, and each ready falls once its channel is taken. The write is carried
-out when both are taken, and the readies rise again after the B handshake.
-``arready`` is high while the read side is idle and rises again after the R
-handshake. The number of cycles to a response is not fixed.
+out when both are taken. ``arready`` is high while the read side is idle.
+``awready`` and ``wready`` rise at the clk_cfg edge after the one that
+completes the B handshake, and ``arready`` at the edge after the one that
+completes the R handshake. The number of cycles to a response is not fixed.
 
 A write with ``wstrb`` = 0 to a writable register has no effect and answers
 OKAY. Any other ``wstrb`` writes the whole word. Bits not listed read as 0 and
@@ -493,8 +494,11 @@ Registers
 
 CTRL_STATUS bit 1 is 1 while the table controller works on a command. Bits 2
 and 3 are 1 while a ZONE_H0 or ZONE_H1 write waits for the core. ST_S, ST_ALL
-and FREQ_S are sampled directly from the partitions' status registers, which
-are levels on the related clk_core.
+and FREQ_S are sampled directly from the copies of the partitions' status
+registers beside the register block, which are levels on the related clk_core.
+A read samples CTRL_STATUS, ST_S, ST_ALL and FREQ_S in the clk_core cycle that
+ends at the clk_cfg edge after its address handshake, the edge that raises
+``s_axi_rvalid``.
 
 The fields of ID are fixed for a build. The layout revision names the masks
 of a release: 0 in releases 1.0 to 1.2 and 1 from release 1.3 (the
@@ -578,10 +582,12 @@ means:
      - ``st_clear`` has been sent to the selected streams
 
 ZONE_H0 and ZONE_H1 read back the zone of the last load that answered OKAY,
-and TBL_RDATA changes only when a table read answers OKAY. A write of TBL_CMD
-or ST_CLEAR with no bit set does nothing and answers OKAY.
+and TBL_RDATA changes only when a table read answers OKAY.
 If the core is in reset when a command arrives, or enters reset before it
-returns the toggle, the response is SLVERR and the request is cancelled.
+returns the toggle, the response is SLVERR and the request is cancelled. A
+write of TBL_CMD or ST_CLEAR with no bit set, and a write with ``wstrb`` = 0
+to TBL_CMD, ZONE_H0, ZONE_H1 or ST_CLEAR, is no command: it does nothing and
+answers OKAY, also while the core is in reset.
 
 To set up zone 5 of head 0, for example, firmware writes 0x05 to TBL_INDEX,
 the entry to TBL_WDATA0 to 3 and 1 to TBL_CMD, and waits for OKAY. It then
@@ -633,9 +639,9 @@ Where requests meet
        of an accepted request have arrived
      - The same rule as any request. If accepted, it restarts from the start
        of the latest sector behind the select, which is the sector being
-       replayed unless the replay stream has reached a later one. A live
-       sector that started meanwhile does not count. If refused, the replay
-       goes on unchanged.
+       replayed unless the replay stream reached a later one before the
+       cycle in which the request is examined. A live sector that started
+       meanwhile does not count. If refused, the replay goes on unchanged.
    * - ``dl_replay`` before any sector since reset, or for a sector that
        started within the first 16 samples after reset
      - Refused, ``st_refused`` set.
@@ -677,11 +683,11 @@ Where requests meet
      - OKAY. The copies of the partitions' status beside the register block
        have no reset and take the partitions' cleared status one clk_core
        edge after the partitions clear it, so a read that samples the status
-       at that first edge can still show, in ST_ALL and in ST_S bits [2:0],
-       the overflows, refusals and replays from before the reset, while the
-       replay counts and CTRL_STATUS bit 0 already read 0. From the next
-       clk_core edge on, ST_ALL reads 0, as ST_S reads its reset values
-       (section Resets).
+       in the cycle that begins at that first edge can still show, in ST_ALL
+       and in ST_S bits [2:0], the overflows, refusals and replays from
+       before the reset, while the replay counts and CTRL_STATUS bit 0
+       already read 0. From the next clk_core edge on, ST_ALL reads 0, as
+       ST_S reads its reset values (section Resets).
    * - A read of ST_ALL whose address is taken in the first cycle out of a
        core reset
      - 0, and ST_S reads 0 in bits [2:0] there as well. The partitions'
@@ -735,8 +741,9 @@ domain alone neither creates nor repeats a command.
        ignored. The AXI slave answers core commands with SLVERR, CTRL_STATUS
        bit 0 reads 0, and ST_S, ST_ALL and FREQ_S read the reset values
        (0 for ST_ALL) from the second clk_core edge of the reset on; a read
-       that samples the first one can still show the status bits from before
-       (section Where requests meet). The replay counts are reset to 0.
+       that samples in the cycle that begins at the first one can still show
+       the status bits from before (section Where requests meet). The
+       replay counts are reset to 0.
    * - ``rst_cfg_n``
      - Clears the AXI registers (TBL_INDEX, TBL_WDATA, TBL_RDATA and the
        ZONE read-back). The partitions keep their parameters and run on, and
@@ -755,7 +762,8 @@ reset, given in the specification, section Resets. At the top that is cycle 4
 after the release of ``rst_core_n``, edge 3 of clk_cfg for the AXI readies,
 and cycle 2 of clk_buf. A ``dl_replay`` in the first cycle out of a core reset
 is refused, because no sector has been recorded. A core command that the AXI
-slave accepts once CTRL_STATUS bit 0 reads 1 is carried out.
+slave accepts once CTRL_STATUS bit 0 reads 1 is carried out. Bit 0 reads 1
+from clk_core cycle 6 after the release of ``rst_core_n``.
 
 An AXI read of ST_S whose address is taken in the first cycle out of a core
 reset returns 0 in bits [23:16], because no replay can start before a sector

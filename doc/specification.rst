@@ -653,8 +653,9 @@ behind the select) enters the window, provided ``shd_complete`` and
 ``shd_new`` are both 1 in the cycle before that edge. The load clears
 ``shd_new`` and also sets ``f_q`` to the new f0, leaving ``nco_u_q`` as it is.
 The rising flag at the start of the sector being replayed does not activate
-(``sel_activate`` is 0 for the sample at ``sel_start`` while replaying), so a
-replayed sector keeps the set it was first read with.
+(``sel_activate`` is 0 for the replay's first gated sample, the start that the
+replay was issued for), so a replayed sector keeps the set it was first read
+with.
 
 Each unit reads the active set at its own stage, the equalizer at E6, the
 look-ahead at E9, the error detector at E11 and the loop filter at E12. The
@@ -744,7 +745,9 @@ next live sample set to reach the write packer takes. Otherwise the request is
 refused. ``refused`` is then a one-cycle pulse in cycle 1, ``st_refused`` is set
 from the next edge, and nothing else changes. A request during a replay, or
 between an accepted request and its first replayed samples, is treated the
-same way, so an accepted one restarts from ``sel_start``. The lower bound,
+same way, so an accepted one restarts from ``sel_start``. A rising flag on the
+select in cycle 1 is recorded at the edge that ends cycle 1, so that request
+is judged against, and replays, the earlier start. The lower bound,
 REPLAY_MIN_LAG, keeps the words of the first read and of the prefetch that
 follows written before they are read. The lag of one start grows by LANES in
 every cycle, so the bounds are met in steps of LANES, at LANES = 5 for example
@@ -798,8 +801,8 @@ Cutover
 Cycle 1 still shows the old stream, live or replay. From cycle 2 until the
 first replayed cycle the select passes the live samples with every gate flag
 at 0 and the replay bit at 0. A live sector or a running replay therefore ends
-with the samples of cycle 1, and the packer flushes its partial beat with
-sector end. ``sel_switch`` is 1 in cycle 2 when cycle 1 was a replay cycle, and
+with the samples of cycle 1, and the packer ends the sector as at a fall of
+the gate. ``sel_switch`` is 1 in cycle 2 when cycle 1 was a replay cycle, and
 in the first replayed cycle (cycle 4, or 5 after a lost bank), which has the
 replay bit at 1. ``st_replaying`` is 0 from cycle 2 until the replayed samples
 arrive. A request accepted during a cutover starts over from its own cycle 1.
@@ -976,8 +979,9 @@ sample and its decision (entry[6:1] = z, entry[0] = b). Entries accumulate in
 order, and a beat leaves the packer when 15 are held, or when the stream's gate
 falls (a valid slot with flag 0 after gated entries), which flushes the partial
 beat with sector end set. If no entry is pending at that moment, an empty beat
-with count 0 and sector end set is sent. A change of the replay bit with
-entries pending also flushes with sector end. The packer takes one cycle's
+with count 0 and sector end set is sent. A change of the replay bit inside a
+sector ends it as a fall of the gate does, and every end beat, empty or not,
+carries the replayed bit of the sector that it ends. The packer takes one cycle's
 slots in one step, so a full beat closed in the same cycle as the gate's fall
 holds the sector's last entry and carries sector end itself. At most one beat
 per cycle leaves the packer. When one cycle closes two beats, a full one and
@@ -996,7 +1000,8 @@ the sector's partial last beat, the second follows a cycle later.
    * - [109]
      - sector start: the beat holds the sector's first entry
    * - [110]
-     - replayed: the entries come from the replay stream
+     - replayed: the entries come from the replay stream (in an end beat, the
+       sector that it ends)
    * - [111]
      - sector end: the beat holds the sector's last entry
 
@@ -1111,8 +1116,9 @@ Status
 ------
 
 Each partition drives its status as levels from flops (``st_overflow``,
-``st_drops``, ``st_refused``, ``st_replaying`` and ``st_freq``), and the slave
-samples them directly, because clk_cfg is a related, timed clock. Clearing the
+``st_drops``, ``st_refused``, ``st_replaying`` and ``st_freq``), the top
+registers them once in its status copies, and the slave samples the copies
+directly, because clk_cfg is a related, timed clock. Clearing the
 sticky fields is a core command that sends a one-cycle ``st_clear`` to the
 partitions selected.
 
