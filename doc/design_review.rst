@@ -18,7 +18,9 @@ routed layouts, was reviewed in the same way, which gave DR29 to DR39. The
 plan of release 1.3, the layout revision and ST_ALL made in metal alone on
 release 1.2's layouts, was reviewed once its first layout had been built and
 sign-off's equivalence, RTL and frozen checks had passed on it, which gave
-DR40 to DR47. Each row names the bench run or the flow run that
+DR40 to DR47. DR48 and DR49 are faults at the partition's ports that cases
+built after release 1.3 showed, each against the interface specification. Each
+row names the bench run or the flow run that
 covers the case. A case is one of the reference model's cases, which the
 bench replays in its case run of the group given.
 
@@ -77,7 +79,7 @@ bench replays in its case run of the group given.
      - The integration notes bound ``dl_ready`` low at 24 consecutive
        cycles. Past that, whole beats are dropped at the FIFO's input, with
        a sticky overflow bit and a drop count, and a waiting beat holds
-       while ``dl_valid`` is high. The depth is now ten beats (DR17).
+       while ``dl_valid`` is high. The depth is now 16 beats (DR17, DR48).
      - partition bench, run test=stall; cases reader_stall24 (no loss) and
        reader_stall40 (overflow flagged, whole beats lost, no beat changed
        while valid), both group 5
@@ -226,9 +228,9 @@ bench replays in its case run of the group given.
        allowed 24 cycles low, one high and 24 low again, which no depth
        covers.
      - serious
-     - The FIFO is ten beats deep (the derivation is in the specification,
-       section Link packer and FIFO), and after a stall ``dl_ready`` must
-       stay high until ``dl_valid`` falls.
+     - The FIFO was made ten beats deep, and 16 since DR48 (the derivation
+       is in the specification, section Link packer and FIFO), and after a
+       stall ``dl_ready`` must stay high until ``dl_valid`` falls.
      - partition bench, run test=stall (stalls of 24 cycles back to back
        under the rule with no loss, then stalls of 40 cycles and stalls of
        24 cycles one high cycle apart, each at four phases of the beat
@@ -634,6 +636,33 @@ bench replays in its case run of the group given.
        1.2's commit (the SPEF and GDS files carry their write time and are
        left out).
      - ``make test-base`` (a changed LEF view fails)
+   * - DR48
+     - One-cycle sectors behind one-cycle gaps close a beat with sector end
+       in every second cycle at any LANES. Under the stall rule (24 cycles
+       low, then high until ``dl_valid`` falls) the ten-beat FIFO drops
+       about 450 beats in 3,000 cycles, since its sizing assumed sectors and
+       gaps longer than a stall.
+     - serious
+     - The sizing now counts the sector ends that any gate pattern and any
+       sequence of accepted requests can bring into one stall, and the FIFO
+       holds 16 beats.
+     - cases reader_stall_short_sectors, reader_stall_random_sectors and
+       reader_stall_replays (group 5); partition bench, run test=stall
+   * - DR49
+     - In the first cycle out of a core reset the port register still held
+       the sample set of the last reset cycle, which entered the window and
+       took sample indices 0 to LANES - 1. Every later index was LANES too
+       high, so a request for a sector that started at sample 15 was
+       accepted, the start read's collision and the skip and return rules
+       moved by one cycle, and the first entries depended on samples that
+       the front end sent during reset.
+     - serious
+     - The sample port register is cleared in reset, and the write packer's
+       index starts at -LANES, so that sample 0 is the first sample of the
+       set at the pins in the first cycle out of reset.
+     - cases reader_reset_window, reader_reset_first_word,
+       reader_reset_start_read and reader_reset_skip_return (group 4) and
+       top_reset_window (top group 3)
 
 For DR15 the design differs from one obvious fix, which is to hold a further
 zone load until the pending set has been activated. A held load would need a

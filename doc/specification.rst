@@ -91,7 +91,7 @@ synthesis settings alone can move a cell count by about half.
      - 15
      - entries per link beat
    * - FIFO_DEPTH
-     - 10
+     - 16
      - link FIFO, in beats
    * - WORDS, WORD_SAMPLES
      - 512, 16
@@ -329,7 +329,7 @@ beats.
        read unpacker, replay control
    * - link packer
      - shared
-     - 7-bit entries into 112-bit beats, ten-beat FIFO, ``dl_valid`` and
+     - 7-bit entries into 112-bit beats, 16-beat FIFO, ``dl_valid`` and
        ``dl_ready``
    * - parameter registers
      - shared
@@ -691,15 +691,16 @@ names.
 Writing
 ^^^^^^^
 
-Every live sample has a 13-bit index S, counted from reset and wrapping at
-8192, which is exactly the buffer's size. Sample S lies in word S[12:4] at
-offset S[3:0]. The write packer collects the LANES samples of ``in_sample_q``
-in each cycle, with ``in_gate_q`` as the flag of each. A word is complete in
-the cycle that brings its last sample. At the edge that ends this cycle the
-word goes into a one-word holding register and its row into the bank's address
-register, and the macros write it at the next edge. A word completes at most
-every 16 / LANES cycles (3.2 at LANES = 5), so there is at most one write per
-cycle.
+Every live sample has a 13-bit index S, wrapping at 8192, which is exactly the
+buffer's size. S is 0 at sample 0 of the first sample set taken after a core
+reset (the set at the pins in cycle 4 at the top). Sample S lies in word
+S[12:4] at offset S[3:0]. The write packer collects the LANES samples of
+``in_sample_q`` in each cycle, with ``in_gate_q`` as the flag of each. A word
+is complete in the cycle that brings its last sample. At the edge that ends
+this cycle the word goes into a one-word holding register and its row into the
+bank's address register, and the macros write it at the next edge. A word
+completes at most every 16 / LANES cycles (3.2 at LANES = 5), so there is at
+most one write per cycle.
 
 In each cycle at most one read (one bank, or two for a start or skip read) and
 one write get banks. A prefetch or skip read of a running replay goes first,
@@ -1024,10 +1025,12 @@ its last entry gives three full beats and then an empty beat with sector end.
    * - E13
      - the beat is on ``dl_data`` with ``dl_valid`` if the FIFO was empty
 
-The FIFO holds 10 beats and its head register drives ``dl_data`` and
-``dl_valid``. ``dl_ready`` goes straight from the pin to the FIFO's pop logic,
+The FIFO holds 16 beats and its head register drives ``dl_data`` and
+``dl_valid``. The places hold the beats in order of arrival, and a beat taken
+from the head shifts the others down one place, so the head register loads
+only from the first two places. ``dl_ready`` goes straight from the pin to the FIFO's pop logic,
 so a beat leaves exactly in a cycle with ``dl_valid`` and ``dl_ready`` high at
-the pins. A beat that arrives while the FIFO holds 10 beats is dropped whole,
+the pins. A beat that arrives while the FIFO holds 16 beats is dropped whole,
 even if a beat leaves in the same cycle. ``st_overflow`` is then set and
 ``st_drops`` counts up, saturating at 255.
 
@@ -1038,52 +1041,30 @@ from X + 1 and leaves at X + 2 at the earliest. When ``dl_ready`` goes low,
 the FIFO can therefore still hold the beats written at the edge that begins
 the first low cycle and at the edge before it, and nothing leaves until the
 first high cycle. So the FIFO must hold every beat written at 26 consecutive
-edges. Their entries were appended in 26 cycles, at most LANES per cycle, on
-top of up to 14 that the packer may hold already. Full beats take 15 entries
-each, and a sector end inside the stall can add one partial beat, so N entries
-give at most floor(N/15) beats, or floor((N-1)/15) + 1 with a sector end.
+edges, for any gate pattern and any sequence of accepted replay requests.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 22 22 22 11 11
+A beat closes when it holds 15 entries or when its sector ends. In the stream
+behind the select, every run of gate flags at 1 or at 0 is at least LANES
+samples long, because the front end's gate holds for whole cycles, the replay
+stream carries the same flags, a skip leaves at least two cycles of a gap, and
+a cutover gives two cycles and the history at 0. A replayed sector cut short by
+a new request is followed by these too. Falls of the flags are therefore at
+least two cycles of samples apart, so the sets of 27 consecutive cycles hold
+at most 14 falls. A slot comes out of the interpolator in the cycle of its set
+or in the next, so at most 14 sector ends reach the packer in 26 consecutive
+cycles. Full beats do not raise that rate. A sector of g gated cycles and the
+gap after it take g + 1 cycles and give floor(g x LANES / 15) + 1 beats, never
+more than (g + 1) / 2 at LANES of 5 or less (at LANES = 5, a sector of three
+cycles gives a full beat and an empty end beat in four). On top of these, the
+up to 14 entries that the packer holds when the stall begins can complete one
+more full beat, and the spill register can hold one beat from the cycle
+before. At most 14 + 1 + 1 = 16 beats are therefore written at 26 consecutive
+edges, at every LANES from 2 to 5, and the FIFO holds 16.
 
-   * - LANES
-     - Entries, N = 14 + 26 x LANES
-     - Beats without a sector end
-     - Beats with one sector end
-     - FIFO
-     - Spare
-   * - 2
-     - 66
-     - 4
-     - 5
-     - 10
-     - 5
-   * - 3
-     - 92
-     - 6
-     - 7
-     - 10
-     - 3
-   * - 4
-     - 118
-     - 7
-     - 8
-     - 10
-     - 2
-   * - 5
-     - 144
-     - 9
-     - 10
-     - 10
-     - 0
-
-The count assumes sectors and gaps longer than 26 cycles, so that one stall
-holds at most one sector end. At LANES = 5 the ten beats drain in about 15
-cycles after a stall, since one leaves in every cycle and at most one arrives
-in every third. The second part of the rule matters: a pattern of 24 cycles
-low, one high and 24 low lets only one beat out between the stalls and
-overflows.
+After a stall the 16 beats drain in at most 32 cycles, since one leaves
+in every cycle and at most one arrives in every second. The second part
+of the rule matters: a pattern of 24 cycles low, one high and 24 low lets only
+one beat out between the stalls and overflows.
 
 Top tr_top
 ==========

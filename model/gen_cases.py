@@ -72,8 +72,9 @@ class ReaderStimulus:
 
     def reset(self, first, length):
         """rst_n low for `length` cycles. The samples are 0 up to the first
-        cycle with rst_n high, whose samples the input register still takes
-        but the logic does not use."""
+        cycle with rst_n high, the last one in which the partition's own
+        reset register holds the logic in reset. Returns the first cycle out
+        of reset, whose set takes sample index 0."""
         for c in range(first, first + length):
             self.ports[c]["rst_n"] = 0
         for c in range(first, first + length + 1):
@@ -179,6 +180,7 @@ class ReaderCase:
         self.bits = None
         self.decision_window = None
         self.policy = None
+        self.first_cycle = None
 
     def run(self):
         ports = self.stim.ports
@@ -195,14 +197,18 @@ class ReaderCase:
 
         reader.trace = collect
         reader.origin_log = {}
-        policy = self.policy
+        policy = copy.deepcopy(self.policy)
         trace = []
+        places = 0
         for cycle, port in enumerate(ports):
             out = reader.outputs()
             if policy is not None:
                 port["dl_ready"] = policy(cycle, out)
             trace.append((out, reader.known))
+            if reader.spill_valid_q or reader.pk_closed_q:
+                places = max(places, len(reader.fifo) + reader.head_valid_q + 1)
             reader.step(port)
+        self.fifo_places = places
         self.reader = reader
         self.trace = trace
         self.decisions = decisions
@@ -281,6 +287,7 @@ class ReaderCase:
         meta["dropped_slots"] = reader.dropped_slots
         meta["final_freq"] = reader.f_q
         meta["drops"] = max(out["st_drops"] for out, known in trace if known)
+        meta["fifo_places"] = self.fifo_places
         if self.bits is not None and self.decision_window:
             meta["bit_errors"] = ch.bit_errors(self.decisions, self.bits,
                                                min(1000, len(self.decisions)))
@@ -429,7 +436,7 @@ def choose_stalls(case, plan, length):
 def reader_setup(name, lanes, cycles, description, zone, offset, sectors, seed,
                  zone_cycle=8):
     case = ReaderCase(name, lanes, cycles, description)
-    case.stim.reset(0, 4)
+    case.first_cycle = case.stim.reset(0, 3)
     samples, gates, bits = ch.read_stream(zone, offset, cycles, lanes, sectors, seed)
     case.stim.stream(samples, gates)
     if zone_cycle is not None:
@@ -504,7 +511,7 @@ def case_replay_after_reset(lanes):
                         "replay in the first cycle out of reset, of a sector started in the first word, "
                         "at the lower lag bound, and of a sector behind a short gap with a new set waiting",
                         ch.ZONE_PR2, 0.002, sectors, seed=13)
-    case.stim.replay(5)
+    case.stim.replay(case.first_cycle)
     case.stim.replay(30)
     rp = sector_rp(lanes, 40)
     lines = [(lag_line(lanes, rp, lag), lag) for lag in lags_around(lanes, rp, tm.REPLAY_MIN_LAG)]
@@ -588,8 +595,20 @@ class SplitStallPolicy(StallPolicy):
         return ready
 
 
-def case_stall(lanes, length, name, starts, description, drop=False, policy=StallPolicy):
-    sectors = ch.back_to_back(40, 300, 40, 4)
+def short_sectors(first, last):
+    """One-cycle sectors behind one-cycle gaps, which close a beat in every
+    second cycle at any LANES."""
+    return [(c, 1) for c in range(first, last, 2)]
+
+
+# a sector for the loop to lock, then one-cycle sectors
+SHORT_SECTORS = [(40, 100)] + short_sectors(160, 1280)
+
+
+def case_stall(lanes, length, name, starts, description, drop=False, policy=StallPolicy,
+               sectors=None):
+    if sectors is None:
+        sectors = ch.back_to_back(40, 300, 40, 4)
     case = reader_setup(name, lanes, 1420, description, ch.ZONE_PR2, 0.004, sectors, seed=14)
     if drop:
         starts = choose_stalls(case, [(s, s + 12) for s in starts], length)
@@ -715,6 +734,235 @@ def case_double_close(lanes):
     return case
 
 
+# Resets and the sample index
+
+FULL_SCALE = (63, -64)
+
+
+def full_scale_set(lanes, cycle):
+    """Samples at both ends of the range, for cycles in which the logic is in
+    reset and must not take them."""
+    return [FULL_SCALE[(cycle + i) % 2] for i in range(lanes)]
+
+
+def after_first_word(lanes):
+    """Cycles from the first cycle out of reset to the first set wholly after
+    word 0, the earliest sector start that can be replayed."""
+    return -(-tm.WORD_SAMPLES // lanes)
+
+
+def case_reset_window(lanes):
+    # Full-scale samples stand at the pins through each reset, its last cycle
+    # included, and a sector starts in the first cycle out of it, so its first
+    # windows hold the history that the reset cleared. The second reset comes in mid-sector with
+    # the gate still high at the pins.
+    cycles = 1100
+    case = ReaderCase("reset_window", lanes, cycles,
+                      "full-scale samples at the pins up to the first cycle out of reset and a sector "
+                      "from that cycle on, after a first reset and after one in mid-sector")
+    first = case.stim.reset(0, 6)
+    second = case.stim.reset(700, 6)
+    sectors = [(first, 400), (480, second + 300 - 480)]
+    samples, gates, _ = ch.read_stream(ch.ZONE_PR2, 0.003, cycles, lanes, sectors, seed=71)
+    case.stim.stream(samples, gates)
+    for c in sorted(case.stim.quiet):
+        case.stim.ports[c]["fe_sample"] = full_scale_set(lanes, c)
+        case.stim.ports[c]["fe_gate"] = int(c >= 700)
+    case.stim.zone_load(420, zone_entry(ch.ZONE_PR2, 0.003))
+    case.meta["first_cycles"] = "%d %d" % (first, second)
+    case.meta["sectors"] = " ".join("%d+%d" % s for s in sectors)
+    return case
+
+
+def case_reset_first_word(lanes):
+    # After the first reset the sector starts in the set that holds sample 15,
+    # before word 0 is complete, and its request is refused. After the second
+    # it starts in the first set after word 0, and its request is accepted.
+    cycles = 460
+    case = ReaderCase("reset_first_word", lanes, cycles,
+                      "requests for a sector that starts in the set holding sample 15 (refused) and for "
+                      "one that starts in the first set after word 0 (accepted), each after a reset")
+    first = case.stim.reset(0, 4)
+    early = first + 15 // lanes
+    second = case.stim.reset(200, 4)
+    late = second + after_first_word(lanes)
+    sectors = [(early, 60), (late, 60)]
+    samples, gates, _ = ch.read_stream(ch.ZONE_PR2, 0.003, cycles, lanes, sectors, seed=72)
+    case.stim.stream(samples, gates)
+    case.stim.replay(early + 40)
+    case.stim.replay(late + 40)
+    case.meta["first_cycles"] = "%d %d" % (first, second)
+    case.meta["sector_start_indices"] = "%d %d" % ((early - first) * lanes, (late - second) * lanes)
+    case.meta["sectors"] = " ".join("%d+%d" % s for s in sectors)
+    return case
+
+
+START_READ_SPACING = 9
+
+
+def case_reset_start_read(lanes):
+    # After each of two resets a long sector takes a request every 9 cycles.
+    # The writer's completions and their banks repeat every 64 samples, and
+    # 9 is prime to the cycles that this takes, so the requests meet every
+    # cycle of that pattern. The second sector starts a cycle later than the
+    # first, so its start read uses other offsets and banks.
+    period = 4 * tm.WORD_SAMPLES // math.gcd(4 * tm.WORD_SAMPLES, lanes)
+    win = lanes + tm.HIST + tm.LOOK
+    wait = -(-(tm.REPLAY_MIN_LAG - win) // lanes) + 1
+    span = wait + START_READ_SPACING * period + 12
+    segment = span + after_first_word(lanes) + 80
+    cycles = 2 * segment + 10
+    case = ReaderCase("reset_start_read", lanes, cycles,
+                      "requests every %d cycles through a long sector after a reset, at every cycle of "
+                      "the writer's pattern of word completions and banks, twice" % START_READ_SPACING)
+    sectors, requests, firsts = [], [], []
+    for k in range(2):
+        first = case.stim.reset(k * segment, 4)
+        start = first + after_first_word(lanes) + k
+        sectors.append((start, span))
+        requests += [start + wait + START_READ_SPACING * j for j in range(period)]
+        firsts.append(first)
+    samples, gates, _ = ch.read_stream(ch.ZONE_PR2, 0.003, cycles, lanes, sectors, seed=73)
+    case.stim.stream(samples, gates)
+    for line in requests:
+        case.stim.replay(line)
+    case.meta["first_cycles"] = " ".join(str(c) for c in firsts)
+    case.meta["sectors"] = " ".join("%d+%d" % s for s in sectors)
+    return case
+
+
+SKIP_GAPS = list(range(6, 41)) + [64, 80, 96]
+
+
+def case_reset_skip_return(lanes):
+    # After a reset each time, sector A of 30 cycles takes a request two cycles
+    # before its end, and sector B of 30 cycles follows a gap of 6 to 40 cycles,
+    # where the replay skips part of the gap and goes on into B, or of 64, 80 or
+    # 96 cycles, where it returns to live before B.
+    a_first = after_first_word(lanes)
+    lengths = [4 + a_first + 30 + gap + 30 + 110 for gap in SKIP_GAPS]
+    cycles = sum(lengths) + 10
+    case = ReaderCase("reset_skip_return", lanes, cycles,
+                      "sector A, a request two cycles before its end, a gap of 6 to 40, 64, 80 or 96 "
+                      "cycles and sector B, each after a reset")
+    sectors, firsts = [], []
+    line = 0
+    requests = []
+    for gap, length in zip(SKIP_GAPS, lengths):
+        first = case.stim.reset(line, 3)
+        a_start = first + a_first
+        sectors += [(a_start, 30), (a_start + 30 + gap, 30)]
+        requests.append(a_start + 28)
+        firsts.append(first)
+        line += length
+    samples, gates, _ = ch.read_stream(ch.ZONE_PR2, 0.003, cycles, lanes, sectors, seed=74)
+    case.stim.stream(samples, gates)
+    for request in requests:
+        case.stim.replay(request)
+    case.meta["gaps"] = " ".join(str(gap) for gap in SKIP_GAPS)
+    case.meta["first_cycles"] = " ".join(str(c) for c in firsts)
+    case.meta["sectors"] = " ".join("%d+%d" % s for s in sectors)
+    return case
+
+
+# Link stalls at the densest that the rule allows
+
+class RuleStalls:
+    """dl_ready low for `length` cycles, then high until dl_valid falls and
+    low again at once, from `first` until `last`."""
+
+    def __init__(self, first, last, length=24):
+        self.first = first
+        self.last = last
+        self.length = length
+        self.low_until = -1
+        self.recovering = False
+        self.taken = []
+
+    def __call__(self, cycle, out):
+        if cycle < self.low_until:
+            return 0
+        if self.recovering:
+            if out["dl_valid"]:
+                return 1
+            self.recovering = False
+        if self.first <= cycle < self.last:
+            self.taken.append(cycle)
+            self.low_until = cycle + self.length
+            self.recovering = True
+            return 0
+        return 1
+
+
+def random_sectors(rng, first, last, lengths, gaps):
+    """Sectors and gaps of random lengths, in cycles, from `first` to `last`."""
+    sectors = []
+    line = first
+    while True:
+        length = int(rng.choice(lengths))
+        if line + length > last:
+            return sectors
+        sectors.append((line, length))
+        line += length + int(rng.choice(gaps))
+
+
+def random_stream(cycles, lanes, seed):
+    rng = ch.np.random.default_rng(seed)
+    return [[int(v) for v in rng.integers(ch.SAMPLE_MIN, ch.SAMPLE_MAX + 1, size=lanes)]
+            for _ in range(cycles)]
+
+
+def stall_setup(name, lanes, description, sectors, seed, cycles=3000):
+    case = ReaderCase(name, lanes, cycles, description)
+    case.stim.reset(0, 3)
+    case.stim.stream(random_stream(cycles, lanes, seed), ch.sector_gates(cycles, sectors))
+    case.policy = RuleStalls(20, cycles - 150)
+    case.meta["stall_cycles"] = 24
+    case.meta["sectors"] = "%d in %d..%d" % (len(sectors), sectors[0][0], sum(sectors[-1]))
+    return case
+
+
+def case_stall_short_sectors(lanes):
+    return stall_setup("stall_short_sectors", lanes,
+                       "one-cycle sectors behind one-cycle gaps of random samples, dl_ready low for 24 "
+                       "cycles and high until dl_valid falls, again and again; nothing dropped",
+                       short_sectors(20, 2840), seed=81)
+
+
+def case_stall_random_sectors(lanes):
+    rng = ch.np.random.default_rng(82)
+    sectors = random_sectors(rng, 20, 2840, (1, 2, 3), (1, 2, 3))
+    return stall_setup("stall_random_sectors", lanes,
+                       "sectors and gaps of 1 to 3 cycles of random samples, with the stalls of "
+                       "stall_short_sectors; nothing dropped", sectors, seed=83)
+
+
+def case_stall_replays(lanes):
+    # Blocks of a sector of 30 cycles, 150 cycles of one-cycle sectors behind
+    # one-cycle gaps and a gap of 60. A request two cycles before the end of the
+    # long sector replays it and the short ones behind it, and requests during
+    # that replay restart it. Only accepted requests are kept.
+    rng = ch.np.random.default_rng(84)
+    sectors, candidates = [], []
+    line = 20
+    while line + 240 < 2850:
+        sectors.append((line, 30))
+        candidates.append(line + 28)
+        sectors += short_sectors(line + 32, line + 182)
+        candidates += [int(c) for c in rng.integers(line + 40, line + 180, size=2)]
+        line += 242
+    case = stall_setup("stall_replays", lanes,
+                       "the stalls of stall_short_sectors over short sectors, with accepted replay "
+                       "requests that replay them and restart the replay; nothing dropped",
+                       sectors, seed=85)
+    for request in candidates:
+        case.stim.replay(request)
+    case.run()
+    for request in case.reader.refusals:
+        case.stim.ports[request]["dl_replay"] = 0
+    return case
+
+
 def reader_cases(lanes):
     return [
         case_workload(lanes),
@@ -725,10 +973,12 @@ def reader_cases(lanes):
         case_stall(lanes, 24, "stall24", [200, 520, 700, 1000],
                    "dl_ready low for 24 cycles, then high until dl_valid falls"),
         case_stall(lanes, 40, "stall40", [200, 760],
-                   "dl_ready low for 40 cycles, overflow and whole beats dropped", drop=True),
+                   "dl_ready low for 40 cycles over one-cycle sectors, overflow and whole beats dropped",
+                   drop=True, sectors=SHORT_SECTORS),
         case_stall(lanes, 24, "stall24_split", [200, 560, 900, 1000],
-                   "dl_ready low for 24 cycles, high for one and low for 24 again, against the rule; "
-                   "overflow and whole beats dropped", policy=SplitStallPolicy),
+                   "dl_ready low for 24 cycles, high for one and low for 24 again, against the rule, "
+                   "over one-cycle sectors; overflow and whole beats dropped",
+                   policy=SplitStallPolicy, sectors=SHORT_SECTORS),
         case_zone_late_replay(lanes),
         case_replay_twice(lanes),
         case_reset_alone(lanes),
@@ -736,6 +986,13 @@ def reader_cases(lanes):
         case_replay_lag(lanes),
         case_replay_chain(lanes),
         case_double_close(lanes),
+        case_reset_window(lanes),
+        case_reset_first_word(lanes),
+        case_reset_start_read(lanes),
+        case_reset_skip_return(lanes),
+        case_stall_short_sectors(lanes),
+        case_stall_random_sectors(lanes),
+        case_stall_replays(lanes),
     ]
 
 
@@ -977,9 +1234,10 @@ class TopCase:
             port.update(values)
             trace.append((out, top.known()))
             replaying = [reader.outputs()["st_replaying"] for reader in top.readers]
+            running = [reader.rst_q_n for reader in top.readers]
             top.step(port)
             for n, reader in enumerate(top.readers):
-                if reader.rst_q_n:
+                if running[n] and reader.rst_q_n:
                     self.active_lines[n] += 1
                 if top.status_clear_q[n]:
                     self.clear_lines[n].append(line + 1)
@@ -1217,9 +1475,9 @@ def case_top_replay_chain(lanes):
     case = TopCase("replay_chain", lanes, 2060,
                    "the partition's replay chains on all four streams")
     top_start(case)
-    # The partitions take sample index 0 seven lines later than in the
+    # The partitions take sample index 0 eight lines later than in the
     # partition's case, and 18 x 16 lines more keep every word boundary.
-    shift = 7 + 18 * 16
+    shift = 8 + 18 * 16
     sectors, requests = replay_chain_plan()
     sectors = [(first + shift, length) for first, length in sectors]
     offsets = (0.002, 0.004, 0.006, 0.008)
@@ -1240,10 +1498,10 @@ def case_top_double_close(lanes):
     top_start(case)
     # shifted as in top_replay_chain, with the table's f0 at the channel's offset
     # so that the replay's restarted loop drops the slots that the partition's does
-    shift = 7 + 18 * 16
+    shift = 8 + 18 * 16
     sectors, requests = double_close_plan()
     sectors = [(first + shift, length) for first, length in sectors]
-    case.streams([(ch.ZONE_PR2, DOUBLE_CLOSE_OFFSET, sectors, 144 + n) for n in range(tm.STREAMS)])
+    case.streams([(ch.ZONE_PR2, DOUBLE_CLOSE_OFFSET, sectors, 146 + n) for n in range(tm.STREAMS)])
     for n in range(tm.STREAMS):
         for line in requests:
             case.ports[line + shift]["dl_s%d_replay" % n] = 1
@@ -1538,9 +1796,9 @@ def case_top_status_all(lanes):
     # refused and overflow in bits 0 to 3, replaying in bits 4 to 7, each read on
     # the line that first shows the event or on the line before it
     probes = [StatusProbe(0, "refused", 333), StatusProbe(1, "refused", 540, -1),
-              StatusProbe(1, "replaying", 382), StatusProbe(2, "overflow", 364, stall=40),
+              StatusProbe(1, "replaying", 382), StatusProbe(2, "overflow", 346, stall=80),
               StatusProbe(0, "replaying", 575), StatusProbe(2, "replaying", 589, -1),
-              StatusProbe(3, "overflow", 590, -1, stall=40),
+              StatusProbe(3, "overflow", 553, -1, stall=80),
               StatusProbe(0, "clear", 670, -1), StatusProbe(3, "clear", 700, 1),
               StatusProbe(1, "refused", 740, -1), StatusProbe(3, "refused", 754),
               StatusProbe(0, "replaying", 775), StatusProbe(None, "reset", 805)]
@@ -1550,7 +1808,7 @@ def case_top_status_all(lanes):
     # clk_cfg is in reset
     for n in (1, 3):
         case.ports[core_first]["dl_s%d_replay" % n] = 1
-    probes.append(StatusProbe(3, "replaying", count_sectors(3, 1, core_first + 20)[0][0] + COUNT_REQUEST))
+    probes.append(StatusProbe(3, "replaying", count_sectors(3, 1, core_first + 20)[0][0] + COUNT_REQUEST - 8))
     case.ports[1003]["dl_s0_replay"] = 1
     case.ports[1004]["dl_s2_replay"] = 1
 
@@ -1576,11 +1834,38 @@ def case_top_status_all(lanes):
     return case
 
 
+def case_top_reset_window(lanes):
+    # Full-scale samples stand at every stream's pins up to cycle 3 after the
+    # release of rst_core_n, and sectors start in cycle 4, the first cycle out
+    # of reset. The second core reset comes in mid-sector with the gates high.
+    case = TopCase("reset_window", lanes, 1100,
+                   "full-scale samples at the pins up to cycle 3 after the release of rst_core_n and "
+                   "sectors from cycle 4 on every stream, after the first reset and after one in mid-sector")
+    for pin in ("rst_cfg_n", "rst_buf_n"):
+        case.reset(pin, 0, 8)
+    first = case.reset("rst_core_n", 0, 8)
+    second = case.reset("rst_core_n", 700, 6)
+    plans = []
+    for n in range(tm.STREAMS):
+        sectors = [(first, 400), (480 + 7 * n, second + 300 - 480 - 7 * n)]
+        plans.append((ch.ZONE_PR2, 0.002 * (n + 1), sectors, 180 + n))
+    case.streams(plans)
+    for c in sorted(case.quiet):
+        for n in range(tm.STREAMS):
+            case.ports[c]["fe_s%d_sample" % n] = full_scale_set(lanes, c + n)
+            case.ports[c]["fe_s%d_gate" % n] = int(c >= 700)
+    case.buffer_traffic(20, 1080, 18)
+    case.script = setup_script(16)
+    case.meta["first_core_cycles"] = "%d %d" % (first, second)
+    return case
+
+
 def top_cases(lanes):
     return [case_top_axi_zone(lanes, 0), case_top_axi_zone(lanes, 1),
             case_top_core_reset(lanes), case_top_cfg_buf_reset(lanes), case_top_workload(lanes),
             case_top_replay_chain(lanes), case_top_double_close(lanes), case_top_gate_mid_load(lanes),
-            case_top_replay_count(lanes), case_top_count_resets(lanes), case_top_status_all(lanes)]
+            case_top_replay_count(lanes), case_top_count_resets(lanes), case_top_status_all(lanes),
+            case_top_reset_window(lanes)]
 
 
 def top_figures(case):

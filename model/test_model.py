@@ -212,10 +212,13 @@ def test_replay_refused_after_reset():
 
 
 def buffer_run(lanes, gates, requests, cycles=None):
-    """Steps the replay buffer alone; cycle c takes the live samples of index
-    lanes * c, with gate gates(c), and a registered request when c is in
-    `requests`. Returns the select's outputs of every cycle."""
+    """Steps the replay buffer alone from the first cycle out of reset, whose
+    port register is cleared; cycle c after it takes the live samples of
+    index lanes * c, with gate gates(c), and a registered request when c is
+    in `requests`. Returns the select's outputs of every cycle."""
     buf = tm.ReplayBuffer(lanes)
+    buf.evaluate([0] * lanes, 0, 0)
+    buf.commit()
     out = []
     for c in range(cycles or max(requests) + 12):
         sel = buf.evaluate([(c + i) % 50 - 25 for i in range(lanes)], gates(c), int(c in requests))
@@ -349,7 +352,7 @@ def test_top_gate_mid_load_keeps_the_old_set():
 
 
 def test_fifo_drops_whole_beats():
-    case = gen.case_stall(5, 40, "stall", [200, 760], "", drop=True)
+    case = gen.case_stall(5, 40, "stall", [200, 760], "", drop=True, sectors=gen.SHORT_SECTORS)
     trace = case.run()
     drops = max(out["st_drops"] for out, known in trace if known)
     assert drops > 0
@@ -369,7 +372,8 @@ def test_stall_of_24_loses_nothing():
 
 
 def test_split_stall_overflows():
-    case = gen.case_stall(5, 24, "stall", [200], "", policy=gen.SplitStallPolicy)
+    case = gen.case_stall(5, 24, "stall", [200], "", policy=gen.SplitStallPolicy,
+                          sectors=gen.SHORT_SECTORS)
     trace = case.run()
     ports = case.stim.ports
     assert [ports[c]["dl_ready"] for c in range(199, 250)] == [1] + [0] * 24 + [1] + [0] * 24 + [1]

@@ -22,7 +22,7 @@ LOOP_HOLD = 11
 ENTRY_W = 7
 BEAT_W = 112
 BEAT_ENTRIES = 15
-FIFO_DEPTH = 10
+FIFO_DEPTH = 16
 WORDS = 512
 WORD_SAMPLES = 16
 INDEX_W = 13
@@ -159,7 +159,11 @@ class ReplayBuffer:
         self.reset()
 
     def reset(self):
+        # Reset clears the port register, so it holds no live sample in the first
+        # cycle out of reset. That cycle packs nothing and takes no index, and
+        # sample 0 is the first one taken from the pins.
         self.write_index = 0
+        self.taking = 0
         self.pack_samples = [0] * WORD_SAMPLES
         self.pack_flags = [0] * WORD_SAMPLES
         self.last_gap = 1
@@ -241,7 +245,7 @@ class ReplayBuffer:
         pk_any = any(self.pack_flags[:index % WORD_SAMPLES])
         pack_samples, pack_flags = list(self.pack_samples), list(self.pack_flags)
         complete = None
-        for i in range(lanes):
+        for i in range(lanes if self.taking else 0):
             k = (index + i) % INDEX_MOD
             pack_samples[k % WORD_SAMPLES] = live_sample[i]
             pack_flags[k % WORD_SAMPLES] = live_gate
@@ -353,7 +357,8 @@ class ReplayBuffer:
         n["read_m"] = read_m
 
         # packer
-        n["write_index"] = (index + lanes) % INDEX_MOD
+        n["write_index"] = (index + lanes) % INDEX_MOD if self.taking else index
+        n["taking"] = 1
         if complete is not None:
             n["last_gap"] = int(not any(complete[1]))
             n["filled"] = 1
@@ -389,7 +394,7 @@ class ReplayBuffer:
             self.memory[word] = (samples, flags, word)
         for key in ("current", "next", "current_word", "offset", "stream_index", "replay_start",
                     "write_a", "hold", "start_pending", "read_a", "read_m", "write_index",
-                    "last_gap", "filled", "sel_start", "sel_start_ok", "sel_start_lane", "active",
+                    "taking", "last_gap", "filled", "sel_start", "sel_start_ok", "sel_start_lane", "active",
                     "cut", "fresh", "prev_replay", "prev_gate"):
             setattr(self, key, n[key])
         self.pack_samples, self.pack_flags = n["pack"]
@@ -405,7 +410,6 @@ class Reader:
         self.buffer = (buffer_class or ReplayBuffer)(lanes)
         self.rst_q_n = None
         self.known = False
-        self.in_sample_q = [0] * lanes
         self.cycle = 0
         self.trace = None
         self.link_events = []
@@ -428,6 +432,8 @@ class Reader:
         lanes = self.lanes
         win = self.win
 
+        self.in_sample_q = [0] * lanes
+        self.in_tag_q = -1
         self.in_gate_q = 0
         self.replay_req_q = 0
         self.prm_valid_q = 0
@@ -533,7 +539,6 @@ class Reader:
             self.known = self.rst_q_n == 0
             self.reset()
             self.rst_q_n = port.get("rst_n", 1)
-            self.in_sample_q = list(port["fe_sample"])
             self.cycle += 1
             return
         self.rst_q_n = port.get("rst_n", 1)
@@ -548,7 +553,7 @@ class Reader:
             old_gates = [0] * len(old_gates)
         win_gate = old_gates + list(sel["gate"])
         win_r = sel["replay"]
-        origin = [self.cycle - 1 if not sel["replay"] else -1] * lanes
+        origin = [self.in_tag_q if not sel["replay"] else -1] * lanes
         win_origin = self.win_origin_q[lanes:] + origin
         coef = [ROM[p] for p in self.ph_phase_q]
         slot_n = list(self.ph_n_q)
@@ -738,6 +743,7 @@ class Reader:
 
         # commit
         self.in_sample_q = list(port["fe_sample"])
+        self.in_tag_q = self.cycle
         self.in_gate_q = port.get("fe_gate", 0)
         self.replay_req_q = port.get("dl_replay", 0)
         self.prm_valid_q = port.get("prm_valid", 0)

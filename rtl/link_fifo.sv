@@ -1,10 +1,10 @@
-// Link FIFO of ten beats with the head register on dl_data
+// Link FIFO of sixteen beats with the head register on dl_data
 //
-// A pushed beat is stored at the write pointer and copied into the head register
-// one cycle later, so dl_data and dl_valid come from flops. The head's beat keeps
-// its place in the store until it is taken, and a beat pushed while all ten
-// places are held is dropped whole and counted. dl_ready comes straight from the
-// pin and only steers the head register, the read pointer and the count.
+// The places hold the beats in order, the oldest in place 0, so the head register
+// only ever loads place 0 or place 1, and a pop shifts every held place down by one.
+// The head's beat keeps place 0 until it is taken, and a beat pushed while all
+// sixteen places are held is dropped whole and counted. dl_ready comes straight from
+// the pin and only steers the head register and the shift.
 module link_fifo
   import tr_pkg::*;
 (
@@ -21,94 +21,86 @@ module link_fifo
   output logic [7:0]        st_drops
 );
 
-  localparam int PTR_W = $clog2(FIFO_DEPTH);
-  localparam int COUNT_W = $clog2(FIFO_DEPTH + 1);
-  localparam logic [PTR_W-1:0] LAST_PLACE = PTR_W'(FIFO_DEPTH - 1);
-  localparam logic [COUNT_W-1:0] FULL_COUNT = COUNT_W'(FIFO_DEPTH);
+  logic [BEAT_W-1:0]     store [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0] held_q;
+  logic [BEAT_W-1:0]     head_data_q;
+  logic                  head_valid_q;
+  logic                  overflow_q;
+  logic [7:0]            drops_q;
 
-  logic [BEAT_W-1:0]  store [FIFO_DEPTH];
-  logic [FIFO_DEPTH-1:0] store_gclk;
-  logic [FIFO_DEPTH-1:0] store_enable;
-  logic [PTR_W-1:0]   write_ptr_q;
-  logic [PTR_W-1:0]   read_ptr_q;
-  logic [COUNT_W-1:0] count_q;
-  logic [BEAT_W-1:0]  head_data_q;
-  logic               head_valid_q;
-  logic               overflow_q;
-  logic [7:0]         drops_q;
+  logic                  full;
+  logic                  write;
+  logic                  drop;
+  logic                  pop;
+  logic                  waiting;
+  logic                  load;
+  logic [FIFO_DEPTH-1:0] last;
+  logic [FIFO_DEPTH-1:0] next;
+  logic [7:0]            drops_base;
+  logic [BEAT_W-1:0]     head_next;
+  logic                  head_take;
+  logic                  head_gclk;
 
-  logic               full;
-  logic               write;
-  logic               drop;
-  logic               pop;
-  logic               waiting;
-  logic               load;
-  logic [7:0]         drops_base;
-  logic [BEAT_W-1:0]  head_next;
-  logic [BEAT_W-1:0]  read_beat;
-  logic               head_take;
-  logic               head_gclk;
-
-  // write side
-  assign full = (count_q == FULL_COUNT);
+  // Place k is held while held_q[k] is 1, places 0 up, so the decodes of the clock
+  // gates' enables take two register bits each and no count.
+  assign full = held_q[FIFO_DEPTH-1];
   assign write = push & ~full;
   assign drop = push & full;
 
   // read side
   assign pop = head_valid_q & dl_ready;
-  assign waiting = (count_q != COUNT_W'(head_valid_q));
+  assign waiting = head_valid_q ? held_q[1] : held_q[0];
   assign load = waiting & (~head_valid_q | dl_ready);
 
-  // storage, one clock gate per place
+  // the last held place, and the first free one
+  assign last = held_q & ~(held_q >> 1);
+  assign next = ~held_q & {held_q[FIFO_DEPTH-2:0], 1'b1};
+
+  // places, one clock gate each
+  // A pushed beat goes behind the held ones, one place lower when a pop shifts them.
   for (genvar place = 0; place < FIFO_DEPTH; place++) begin : g_place
     logic [BEAT_W-1:0] beat_q;
+    logic              take_push;
+    logic              enable;
+    logic              gclk;
 
-    assign store_enable[place] = write & (write_ptr_q == PTR_W'(place));
+    assign take_push = write & (pop ? last[place] : next[place]);
+    assign enable = take_push | (pop & held_q[place]);
 
     clock_gate u_store_gate (
       .clk         (clk),
-      .enable      (store_enable[place]),
+      .enable      (enable),
       .test_enable (scan_en),
-      .gclk        (store_gclk[place])
+      .gclk        (gclk)
     );
 
-    always_ff @(posedge store_gclk[place]) begin
-      beat_q <= push_beat;
+    if (place == FIFO_DEPTH - 1) begin : g_last
+      always_ff @(posedge gclk) begin
+        beat_q <= push_beat;
+      end
+    end else begin : g_inner
+      always_ff @(posedge gclk) begin
+        beat_q <= take_push ? push_beat : store[place + 1];
+      end
     end
 
     assign store[place] = beat_q;
   end
 
-  // pointers and count
+  // held places
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr_q <= '0;
-      read_ptr_q <= '0;
-      count_q <= '0;
-    end else begin
-      if (write) begin
-        write_ptr_q <= (write_ptr_q == LAST_PLACE) ? '0 : write_ptr_q + 1'b1;
-      end
-      if (load) begin
-        read_ptr_q <= (read_ptr_q == LAST_PLACE) ? '0 : read_ptr_q + 1'b1;
-      end
-      count_q <= count_q + COUNT_W'(write) - COUNT_W'(pop);
-    end
-  end
-
-  // read select over the ten places only
-  always_comb begin
-    read_beat = '0;
-    for (int place = 0; place < FIFO_DEPTH; place++) begin
-      if (read_ptr_q == PTR_W'(place)) begin
-        read_beat = store[place];
-      end
+      held_q <= '0;
+    end else if (write & ~pop) begin
+      held_q <= {held_q[FIFO_DEPTH-2:0], 1'b1};
+    end else if (pop & ~write) begin
+      held_q <= held_q >> 1;
     end
   end
 
   // Head register. Its next value comes from flops alone and dl_ready only opens
   // its clock gate, so the pin does not fan out to all 112 data selects.
-  assign head_next = !rst_n ? '0 : waiting ? read_beat : head_data_q;
+  assign head_next = !rst_n ? '0 : !waiting ? head_data_q : head_valid_q ? store[1] : store[0];
   assign head_take = !rst_n | ~head_valid_q | dl_ready;
 
   clock_gate u_head_gate (

@@ -82,9 +82,11 @@ module replay_writer
 
   // The word's last samples are known a cycle ahead, so the completion that loads
   // the holding register and asks for a bank comes straight from a register.
+  // The cleared set of the first cycle out of reset takes the indices below 0, so that
+  // sample 0 is the first one taken from the pins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      index_q <= '0;
+      index_q <= -SAMPLE_IDX_W'(LANES);
       complete_q <= 1'b0;
     end else begin
       index_q <= index_q + SAMPLE_IDX_W'(LANES);

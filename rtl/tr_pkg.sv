@@ -34,7 +34,7 @@ package tr_pkg;
   localparam int BEAT_W = 112;
   localparam int ENTRY_W = 7;
   localparam int BEAT_ENTRIES = 15;
-  localparam int FIFO_DEPTH = 10;
+  localparam int FIFO_DEPTH = 16;
 
   // replay buffer
   localparam int WORDS = 512;

@@ -31,15 +31,15 @@ module tr_window
 );
 
   // port registers
-  always_ff @(posedge clk) begin
-    in_sample_q <= fe_sample;
-  end
-
+  // The samples are cleared in reset too: the set at the pins in the last reset cycle
+  // would otherwise enter the window and the buffer in the first cycle out of reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      in_sample_q <= '0;
       in_gate_q <= 1'b0;
       replay_req_q <= 1'b0;
     end else begin
+      in_sample_q <= fe_sample;
       in_gate_q <= fe_gate;
       replay_req_q <= dl_replay;
     end

@@ -45,6 +45,7 @@ module stream_agent
   int wave_index;
   int c0_active;
   int f0_active;
+  int freq_offset;
   int coef_sum_active;
   int g12_active;
   int constant_level;
@@ -252,6 +253,7 @@ module stream_agent
     first_taken_cycle = -1;
     c0_active = 64;
     f0_active = 0;
+    freq_offset = 0;
     coef_sum_active = 64;
     g12_active = 0;
     shadow_complete = 0;
@@ -303,6 +305,7 @@ module stream_agent
         monitor.expect_replay();
       replay_accept_cycle = replay_request_cycle;
       replay_belief = 1;
+      freq_offset = 0;
     end else begin
       refused_expected = 1;
     end
@@ -347,6 +350,7 @@ module stream_agent
         coef_sum_active = coef_sum_active + $signed(shadow_entry[8*m +: 8]);
       g12_active = $signed(shadow_entry[75:70]) + $signed(shadow_entry[81:76]);
       shadow_new = 0;
+      freq_offset = 0;
     end
     if (load_busy)
       fail("test plan: rising gate while a zone load is on its way");
@@ -380,10 +384,24 @@ module stream_agent
     fall_index = sample_index;
   endfunction
 
+  // The window that a reset leaves holds cleared samples, so a sector that starts
+  // in the first cycle out of reset has a first slot whose predecessor is a cleared
+  // sample, decided +1 under the default set. Its error term z * g0 is the only
+  // one that clean data leaves. Lane 0 is then driven positive, so the proportional
+  // step stays inside phase 0, and st_freq ends up above f0 by the integral step.
+  function automatic int reset_error(input int x);
+    return clean_z(x, c0_active) * $signed(PRM_DEFAULT[69:64]);
+  endfunction
+
+  function automatic int expected_freq();
+    return f0_active + freq_offset;
+  endfunction
+
   // inputs for this cycle; taken when the partition's own reset register is high
   function automatic void drive(input int now, input bit taken);
     int x;
     bit forced;
+    bit reset_start;
     logic [SAMPLE_W*LANES-1:0] set;
     cycle = now;
     if (taken && first_taken_cycle < 0)
@@ -393,6 +411,8 @@ module stream_agent
     replay_next = 0;
     dl_ready = ready_value();
 
+    reset_start = taken && cycle == first_taken_cycle && gate_next && !gate_prev && data_mode == CLEAN
+                  && constant_level == 0;
     if (taken && gate_next && !gate_prev)
       rising_gate();
     if (taken && !gate_next && gate_prev)
@@ -404,6 +424,10 @@ module stream_agent
         x = pattern_sample(sample_index + i, forced);
         if (!forced)
           x = clean_sample();
+        if (reset_start && i == 0) begin
+          x = CLEAN_LEVEL;
+          freq_offset = reset_error(x) >>> PRM_DEFAULT[89:86];
+        end
       end
       set[SAMPLE_W*i +: SAMPLE_W] = SAMPLE_W'(x);
       if (taken && gate_next && data_mode == CLEAN)

@@ -105,7 +105,9 @@ module tr_reader_tb;
   function automatic void compare_case();
     logic [EXP_W-1:0] line;
     line = case_exp[case_line];
-    if (dl_valid === 1'b1 && dl_ready === 1'b1 && dl_data[110] === 1'b1 && dl_data[109] === 1'b1)
+    // dl_ready still holds the previous line here, so the line's own comes from the case
+    if (dl_valid === 1'b1 && case_stim[case_line][SAMPLE_FIELD + 2] && dl_data[110] === 1'b1
+        && dl_data[109] === 1'b1)
       replayed_lines.push_back(case_line);
     if (line[144]) begin
       outputs_checked = 1;
@@ -281,8 +283,8 @@ module tr_reader_tb;
   endtask
 
   task automatic check_freq(input string where);
-    if (st_freq !== F_W'(agent.f0_active))
-      fail($sformatf("%s: st_freq %h, expected f0 %h", where, st_freq, agent.f0_active));
+    if (st_freq !== F_W'(agent.expected_freq()))
+      fail($sformatf("%s: st_freq %h, expected %h", where, st_freq, agent.expected_freq()));
   endtask
 
   // a live sector end: its last beat leaves the window-to-link delay after
@@ -458,15 +460,15 @@ module tr_reader_tb;
                   - replay_beat_delay();
 
       // A write of the live stream meets the start read when the set at the
-      // pins in the cycle after the request completes a word in one of the
-      // two banks of the start words.
+      // pins in the request's own cycle completes a word in one of the two
+      // banks of the start words.
       rp = agent.sector_start - WIN;
       word = rp / WORD_SAMPLES;
       possible = 0;
       begin
         int first;
         int last;
-        first = (request + 1 - agent.first_taken_cycle) * LANES;
+        first = (request - agent.first_taken_cycle) * LANES;
         last = first + LANES - 1;
         for (int s = first; s <= last; s++)
           if (s % WORD_SAMPLES == WORD_SAMPLES - 1
@@ -545,8 +547,16 @@ module tr_reader_tb;
     check_status(0, 0, "offset");
   endtask
 
-  // One hold of dl_ready at each of four phases of the beat rhythm, inside a
-  // long sector. With open_after at 0 or more, ready is high for that one
+  // cycles of one-cycle sectors behind one-cycle gaps, a beat in every second cycle
+  task automatic short_sectors(input int cycles);
+    repeat (cycles) begin
+      agent.gate_next = !agent.gate_next;
+      tick();
+    end
+  endtask
+
+  // One hold of dl_ready at each of four phases of the beat rhythm, over
+  // one-cycle sectors. With open_after at 0 or more, ready is high for that one
   // cycle of the hold, and exactly one beat must leave in it.
   task automatic stall_phases(input int length, input int open_after, input string what, inout int drops);
     for (int k = 0; k < 4; k++) begin
@@ -554,21 +564,20 @@ module tr_reader_tb;
       int beats_before;
       int lost;
       skipped_before = agent.monitor.skipped;
-      agent.gate_next = 1;
-      run(20);
+      short_sectors(20);
       while (agent.last_transfer != cycle)
-        run(1);
+        short_sectors(1);
       agent.ready_mode = READY_HOLD;
       agent.hold_from = cycle + 1 + k;
       agent.hold_to = agent.hold_from + length;
       agent.open_at = open_after < 0 ? -1 : agent.hold_from + open_after;
-      run(1 + k);
+      short_sectors(1 + k);
       beats_before = agent.monitor.beats;
-      run(length);
+      short_sectors(length);
       if (open_after >= 0 && agent.monitor.beats - beats_before != 1)
         fail($sformatf("%s, phase %0d: %0d beats left during the hold, expected one", what, k,
                        agent.monitor.beats - beats_before));
-      run(59 - k - length);
+      short_sectors(59 - k - length);
       agent.gate_next = 0;
       agent.ready_mode = READY_HIGH;
       agent.open_at = -1;
@@ -589,10 +598,14 @@ module tr_reader_tb;
     agent.data_mode = CLEAN;
     run(4);
 
-    // the stated bound, repeated back to back at full rate
+    // the stated bound, repeated back to back at full rate, in a long sector
+    // and over one-cycle sectors
     agent.ready_mode = READY_RULE;
     agent.stall_length = 24;
     sector(600);
+    run(10);
+    short_sectors(600);
+    agent.gate_next = 0;
     run(10);
     agent.ready_mode = READY_HIGH;
     drain(200);
@@ -974,12 +987,19 @@ module tr_reader_tb;
         play_case("reader_replay_twice");
         play_case("reader_zone_late_replay");
         play_case("reader_gate_mid_load");
+        play_case("reader_reset_window");
+        play_case("reader_reset_first_word");
+        play_case("reader_reset_start_read");
+        play_case("reader_reset_skip_return");
       end
       5: begin
         play_case("reader_stall24");
         play_case("reader_stall40");
         play_case("reader_stall24_split");
         play_case("reader_reset_alone");
+        play_case("reader_stall_short_sectors");
+        play_case("reader_stall_random_sectors");
+        play_case("reader_stall_replays");
       end
       default: fail($sformatf("unknown case group %0d", group));
     endcase

@@ -232,7 +232,7 @@ module tr_top_tb;
   endfunction
 
   function automatic int stream_f0(input int n);
-    `ON_AGENT(n, return, f0_active)
+    `ON_AGENT(n, return, expected_freq())
   endfunction
 
   function automatic bit stream_refused(input int n);
@@ -1063,10 +1063,10 @@ module tr_top_tb;
       run(20);
       drain(300);
 
-      // the start read meets a write when the set after the request completes
-      // a word in one of its two banks
+      // the start read meets a write when the set of the request's own cycle
+      // completes a word in one of its two banks
       word = (agent0.sector_start - WIN) / WORD_SAMPLES;
-      first = (request + 1 - agent0.first_taken_cycle) * LANES;
+      first = (request - agent0.first_taken_cycle) * LANES;
       meets_write = 0;
       for (int i = first; i < first + LANES; i++)
         if (i % WORD_SAMPLES == WORD_SAMPLES - 1
@@ -1692,18 +1692,22 @@ module tr_top_tb;
       count_expected[n] = 0;
     end
 
-    // ST_ALL across a new overflow and across its ST_CLEAR, on each stream in turn
+    // ST_ALL across a new overflow and across its ST_CLEAR, on each stream in turn.
+    // In a long sector the FIFO fills about FIFO_DEPTH x 15 / LANES cycles into
+    // the hold (48 at LANES = 5), and the reads begin 24 cycles before that.
     for (int n = 0; n < 4; n++) begin
       int first;
       int id;
+      int full;
       bit all_first;
+      full = FIFO_DEPTH * BEAT_ENTRIES / LANES;
       `ON_AGENT(n, , monitor.drops_allowed = 1)
       `EACH_AGENT(gate_next = 1)
       run(20);
       `ON_AGENT(n, , ready_mode = READY_HOLD)
       `ON_AGENT(n, , hold_from = cycle)
-      `ON_AGENT(n, , hold_to = cycle + 40)
-      run(6 + 3 * n);
+      `ON_AGENT(n, , hold_to = cycle + full + 16)
+      run(full - 24 + 3 * n);
       first = watch_start(n, 5);
       watch_finish(n, first, 5, 0, 1, "ST_ALL across an overflow", all_first);
       overflow_firsts += all_first;
@@ -2216,6 +2220,7 @@ module tr_top_tb;
         play_case("top_cfg_buf_reset");
         play_case("top_replay_count");
         play_case("top_count_resets");
+        play_case("top_reset_window");
       end
       default: fail($sformatf("unknown case group %0d", group));
     endcase

@@ -175,8 +175,10 @@ hung bus. A clk_cfg reset drops the master's transactions in flight.
 | `sample_to_beat` | lines from the sample set that completes a beat to that beat on `dl_data`, with the FIFO empty (13) |
 | `clamped_steps`, `dropped_slots`, `final_freq` | cycles with the proportional step at STEP_MAX, slots marked invalid, and `f_q` at the end |
 | `drops` | highest `st_drops` seen |
+| `fifo_places` | places that the link FIFO needs so that no beat is dropped: the most beats held at an edge that pushes one, plus one (FIFO_DEPTH + 1 in a case that drops beats) |
 | `bit_errors`, `bit_errors_span` | wrong decisions among the last `bit_errors_span` gated decisions of the case's last sector against the recorded bits; a lost or repeated bit would show as about half the span |
-| `offset_percent`, `sectors` | sample-rate offset and the sectors as first cycle + length |
+| `offset_percent`, `sectors` | sample-rate offset and the sectors as first cycle + length (the stall cases give their count and span) |
+| `first_cycles`, `first_core_cycles` | first cycle out of each reset of the case, whose sample set takes index 0 (at the top, cycle 4 after the release of `rst_core_n`) |
 | `s<n>_*` | at the top, the same figures for stream n; `s0_loop_latency` and `s0_replay_latency_probe` are measured in stream 0 from line `s0_probe_cycle` |
 | `acks_on_cfg_edges`, `acks_between_cfg_edges` | core acknowledges toggled at a clk_core edge that is, or is not, a clk_cfg edge |
 | `zone_loads` | zone loads started by the table controller |
@@ -195,8 +197,8 @@ hung bus. A clk_cfg reset drops the master's transactions in flight.
 | `reader_replay_offsets` | sixteen replays, one from every start offset in a word, half of them with a write on the first read's banks (latency 6); every offset occurs at odd LANES, at LANES = 2 and 4 the run covers the even ones and 2, 6, 10, 14 |
 | `reader_replay_after_reset` | replay in the first cycle out of reset (refused); a sector that starts at index 15, before word 0 is written, and a request for it (refused); requests at lag 60 (refused) and 65 (accepted) for a sector that follows a gap of two cycles, shorter than the window's history, so the replay begins in the previous sector's tail with a new parameter set waiting: no entry before the sector, no activation until the live sector at line 420; a second replay of it after `st_clear` of `st_refused` |
 | `reader_stall24` | `dl_ready` low for 24 cycles, then high until `dl_valid` falls, four times; nothing dropped |
-| `reader_stall40` | `dl_ready` low for 40 cycles under the same rule; whole beats dropped, `st_overflow`, `st_drops`, then `st_clear` |
-| `reader_stall24_split` | `dl_ready` low for 24 cycles, high for one and low for 24 again, which breaks the rule, four times (the last across a sector end); one beat leaves between the stalls, whole beats dropped, `st_overflow`, `st_drops`, then `st_clear` |
+| `reader_stall40` | `dl_ready` low for 40 cycles under the same rule over one-cycle sectors behind one-cycle gaps; whole beats dropped, `st_overflow`, `st_drops`, then `st_clear` |
+| `reader_stall24_split` | `dl_ready` low for 24 cycles, high for one and low for 24 again, which breaks the rule, four times over one-cycle sectors; one beat leaves between the stalls, whole beats dropped, `st_overflow`, `st_drops`, then `st_clear` |
 | `reader_zone_late_replay` | replay late in a sector with a zone load for the next sector during it; the replayed sector keeps its set, the next sector takes the new one; the replay skips the gap and returns to live at the cycle the model gives |
 | `reader_replay_twice` | a second request restarts the same sector; a third, after a live sector began, still restarts the sector behind the select |
 | `reader_reset_alone` | reset in mid-traffic with a beat waiting, then a sample set, a replay request and a parameter beat in the first cycle out of reset |
@@ -204,6 +206,13 @@ hung bus. A clk_cfg reset drops the master's transactions in flight.
 | `reader_replay_lag` | requests at lag 8125 (accepted, its first read meets a write, latency 6) and 8130 (refused during the cutover, the replay goes on); the replay runs nearly a buffer behind the writer, replays a live sector that started meanwhile and returns to live in the long gap after it; a request after the lag has wrapped to 103 (refused, `sel_start_ok` stays cleared) |
 | `reader_replay_chain` | four chains of sectors that start during replays, at 1% offset; the request after each chain replays its last sector from a start recorded in lane 1, 2, 3 or 4 of a replayed set, and one replayed sector closes a full beat and its last beat of three entries in one cycle |
 | `reader_double_close` | a replay chain at 1% offset whose replayed sectors close a full beat and their last beat in one cycle with the full one closed at lane 0, 1 or 2, so that the second beats hold lanes 1 to 3 at every place below the lane's number |
+| `reader_reset_window` | full-scale samples (63, -64) at the pins up to the first cycle out of reset and a sector from that cycle on, once after the first reset with the gate low and once after a reset in mid-sector with the gate high; the first windows hold the cleared history |
+| `reader_reset_first_word` | a sector that starts in the set holding sample 15, with a request 40 cycles later (refused, `st_refused` set, nothing else changes), and after a second reset one that starts in the first set after word 0 (accepted) |
+| `reader_reset_start_read` | after each of two resets a long sector with a request every 9 cycles, at every cycle of the writer's pattern of word completions and banks; latency 5, or 6 where the write of cycle 1 takes a bank of the start read |
+| `reader_reset_skip_return` | after a reset each time, sector A of 30 cycles, a request two cycles before its end, a gap of 6 to 40, 64, 80 or 96 cycles (`gaps`) and sector B of 30 cycles; the replay skips part of the shorter gaps and replays B too, and returns to live before B in the longer ones |
+| `reader_stall_short_sectors` | one-cycle sectors behind one-cycle gaps of random samples, `dl_ready` low for 24 cycles and high until `dl_valid` falls, again and again; nothing dropped, every beat delivered |
+| `reader_stall_random_sectors` | the same stalls over sectors and gaps of 1 to 3 cycles |
+| `reader_stall_replays` | the same stalls over blocks of a 30-cycle sector and one-cycle sectors, with accepted requests that replay them and restart the replay |
 | `top_axi_zone_p0` | table read, write and write-then-read right behind zone loads of the same and the other head, plus writes without strobes, to unmapped and read-only addresses (ID and ST_ALL), a read of ST_ALL (OKAY) and of 0x0C8 (SLVERR); clk_cfg rising with even lines |
 | `top_axi_zone_p1` | the same with clk_cfg rising with odd lines, so every core event meets the other clk_cfg phase |
 | `top_gate_mid_load` | each head's readers hold a complete load that no gate has taken yet when the next zone load reaches them, and their gates rise one to three lines into its beats (`second_sector_lines`); those sectors keep the old set and the next ones take the new load |
@@ -215,3 +224,4 @@ hung bus. A clk_cfg reset drops the master's transactions in flight.
 | `top_replay_count` | replay counts in ST_S [23:16] on four streams: replays in several sectors, a restart during a replay (counted), two requests in one cutover on streams 1 and 2, two lines and one line apart (counted once), and refused requests on streams 2 and 3 (not counted); ST_CLEAR of stream 3 with its `st_replaying` rising one line after the `st_clear` pulse (cleared, `clear_after_rise_pulse`, request in `clear_after_rise_request`), and of stream 1 with the rise two lines after it (kept, `clear_meets_rise_pulse` and `clear_meets_rise_request`); both clears read back to back from the line before the clear acts |
 | `top_count_resets` | the counts across a core reset alone in mid-traffic, with stream 0 replaying, an ST_S read during it and one whose address is taken at the first edge of the first core cycle out of it (`first_core_cycle`), then across a clk_cfg reset alone, with a read cut by it, a replay rising on every stream during it and the first read after it |
 | `top_status_all` | ST_ALL read on the line at which a stream's status copy first shows a refusal (streams 0 and 3), an overflow (stream 2) or a rising `st_replaying` (streams 0, 1 and 3), and on the line before it for a refusal (stream 1, twice), an overflow (stream 3), a rise (stream 2) and the clear of streams 0 and 2; on the first line that an ST_ALL read can sample after the clear of streams 1 and 3 (the clear's first line is never one); on the first line with every copy at its reset value during a core reset alone, with its address taken in the first core cycle out of it and after the refusals of that cycle; a read cut by a clk_cfg reset alone, a refusal and a rise while it lasts, and the first read after it; a write to ST_ALL (SLVERR, nothing cleared). Each read is compared with the model, which builds ST_ALL from the same copies as ST_S, so a read shows the bits of every stream of that line (`probe_samples`) |
+| `top_reset_window` | full-scale samples at every stream's pins up to cycle 3 after the release of `rst_core_n` and sectors from cycle 4, after the first core reset and after one in mid-sector |
