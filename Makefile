@@ -26,13 +26,11 @@ help:
 	@echo "make sim-benches        every run of both benches in the simulator of tools/"
 	@echo "make early              sign-off's early checks on each level's placed DEF"
 	@echo "make early-synth        the same on each level's synthesized netlist"
-	@echo "make route              both levels from synthesis to GDS on this tree (the derivative path, $(BUILD))"
+	@echo "make route              both levels from synthesis to GDS ($(BUILD))"
 	@echo "make checks             the own checks: scan shift, four-state, flat timing, targets"
-	@echo "make eco-checks         the same on release 1.3's layouts"
+	@echo "make spares-LEVEL       reach of each kind of spare cell in a level's routed layout"
 	@echo "make handoff            every hand-off view of both levels in $(BUILD)/handoff, with a manifest, read back"
-	@echo "make base               release 1.2's layouts, built by its own commit's make ($(BUILD)/base), held to run 020's DEFs"
-	@echo "make eco                release 1.3: the top's metal-only change on the base's layouts ($(BUILD)/eco)"
-	@echo "make signoff            release 1.3: base, change, the whole sign-off of each level, own checks, hand-off"
+	@echo "make signoff            layout, the whole sign-off of each level, spares, own checks, hand-off"
 	@echo "make power-breakdown    sum each level's sign-off power report by unit and kind ($(BUILD)/checks/power_LEVEL.txt)"
 	@echo "make ir-flat            the top's static drop with the partitions flat, beside the abstract model"
 	@echo "make drc-full           the kit's DRC deck over each routed level's whole die, every rule"
@@ -160,20 +158,30 @@ include checks/handoff_sdc.mk
 include checks/handoff.mk
 -include flow/ir_flat.mk
 -include flow/drc_full.mk
-include eco/eco.mk
 
-# Whole sign-off of release 1.3 from what make builds: release 1.2's layouts as the
-# base, the change's stage on them, the sign-off of both levels, the partition first,
-# since the top's levels check reads the partition's run; then the power breakdown, the
-# spares' reach, the own checks and the hand-off with its constraints read back against
-# sign-off's slack (eco/eco.mk). This is the release run: SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv from it.
+# Whole sign-off of both levels from what make builds, the partition first, since the
+# top's levels check reads the partition's run; then the power breakdown, the spares'
+# reach, the own checks, and the hand-off with its constraints read back against
+# sign-off's slack. This is the release run: SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from it. A spare-reach step that fails goes on only if the pending
+# lists name its key.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 
-signoff: eco-signoff
+signoff: signoff-tr_top
+	@$(MAKE) --no-print-directory power-breakdown
+	@$(foreach level,$(LEVELS),$(MAKE) --no-print-directory spares-$(level) \
+	  || $(PYTHON) scripts/ci.py --listed spares-$(level) || exit 1;)
+	@$(MAKE) --no-print-directory checks
+	@$(MAKE) --no-print-directory handoff
+	@$(MAKE) --no-print-directory check-handoff-sdc
+	@$(MAKE) --no-print-directory test-handoff-sdc-spare
 
-$(addprefix signoff-,$(LEVELS)): signoff-%: eco-signoff-%
+signoff-tr_reader: route-tr_reader
+	$(SIGNOFF) run signoff/tr_reader.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-tr_top: route-tr_top signoff-tr_reader
+	$(SIGNOFF) run signoff/tr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Power of each level by unit and kind of cell, from its whole sign-off run
 .PHONY: power-breakdown

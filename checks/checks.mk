@@ -1,4 +1,4 @@
-# Own checks beside sign-off: scan shift, four-state simulation, flat timing and targets
+# Own checks beside sign-off: scan shift, four-state simulation, flat timing, targets, spares
 # Included by the top Makefile after tools/tools.mk.
 
 CHECKS_DIR := $(BUILD)/checks
@@ -10,7 +10,7 @@ FOUR_STATE_LIST ?= checks/four_state.f
 check_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/placed.def)
 
 .PHONY: checks check-scan check-scan-tr_reader check-scan-tr_top check-four-state check-four-state-gates \
-  check-flat-timing check-targets test-checks
+  check-flat-timing check-targets test-checks $(addprefix spares-,$(LEVELS))
 
 # Every check runs, and the target fails if one of them does.
 checks:
@@ -61,10 +61,23 @@ check-flat-timing:
 check-targets:
 	@$(PYTHON) checks/targets.py --build $(BUILD) --reports $(CHECKS_DIR) --limits signoff/tr_top.limits.toml
 
+# Spares' reach
+# Each level is a step of its own, so that a pending row can name one level alone.
+# The partition's scan flops are held to 45 um (specification, section Spare cells).
+SPARE_REACH_tr_reader := --max-um 30 --max-um SDFHx1=45
+SPARE_REACH_tr_top := --max-um 30
+SPARE_LEFS_tr_reader = $(ROUTE_CELL_LEFS) $(ROUTE_SRAM_LEF)
+SPARE_LEFS_tr_top = $(ROUTE_CELL_LEFS) $(ROUTE_SRAM_LEF) $(BUILD)/tr_reader/abstract/tr_reader.lef
+
+$(addprefix spares-,$(LEVELS)): spares-%:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) checks/spare_reach.py $(BUILD)/$*/final.def $(addprefix --lef ,$(SPARE_LEFS_$*)) \
+	  $(SPARE_REACH_$*) > $(CHECKS_DIR)/spares_$*.txt; status=$$?; cat $(CHECKS_DIR)/spares_$*.txt; exit $$status
+
 # Each check on a bad input
 test-checks:
 	@status=0; for test in scan_chain scan_sram_edges four_state_output four_state_gates flat_timing_inputs targets_channel \
-	  targets_replay; do \
+	  targets_replay spare_reach targets_spare; do \
 	  BUILD=$(BUILD) PYTHON=$(PYTHON) SIM_CMD="$(SIM_CMD)" PNR_CMD="$(PNR_CMD)" FOUR_STATE_LIST=$(FOUR_STATE_LIST) \
 	  sh tests/faults/$$test.sh || status=1; \
 	done; exit $$status

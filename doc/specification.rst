@@ -1408,17 +1408,18 @@ and south strips (13 points each) and the two columns and three channels (8
 each), 66 groups. A point goes to the nearest place, along x plus y, on a free
 stretch of row, 2.5 um inside the stretch's ends, where a free stretch is
 clear of macros, halos, partitions, blockages and the row edges kept for fill.
-The group's cells are laid side by side around the point and legalized with
-every other cell locked, after the fill is taken out and before it goes back,
-so no cell of release 1.1 moves. The spares are RVT, the flavour of most of
-both levels' logic. Every input of a spare is tied to its group's TIELOx1 (the
+The groups go in after the second global placement, each group's cells side
+by side around its point, and every legalization after that takes them in with
+the other cells. The spares are RVT, the flavour of most of both levels' logic
+once power recovery has run. Every input of a spare is tied to its group's TIELOx1 (the
 flop's clock, scan enable and scan input too), its outputs are left open, and
 it is in no scan chain.
 
 The reach of a kind is the largest distance, along x plus y, from any point of
-the standard-cell rows to the nearest spare of that kind. ``eco/spare_reach.py``
-measures it on each level's routed DEF, and the change's checks hold it to
-30 um, or 45 um for the partition's scan flops. No row in a partition's
+the standard-cell rows to the nearest spare of that kind. ``checks/spare_reach.py``
+measures it on each level's routed DEF (``make spares-tr_reader`` and
+``make spares-tr_top``), and holds it to 30 um, or 45 um for the partition's
+scan flops. No row in a partition's
 northern 20 um has room for an SDFHx1, whose M2 shapes fit beside the grid's
 M2 at only two places in every 5.4 um, so the northern flops stand further
 south.

@@ -18,6 +18,20 @@ if {[info exists partition]} {
   remove_channel_blockages
 }
 
+# Spare cells
+# Groups go on a grid over the level after global placement, and the legalizations below
+# take them in with the rest. They are RVT, which most cells are once the layout's
+# power recovery has run; here most are still LVT.
+source $flow_dir/spares.tcl
+set spare_flavour R
+set spare_places [spare_points $spare_pitch $spare_margin]
+set group 0
+foreach point $spare_places {
+  insert_spare_group $group [lrange $point 0 1] $spare_flavour
+  incr group
+}
+global_connect
+
 # Port buffers, slew, load and fanout
 buffer_ports
 
@@ -101,6 +115,32 @@ if {$setup_repair} {
 }
 optimize_mirroring
 check_placement
+
+# Spare groups and how far legalization spread each one
+set lines [list "groups: [llength $spare_places], pitch $spare_pitch um, flavour $spare_flavour"]
+set block [ord::get_db_block]
+set spread {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+    lassign [lindex $spare_places [scan $group %d]] x y
+    set box [$inst getBBox]
+    set distance [expr {abs([microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $x) \
+      + abs([microns [expr {([$box yMin] + [$box yMax]) / 2}]] - $y)}]
+    dict set spread $group [expr {max($distance, [dict exists $spread $group] ? [dict get $spread $group] : 0.0)}]
+  }
+}
+lappend lines [format "cells within %.2f um of their group's point" [tcl::mathfunc::max 0.0 {*}[dict values $spread]]]
+set total 0
+dict for {master entry} [spare_cells] {
+  lassign $entry count area
+  lappend lines [format "%-24s %4d %8.2f um2" $master $count $area]
+  incr total $count
+}
+lappend lines "spare cells: $total"
+set channel [open $results/reports/7_spares.rpt w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
 
 estimate_parasitics -placement
 report_stage 7_detail_place

@@ -17,7 +17,7 @@ DRC_FULL_ARGS_tr_reader ?= --jobs 4 --threads 1 --alone LISD --lup-stepwise
 DRC_FULL_ARGS_tr_top ?= --jobs 5 --threads 1 --alone GATE --alone GCUT --alone V0 \
   --tiled V1 --tiled-threads 4 --tile 40 --lup-stepwise
 
-.PHONY: drc-full $(addprefix drc-full-,$(DRC_FULL_LEVELS)) test-drc-full drc-full-change
+.PHONY: drc-full $(addprefix drc-full-,$(DRC_FULL_LEVELS)) test-drc-full
 
 # One level after the other, so that two runs never share the machine's cores.
 drc-full:
@@ -36,21 +36,3 @@ $(addprefix drc-full-,$(DRC_FULL_LEVELS)): drc-full-%:
 # partition and on drawn layouts that pass and fail.
 test-drc-full: $(BUILD)/tr_reader/final.gds
 	@$(PYTHON) tests/drc/lup_steps.py --gds $< --clip 5 40 25 --out $(BUILD)/checks/drc_lup_steps
-
-# Release 1.3's top and its base, release 1.2's top, one after the other, and their
-# markers compared rule by rule, each new marker against the change's wires
-drc-full-change:
-	@$(PYTHON) flow/drc_full.py --gds $(BASE_LAYOUTS)/tr_top/final.gds --top tr_top --out $(BASE_LAYOUTS)/tr_top/drc_full \
-	  --timeout $(DRC_FULL_TIMEOUT) $(DRC_FULL_ARGS_tr_top)
-	@$(PYTHON) flow/drc_full.py --gds $(ECO_BUILD)/tr_top/final.gds --top tr_top --out $(ECO_BUILD)/tr_top/drc_full \
-	  --timeout $(DRC_FULL_TIMEOUT) $(DRC_FULL_ARGS_tr_top)
-	@$(PYTHON) flow/drc_compare.py --base $(BASE_LAYOUTS)/tr_top/drc_full/tr_top.lyrdb \
-	  --change $(ECO_BUILD)/tr_top/drc_full/tr_top.lyrdb --start $(BASE_LAYOUTS)/tr_top/final.def \
-	  --final $(ECO_BUILD)/tr_top/final.def --lef $(ROUTE_TECH_LEF) > $(ECO_BUILD)/tr_top/drc_full/compare.txt \
-	  || { cat $(ECO_BUILD)/tr_top/drc_full/compare.txt; exit 1; }
-	@cat $(ECO_BUILD)/tr_top/drc_full/compare.txt
-
-# The comparison on drawn reports: a new marker on a changed wire, and one elsewhere
-.PHONY: test-drc-compare
-test-drc-compare:
-	@$(PYTHON) tests/drc/compare_cases.py

@@ -131,9 +131,9 @@ $(LAYOUT_DIR)/%/metal.png: $(LAYOUT_DIR)/%/final.def flow/picture.tcl $$(call ro
 $(LAYOUT_DIR)/%/placed_density.png: $(LAYOUT_DIR)/%/placed.def flow/picture.tcl $$(call route_gds_lefs,$$*)
 	$(call route_picture,$*,$<,density)
 
-# The placement pictures that the documents show; the routed ones come from the
-# engineering change's layouts (eco-pictures)
-DOC_PICTURES := tr_reader/placed_density.png:tr_reader_density.png tr_top/placed_density.png:tr_top_density.png
+# The pictures that the documents show
+DOC_PICTURES := tr_reader/placed_density.png:tr_reader_density.png tr_top/placed_density.png:tr_top_density.png \
+  tr_top/routed.png:tr_top_routed.png tr_reader/routed_grid.png:tr_reader_routed.png
 
 .PHONY: pictures
 pictures: $(foreach picture,$(DOC_PICTURES),$(LAYOUT_DIR)/$(word 1,$(subst :, ,$(picture))))

@@ -33,7 +33,9 @@ set cts_setup_margin 5
 set hold_margin 10
 
 # Global route
-set route_layer_adjustment {M2 0.10 M3 0.05 M4 0.05 M5 0.05}
+# No capacity is held back. North of the replay columns the link packer and the
+# 16-place FIFO need every track, and the detailed router clears them there.
+set route_layer_adjustment {M2 0.0 M3 0.0 M4 0.0 M5 0.0}
 set route_setup_margin 0
 set route_congestion_iterations 100
 

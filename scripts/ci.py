@@ -18,7 +18,7 @@ ROOT = Path(__file__).resolve().parent.parent
 # name, command, steps it needs
 STEPS = [
     ("withdrawn", "make check-withdrawn test-withdrawn", []),
-    ("model-tests", "python3 -m pytest -q -p no:cacheprovider model flow/test_check_routed.py scripts/test_power_breakdown.py eco/test_cones.py eco/test_spare_reach.py", []),
+    ("model-tests", "python3 -m pytest -q -p no:cacheprovider model flow/test_check_routed.py scripts/test_power_breakdown.py checks/test_spare_reach.py", []),
     ("bench-tr_reader", "make bench-tr_reader", []),
     ("bench-tr_top", "make bench-tr_top", []),
     ("sim-benches", "make sim-benches", []),
@@ -34,18 +34,13 @@ STEPS = [
     ("drc-stage-tests", "make test-drc-full", ["route-tr_reader"]),
     ("floorplan-check", "make layout-check", ["layout-tr_top"]),
     ("floorplan-check-faults", "python3 -m pytest -q -p no:cacheprovider flow/test_check_floorplan.py", ["layout-tr_top"]),
-    ("equiv-tr_reader", "make equiv-tr_reader", ["layout-tr_reader"]),
-    ("equiv-tr_top", "make equiv-tr_top", ["layout-tr_top"]),
+    ("equiv-tr_reader", "make equiv-tr_reader", ["route-tr_reader"]),
+    ("equiv-tr_top", "make equiv-tr_top", ["route-tr_top"]),
+    ("spares-tr_reader", "make spares-tr_reader", ["route-tr_reader"]),
+    ("spares-tr_top", "make spares-tr_top", ["route-tr_top"]),
+    ("own-checks", "make checks", ["route-tr_top"]),
     ("own-checks-faults", "make test-checks", ["route-tr_top"]),
-    ("base", "make base test-base", ["withdrawn"]),
-    ("eco-stage-faults", "make test-splice test-eco-sweep test-drc-compare", []),
-    ("eco-route", "make eco", ["base"]),
-    ("eco-routed-check", "python3 flow/check_routed.py build/eco", ["eco-route"]),
-    ("eco-equiv", "make eco-equiv", ["eco-route"]),
-    ("eco-spares", "make eco-spares", ["eco-route"]),
-    ("eco-spares-faults", "make test-spare-reach test-targets-spare", ["eco-route"]),
-    ("eco-own-checks", "make eco-checks", ["eco-route"]),
-    ("eco-handoff", "make eco-handoff", ["eco-route"]),
+    ("handoff", "make handoff", ["route-tr_top"]),
 ]
 
 

@@ -1,16 +1,11 @@
-# Partition tr_reader of release 1.3, which is release 1.2's routed partition unchanged
+# Partition tr_reader, placed four times in the top
 include = "signoff/tr_reader.limits.toml"
 design = "designs/tr_reader.json"
 
 [files]
-synth = "build/eco/tr_reader/synth.v"
-def = "build/eco/tr_reader/final.def"
-gds = "build/eco/tr_reader/final.gds"
-
-# Release 1.3 changes the top in metal alone, so the partition is release 1.2's: its DEF
-# equals run 020's byte for byte (eco/release.sha256). There is no [frozen] table, since
-# sign-off does not take a start equal to the final layout ("frozen.start is the final
-# layout itself").
+synth = "build/tr_reader/synth.v"
+def = "build/tr_reader/final.def"
+gds = "build/tr_reader/final.gds"
 
 [[mode]]
 name = "func"

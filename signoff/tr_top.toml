@@ -1,5 +1,4 @@
-# Top level of release 1.3: release 1.2's routed top with the layout revision and ST_ALL
-# made on its spare cells in metal alone, judged against that start
+# Top level: four tr_reader partitions, the parameter table, AXI4-Lite and the pass-through
 include = ["signoff/tr_top.limits.toml", "signoff/tr_top.power.toml"]
 design = "designs/tr_top.json"
 
@@ -7,18 +6,9 @@ design = "designs/tr_top.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
 [files]
-synth = "build/eco/tr_top/synth.v"
-def = "build/eco/tr_top/final.def"
-gds = "build/eco/tr_top/final.gds"
-
-# A metal-only change: every cell, fill included, stays where it was, and the masks from
-# V4 up are release 1.2's. The changed nets are routed on M2 to M4, with the router's pin
-# access on V1 and M1 (whose landings lie inside the cells' pins in the GDS).
-[frozen]
-start = "build/base/eco/tr_top/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 1.3 rewires spare cells of release 1.2's routed top in metal alone; M1 to M4 and V1 to V3 change, every layer above stays"
+synth = "build/tr_top/synth.v"
+def = "build/tr_top/final.def"
+gds = "build/tr_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -36,10 +26,10 @@ model = ["tb/models/fakeram7_128x64.sv"]
 # The hardened partition, as its own layout writes it
 [[macro]]
 name = "tr_reader"
-lef = "build/eco/tr_reader/abstract/tr_reader.lef"
-gds = "build/eco/tr_reader/final.gds"
-lib = { slow = "build/eco/tr_reader/abstract/tr_reader_slow.lib", typical = "build/eco/tr_reader/abstract/tr_reader_typical.lib", fast = "build/eco/tr_reader/abstract/tr_reader_fast.lib" }
-report = "build/eco/signoff/tr_reader/report.json"
+lef = "build/tr_reader/abstract/tr_reader.lef"
+gds = "build/tr_reader/final.gds"
+lib = { slow = "build/tr_reader/abstract/tr_reader_slow.lib", typical = "build/tr_reader/abstract/tr_reader_typical.lib", fast = "build/tr_reader/abstract/tr_reader_fast.lib" }
+report = "build/signoff/tr_reader/report.json"
 
 # Ports that the specification's limits leave out: clock and reset drivers, the scan
 # ports, and every port in shift, where the logic outside keeps its functional delays.

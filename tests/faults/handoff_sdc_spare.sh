@@ -3,8 +3,7 @@
 # written, whose spare flops have their clock pins tied, and with a copy of the netlist in
 # which one spare flop's clock pin is on an AXI data input. The first must pass, and the
 # copy must fail on an unclocked register pin: only a tied spare is left untimed.
-# Run on a build with spare cells and a sign-off report (the change's, make
-# eco-test-handoff-sdc).
+# Run on a build with spare cells and the top's sign-off report (make signoff runs it).
 set -u
 cd "$(dirname "$0")/../.."
 build=${BUILD:-build}

@@ -14,7 +14,7 @@ expect() {
     name=$1
     reason=$2
     shift 2
-    output=$("$python" eco/spare_reach.py "$@" 2>&1)
+    output=$("$python" checks/spare_reach.py "$@" 2>&1)
     result=$?
     if [ $result -eq 0 ]; then
         echo "spare_reach $name: FAIL, the check passed"
@@ -28,7 +28,7 @@ expect() {
     fi
 }
 
-if ! "$python" eco/spare_reach.py $case_def --lef $case_lef --max-um 10 > /dev/null; then
+if ! "$python" checks/spare_reach.py $case_def --lef $case_lef --max-um 10 > /dev/null; then
     echo "spare_reach: FAIL, the clean case fails"
     status=1
 fi
