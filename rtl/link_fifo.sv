@@ -4,7 +4,7 @@
 // only ever loads place 0 or place 1, and a pop shifts every held place down by one.
 // The head's beat keeps place 0 until it is taken, and a beat pushed while all
 // sixteen places are held is dropped whole and counted. dl_ready comes straight from
-// the pin and only steers the head register and the shift.
+// the pin and only steers the head register, the shift and the count.
 module link_fifo
   import tr_pkg::*;
 (
@@ -21,51 +21,50 @@ module link_fifo
   output logic [7:0]        st_drops
 );
 
-  logic [BEAT_W-1:0]     store [FIFO_DEPTH];
-  logic [FIFO_DEPTH-1:0] held_q;
-  logic [BEAT_W-1:0]     head_data_q;
-  logic                  head_valid_q;
-  logic                  overflow_q;
-  logic [7:0]            drops_q;
+  localparam int COUNT_W = $clog2(FIFO_DEPTH + 1);
+  localparam logic [COUNT_W-1:0] FULL_COUNT = COUNT_W'(FIFO_DEPTH);
 
-  logic                  full;
-  logic                  write;
-  logic                  drop;
-  logic                  pop;
-  logic                  waiting;
-  logic                  load;
-  logic [FIFO_DEPTH-1:0] last;
-  logic [FIFO_DEPTH-1:0] next;
-  logic [7:0]            drops_base;
-  logic [BEAT_W-1:0]     head_next;
-  logic                  head_take;
-  logic                  head_gclk;
+  logic [BEAT_W-1:0]  store [FIFO_DEPTH];
+  logic [COUNT_W-1:0] count_q;
+  logic [BEAT_W-1:0]  head_data_q;
+  logic               head_valid_q;
+  logic               overflow_q;
+  logic [7:0]         drops_q;
 
-  // Place k is held while held_q[k] is 1, places 0 up, so the decodes of the clock
-  // gates' enables take two register bits each and no count.
-  assign full = held_q[FIFO_DEPTH-1];
+  logic               full;
+  logic               write;
+  logic               drop;
+  logic               pop;
+  logic               waiting;
+  logic               load;
+  logic [COUNT_W-1:0] write_place;
+  logic [7:0]         drops_base;
+  logic [BEAT_W-1:0]  head_next;
+  logic               head_take;
+  logic               head_gclk;
+
+  // write side
+  assign full = (count_q == FULL_COUNT);
   assign write = push & ~full;
   assign drop = push & full;
 
   // read side
   assign pop = head_valid_q & dl_ready;
-  assign waiting = head_valid_q ? held_q[1] : held_q[0];
+  assign waiting = (count_q != COUNT_W'(head_valid_q));
   assign load = waiting & (~head_valid_q | dl_ready);
 
-  // the last held place, and the first free one
-  assign last = held_q & ~(held_q >> 1);
-  assign next = ~held_q & {held_q[FIFO_DEPTH-2:0], 1'b1};
+  // A pushed beat goes behind the held ones, one place lower when a pop shifts them.
+  assign write_place = pop ? count_q - 1'b1 : count_q;
 
   // places, one clock gate each
-  // A pushed beat goes behind the held ones, one place lower when a pop shifts them.
   for (genvar place = 0; place < FIFO_DEPTH; place++) begin : g_place
     logic [BEAT_W-1:0] beat_q;
     logic              take_push;
     logic              enable;
     logic              gclk;
 
-    assign take_push = write & (pop ? last[place] : next[place]);
-    assign enable = take_push | (pop & held_q[place]);
+    assign take_push = write & (write_place == COUNT_W'(place));
+    assign enable = take_push | (pop & (COUNT_W'(place) < count_q));
 
     clock_gate u_store_gate (
       .clk         (clk),
@@ -87,14 +86,12 @@ module link_fifo
     assign store[place] = beat_q;
   end
 
-  // held places
+  // count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held_q <= '0;
-    end else if (write & ~pop) begin
-      held_q <= {held_q[FIFO_DEPTH-2:0], 1'b1};
-    end else if (pop & ~write) begin
-      held_q <= held_q >> 1;
+      count_q <= '0;
+    end else begin
+      count_q <= count_q + COUNT_W'(write) - COUNT_W'(pop);
     end
   end
 
