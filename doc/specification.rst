@@ -1028,9 +1028,13 @@ its last entry gives three full beats and then an empty beat with sector end.
 The FIFO holds 16 beats and its head register drives ``dl_data`` and
 ``dl_valid``. The places hold the beats in order of arrival, and a beat taken
 from the head shifts the others down one place, so the head register loads
-only from the first two places. ``dl_ready`` goes straight from the pin to the FIFO's pop logic,
-so a beat leaves exactly in a cycle with ``dl_valid`` and ``dl_ready`` high at
-the pins. A beat that arrives while the FIFO holds 16 beats is dropped whole,
+only from the first two places. ``dl_ready`` goes straight from the pin to the
+FIFO's pop logic, so a beat leaves exactly in a cycle with ``dl_valid`` and
+``dl_ready`` high at the pins. It reaches only the clock gates of the places and
+of the head register and the count: each place's gate enable is worked out for
+either value of ``dl_ready`` from registers alone and the pin picks one, and the
+places' data selects do not depend on it, since a place at or above the last
+held one loads the incoming beat whether or not it is written there. A beat that arrives while the FIFO holds 16 beats is dropped whole,
 even if a beat leaves in the same cycle. ``st_overflow`` is then set and
 ``st_drops`` counts up, saturating at 255.
 

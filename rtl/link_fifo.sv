@@ -4,7 +4,7 @@
 // only ever loads place 0 or place 1, and a pop shifts every held place down by one.
 // The head's beat keeps place 0 until it is taken, and a beat pushed while all
 // sixteen places are held is dropped whole and counted. dl_ready comes straight from
-// the pin and only steers the head register, the shift and the count.
+// the pin and only steers the clock gates and the count, not the data selects.
 module link_fifo
   import tr_pkg::*;
 (
@@ -37,7 +37,6 @@ module link_fifo
   logic               pop;
   logic               waiting;
   logic               load;
-  logic [COUNT_W-1:0] write_place;
   logic [7:0]         drops_base;
   logic [BEAT_W-1:0]  head_next;
   logic               head_take;
@@ -53,18 +52,26 @@ module link_fifo
   assign waiting = (count_q != COUNT_W'(head_valid_q));
   assign load = waiting & (~head_valid_q | dl_ready);
 
-  // A pushed beat goes behind the held ones, one place lower when a pop shifts them.
-  assign write_place = pop ? count_q - 1'b1 : count_q;
-
   // places, one clock gate each
   for (genvar place = 0; place < FIFO_DEPTH; place++) begin : g_place
     logic [BEAT_W-1:0] beat_q;
-    logic              take_push;
+    logic              held;
+    logic              at_count;
+    logic              from_push;
     logic              enable;
     logic              gclk;
 
-    assign take_push = write & (write_place == COUNT_W'(place));
-    assign enable = take_push | (pop & (COUNT_W'(place) < count_q));
+    assign held = (COUNT_W'(place) < count_q);
+    assign at_count = (COUNT_W'(place) == count_q);
+    // A pushed beat goes behind the held ones. With a pop every held place shifts down
+    // and the pushed beat goes into the last held place; without one it goes into the
+    // first free place. Both enables come from flops and push alone, and dl_ready,
+    // which reaches the gates late, only picks one.
+    assign enable = (dl_ready & head_valid_q) ? held : (write & at_count);
+    // The data select needs no dl_ready: a place at or above the last held one loads
+    // the pushed beat, which is the beat due there when it is written and is never
+    // read when it is not, and every place below it shifts.
+    assign from_push = (COUNT_W'(place + 1) >= count_q);
 
     clock_gate u_store_gate (
       .clk         (clk),
@@ -79,7 +86,7 @@ module link_fifo
       end
     end else begin : g_inner
       always_ff @(posedge gclk) begin
-        beat_q <= take_push ? push_beat : store[place + 1];
+        beat_q <= from_push ? push_beat : store[place + 1];
       end
     end
 
