@@ -24,7 +24,7 @@ partition is unchanged.
 Outline and pins
 ================
 
-.. list-table:: Outlines, run 021
+.. list-table:: Outlines, run 022
    :header-rows: 1
    :widths: 14 22 18 46
 
@@ -33,14 +33,14 @@ Outline and pins
      - Die area (um²)
      - Orientation
    * - ``tr_top``
-     - 265.248 x 189.54
-     - 50,275.1
+     - 272.16 x 194.4
+     - 52,907.9
      - R0 in the SoC, long side east-west, front end to the south
    * - ``tr_reader``
-     - 60.912 x 161.19
-     - 9,818.4
-     - R0, four times in ``tr_top`` at y = 2.16 um and x = 4.32, 69.552,
-       134.784 and 200.016 um
+     - 62.64 x 166.05
+     - 10,401.4
+     - R0, four times in ``tr_top`` at y = 2.16 um and x = 4.32, 71.28,
+       138.24 and 205.2 um
 
 Core and die coincide at both levels.
 

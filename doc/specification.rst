@@ -1231,8 +1231,8 @@ Floorplan
 The die is sized so that every standard cell of both levels and every macro,
 counted flat, fills the requirement's starting utilization of 63% of the core.
 Core and die coincide, and the long side runs east-west at 1.4:1. The sizes
-below come from the first complete netlists, and outlines sit on the 0.27 um
-row grid and the 0.054 um site grid. When synthesis changes the areas,
+below come from the netlists of release 1.4 (run 022), and outlines sit on the
+0.27 um row grid and the 0.054 um site grid. When synthesis changes the areas,
 ``flow/floorplan_size.py`` redoes the arithmetic and the steps stay the same.
 
 .. list-table::
@@ -1245,47 +1245,47 @@ row grid and the 0.054 um site grid. When synthesis changes the areas,
      - Macros
      - Macro area (um²)
    * - partition, each
-     - 31,903
-     - 4,490.6
+     - 35,616
+     - 4,896.8
      - 8
      - 2,889.2
    * - top, own
-     - 4,083
-     - 657.0
+     - 4,267
+     - 685.4
      - 4
      - 1,444.6
    * - block, flat
-     - 131,695
-     - 18,619.3
+     - 146,731
+     - 20,272.4
      - 36
      - 13,001.5
 
 The die follows in these steps:
 
-1. The flat area is 4 x (4,490.6 + 2,889.2) + 657.0 + 1,444.6 =
-   31,620.8 um², so the die needs 50,192 um² at 63%, a first cut of
-   265.1 x 189.3 um.
+1. The flat area is 4 x (4,896.8 + 2,889.2) + 685.4 + 1,444.6 =
+   33,273.9 um², so the die needs 52,816 um² at 63%, a first cut of
+   271.9 x 194.2 um.
 2. The west and east columns and the three channels are 4.32 um wide. A
    channel holds one pair of the top's M5 straps and one of M3 straps in its
    middle. Columns as wide as the channels keep their own pairs on the same
    strap pitch.
 3. The partition pitch (width plus channel) is a multiple of 0.432 um, the
    least common multiple of the site and the M1, M3 and M5 pitches, so that
-   a partition's tracks meet the top's. Rounding (265.08 - 2 x 4.32 + 4.32) / 4
-   to that step gives 65.232 um, so a partition is 60.912 um wide and the die
-   2 x 4.32 + 4 x 60.912 + 3 x 4.32 = 265.248 um.
-4. The height is 265.248 / 1.4 = 189.46 um, or 189.54 um on the row grid
-   (1.399:1).
+   a partition's tracks meet the top's. Rounding (271.92 - 2 x 4.32 + 4.32) / 4
+   to that step gives 66.96 um, so a partition is 62.64 um wide and the die
+   2 x 4.32 + 4 x 62.64 + 3 x 4.32 = 272.16 um.
+4. The height is 272.16 / 1.4 = 194.4 um, which is on the row grid
+   (1.400:1).
 5. The partitions start at y = 2.16 um, the least common multiple of the row
    and the M4 pitch, which is why the south strip is 2.16 um rather than
    about 3. Their height is the largest multiple of 0.27 um that leaves a
-   north strip of at least 26 um, 161.19 um, and the north strip is 26.19 um.
-6. The starting utilization is 31,620.8 / (265.248 x 189.54) = 62.90%.
+   north strip of at least 26 um, 166.05 um, and the north strip is 26.19 um.
+6. The starting utilization is 33,273.9 / (272.16 x 194.4) = 62.89%.
 
-A partition's outline of 60.912 x 161.19 um holds its cells and macros at
-75.2%, or 64.8% of the area beside the macros. The partitions start denser
+A partition's outline of 62.64 x 166.05 um holds its cells and macros at
+74.9%, or 65.2% of the area beside the macros. The partitions start denser
 than the die because the top's strips, columns and channels hold little. The
-partition origins are at x = 4.32, 69.552, 134.784 and 200.016 um.
+partition origins are at x = 4.32, 71.28, 138.24 and 205.2 um.
 
 ::
 
@@ -1294,8 +1294,8 @@ partition origins are at x = 4.32, 69.552, 134.784 and 200.016 um.
     | top strip 26.19 um: AXI, table (4 macros),          |
     | parameter and status logic, link port buffers       |
     |W|reader0  |c|reader1  |c|reader2  |c|reader3  |E|
-    |W|60.9 x   |c|         |c|         |c|         |E|
-    |W|161.2 um |c|         |c|         |c|         |E|
+    |W|62.6 x   |c|         |c|         |c|         |E|
+    |W|166.1 um |c|         |c|         |c|         |E|
     | south strip 2.16 um: port buffers, clock root       |
     +-----------------------------------------------------+
     south    fe_s0     fe_s1  clk_core fe_s2     fe_s3
@@ -1332,19 +1332,19 @@ partition. The netlist has far fewer, so the die came out smaller:
      - As built
    * - cells of a partition
      - about 70,000
-     - 31,903
+     - 35,616
    * - cell area of a partition
      - about 7,700 um²
-     - 4,490.6 um²
+     - 4,896.8 um²
    * - die
      - about 320 x 229 um
-     - 265.248 x 189.54 um
+     - 272.16 x 194.4 um
    * - partition
      - 74 x 200 um
-     - 60.912 x 161.19 um
+     - 62.64 x 166.05 um
    * - partition utilization with macros
      - about 71%
-     - 75.2%
+     - 74.9%
    * - columns, channels
      - 4 and 5 um
      - 4.32 and 4.32 um
@@ -1484,7 +1484,7 @@ the parameter and status registers.
 
 The plan put the replay columns in the southern half of a partition, to keep
 the replay read wires from the macros to the interpolators short. A column of
-four macros is 87.84 um tall, 54.5% of the partition's 161.19 um, so bank 3
+four macros is 87.84 um tall, 52.9% of the partition's 166.05 um, so bank 3
 reaches above the half and the rule can not hold as written. It stands instead
 for the path it was meant to protect. At the slow corner on the routed
 partition, each of the two stages from a macro to the window must keep at least
@@ -1544,7 +1544,7 @@ no bit is routed through a strip. Each bit has one repeater in each of the
 three channels, at the height midway between its two stages, and the nets
 between the repeaters are kept from the resizer, which would otherwise buffer
 them through the strips. At every second M6 track (0.128 um) the 288 bits need
-about 37 um of the partitions' 161.19 um.
+about 37 um of the partitions' 166.05 um.
 
 Power
 -----

@@ -6,8 +6,8 @@ set partition_name tr_reader
 
 # Floorplan
 # Outline from the flat starting utilization (floorplan_size.py), on the row and site grid.
-set die_width 60.912
-set die_height 161.190
+set die_width 62.640
+set die_height 166.050
 set signal_layers M2-M5
 set max_layer M5
 

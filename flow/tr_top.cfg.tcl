@@ -7,8 +7,8 @@ set partition tr_reader
 
 # Floorplan
 # Outline from the flat starting utilization (floorplan_size.py), long side east-west.
-set die_width 265.248
-set die_height 189.540
+set die_width 272.160
+set die_height 194.400
 set signal_layers M2-M7
 set max_layer M7
 
