@@ -1408,13 +1408,17 @@ The grid has a pitch of about 20 um. Each region is cut into
 round(w / 20) by round(h / 20) equal cells, at least one each way, with a
 point at each cell's centre. In a partition the region is the whole outline,
 three columns by eight rows, 24 groups. At the top the regions are the north
-and south strips (13 points each) and the two columns and three channels (8
-each), 66 groups. A point goes to the nearest place, along x plus y, on a free
+and south strips (14 points each) and the two columns and three channels (8
+each), 68 groups. A point goes to the nearest place, along x plus y, on a free
 stretch of row, 2.5 um inside the stretch's ends, where a free stretch is
 clear of macros, halos, partitions, blockages and the row edges kept for fill.
 The groups go in after the second global placement, each group's cells side
-by side around its point, and every legalization after that takes them in with
-the other cells. The spares are RVT, the flavour of most of both levels' logic
+by side around its point, and the legalizations of the placement stage take
+them in with the other cells. A group whose point lies in a pass-through column
+joins the column's placement region whole, since its line of cells is wider
+than the column. At the end of the placement stage the spares are fixed, so
+that the legalizations of the clock tree and the repairs do not push them away
+from their points. The spares are RVT, the flavour of most of both levels' logic
 once power recovery has run. Every input of a spare is tied to its group's TIELOx1 (the
 flop's clock, scan enable and scan input too), its outputs are left open, and
 it is in no scan chain.

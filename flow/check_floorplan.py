@@ -380,7 +380,11 @@ def scan_loads(placed, net):
 
 
 def check_chains(result, level, placed, config):
-    flops = {name for name, component in placed.components.items() if component[0].startswith("SDF")}
+    # Spare flops stand outside the chains, with every input tied (flow/spares.tcl).
+    spares = {name for name, component in placed.components.items()
+              if component[0].startswith("SDF") and name.startswith("spare_")}
+    flops = {name for name, component in placed.components.items()
+             if component[0].startswith("SDF") and name not in spares}
     plain = [name for name, component in placed.components.items() if re.match(r"DFF|ASYNC", component[0])]
     resets = tcl_words(config.get("async_reset_ports", ""))
     cache = {}
@@ -420,13 +424,15 @@ def check_chains(result, level, placed, config):
         faults.append(f"{len(plain)} flops without scan, such as {plain[0]}")
     if covered != flops:
         faults.append(f"{len(flops - covered)} scan flops on no chain")
+    if covered & spares:
+        faults.append(f"{len(covered & spares)} spare flops on a chain")
     planned = CHAINS[level]
     setting = defaultdict(int)
     for clock in tcl_words(config["scan_chains"])[1::2]:
         setting[clock] += 1
     detail = ", ".join(f"{count} on {clock}" for clock, count in sorted(chains.items()))
     result.check(f"{level} scan chains", not faults and dict(chains) == planned and dict(setting) == planned,
-                 f"{len(covered)} flops in {detail}; planned {planned}"
+                 f"{len(covered)} flops in {detail}; planned {planned}; {len(spares)} spare flops off the chains"
                  + ("; " + "; ".join(faults[:3]) if faults else ""))
 
     enable = config["scan_enable"]

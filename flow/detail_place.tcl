@@ -27,7 +27,21 @@ set spare_flavour R
 set spare_places [spare_points $spare_pitch $spare_margin]
 set group 0
 foreach point $spare_places {
-  insert_spare_group $group [lrange $point 0 1] $spare_flavour
+  lassign $point x y
+  set instances [insert_spare_group $group [list $x $y] $spare_flavour]
+  # A group whose point lies in a region, such as a pass-through column, joins it whole.
+  # A line of cells is wider than a column, and legalization would push the cells that
+  # overhang the region, or all of them if none joined, out of it to the column's ends.
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x * $dbu >= [$box xMin] && $x * $dbu < [$box xMax] && $y * $dbu >= [$box yMin] && $y * $dbu < [$box yMax]} {
+        foreach inst $instances {
+          $region addInst $inst
+        }
+      }
+    }
+  }
   incr group
 }
 global_connect
@@ -115,6 +129,14 @@ if {$setup_repair} {
 }
 optimize_mirroring
 check_placement
+
+# Spare groups are fixed (FIRM) where this legalization left them, so that the clock tree's and
+# the repairs' legalizations do not push them away from their points in crowded areas.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # Spare groups and how far legalization spread each one
 set lines [list "groups: [llength $spare_places], pitch $spare_pitch um, flavour $spare_flavour"]

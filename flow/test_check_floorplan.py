@@ -81,3 +81,14 @@ def test_broken_scan_chain_fails(placed):
     result = run_check(placed)
     assert result.returncode == 1
     assert "FAIL tr_reader scan chains" in result.stdout
+
+
+def test_spare_flop_on_a_chain_fails(placed):
+    # A chained flop renamed as a spare: spares must stay off the chains.
+    path = placed / "tr_reader/placed.def"
+    text = path.read_text()
+    name = re.search(r"\( (\S+) SI \)", text).group(1)
+    path.write_text(re.sub(rf"(?<=[\s(]){re.escape(name)}(?=\s)", "spare_99_chained", text))
+    result = run_check(placed)
+    assert result.returncode == 1
+    assert "spare flops on a chain" in result.stdout
