@@ -137,7 +137,7 @@ reason = "every register is a 32-bit word at a word address; address bits 1 and 
 # configuration reads without a build; this keeps the copy equal to the built one.
 [[rebuilt]]
 committed = "signoff/tr_top.power.toml"
-built = "build/base/tr_top/power_sources.toml"
+built = "build/tr_top/power_sources.toml"
 
 # Each partition counts with the power of its own whole run on the workload, sign-off's
 # default for a hardened block, so the top's power and drop follow the partition's
