@@ -18,10 +18,12 @@ routed layouts, was reviewed in the same way, which gave DR29 to DR39. The
 plan of release 1.3, the layout revision and ST_ALL made in metal alone on
 release 1.2's layouts, was reviewed once its first layout had been built and
 sign-off's equivalence, RTL and frozen checks had passed on it, which gave
-DR40 to DR47. DR48 and DR49 are faults at the partition's ports that cases
-built after release 1.3 showed, each against the interface specification. Each
-row names the bench run or the flow run that
-covers the case. A case is one of the reference model's cases, which the
+DR40 to DR47. The make targets that DR40 to DR47 name belong to the metal
+changes, which run in a checkout of release 1.3's commit, f025675 (the
+specification, section Engineering change of release 1.2). DR48 and DR49 are
+faults at the partition's ports that cases built after release 1.3 showed,
+each against the interface specification. Each row names the bench run or the
+flow run that covers the case. A case is one of the reference model's cases, which the
 bench replays in its case run of the group given.
 
 .. list-table::
@@ -624,7 +626,9 @@ bench replays in its case run of the group given.
      - note
      - The interfaces and the specification say that the revision names a
        release's masks, that a layout from the full flow is not a release,
-       and that the table's value is the one at LANES = 5.
+       and that the table's value is the one at LANES = 5. Release 1.4,
+       laid out from the full flow, keeps revision 1 (specification,
+       section Status).
      - documentation only
    * - DR47
      - Only the base's two DEFs were checksummed, while the change also

@@ -6,20 +6,19 @@ Granadilla-TR is handed to chip integration as one hard block, ``tr_top``. It
 holds the four ``tr_reader`` partitions, the parameter table, the AXI4-Lite
 slave and the buffer manager's pass-through, and its views come with those of
 the partition. What each port and register does is in the interface
-specification. The figures below come from run 021, the whole sign-off runs of
-release 1.3, whose top is a metal-only change on release 1.2's and whose
-partition is release 1.2's (release 1.2's own figures are in run 020's record,
-release 1.1's in run 018's, release 1.0's in run 015's). Each table names its
-run, so that a later run replaces the figures in place.
+specification. The figures below come from run 022, the whole sign-off runs of
+release 1.4 (release 1.3's figures are in run 021's record, release 1.2's in run
+020's, release 1.1's in run 018's and release 1.0's in run 015's). Each table
+names its run, so that a later run replaces the figures in place.
 
-Release 1.2 adds the replay count in ST_S bits [23:16] (next section) and
-spare cells at both levels. Its pins, pin order, outline and placement are
-release 1.1's, and the partition's function and clock tree are too, so a
-floorplan made for release 1.1 takes release 1.2 unchanged.
-
-Release 1.3 adds the layout revision in ID and the ST_ALL register (section
-Registers) as a metal-only change of the top on release 1.2's layouts. The
-partition is unchanged.
+Release 1.4 repairs two faults of the partition's ports (interface
+specification, sections Resets and Detector link) and is laid out from
+synthesis. Its link FIFO holds 16 beats, which grew the partition, so the
+outline is sized again for 63% starting utilization: the die is 272.16 x
+194.4 um instead of 265.248 x 189.54 um, and the partitions stand at new
+origins. The top's west pins keep their places, and most of its other pins have
+moved (the pin order files in ``flow/``). The ports, registers and pin edges
+are those of release 1.3.
 
 Outline and pins
 ================
@@ -88,7 +87,8 @@ ST_S to its old fields reads it as before. The count is kept through a reset
 of ``clk_cfg`` alone and reset with the core.
 
 Release 1.3 changes two addresses. ID bits [15:8] now hold the layout
-revision, which is 0 in releases 1.0 to 1.2 and 1 from release 1.3, so at
+revision, which is 0 in releases 1.0 to 1.2 and 1 in releases 1.3 and 1.4
+(so ID does not tell those two apart), and at
 LANES = 5 ID reads 0x4754_0105 where it read 0x4754_0005. Firmware that
 compares the whole ID word must mask bits [15:8]. ST_ALL at 0x0C4 gathers the
 status bits of the four streams in one read. Bit n is 1 while ST_Sn shows an
@@ -139,11 +139,11 @@ SoC's tree must align the two pins' rising edges within it. Either
 ``clk_core`` edge may be the aligned one, because every transfer between the
 domains is a level or a toggle held until it is acknowledged. Inside, the
 top's tree brings the ``clk_cfg`` registers to the mean latency of the
-``clk_core`` port registers. In run 021 the AXI4-Lite port registers and the
-partitions' port registers were 9.5 ps apart at the slow corner and 3.6 ps at
-the fast one (8.6 and 4.0 ps in release 1.2), and the ``clk_core`` port registers lay within 26.3 ps of their
-mean at the slow corner (30.9 ps in release 1.1), after the top's last delay
-buffer at each partition's clock pin was sized to the gap.
+``clk_core`` port registers. In run 022 the AXI4-Lite port registers and the
+partitions' port registers were 1.0 ps apart at the slow corner and 9.8 ps at
+the fast one, and the ``clk_core`` port registers lay within 5.2 ps of their
+mean at both corners, after the top's last delay buffer at each partition's
+clock pin was sized to the gap.
 
 The Liberty views are written by the timer from the routed layout and its
 parasitics, with propagated clocks. Every arc in them, clock to output as
@@ -152,7 +152,7 @@ insertion delay inside the block. Each clock pin also carries that insertion del
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables, which give the
 SoC's clock tree builder the latency to balance the pin against.
 
-.. list-table:: Insertion delay at the clock pins, run 021 (Liberty clock tree path, least to greatest, rising edge at 20 ps input transition, from ``scripts/clock_pin_delays.py``)
+.. list-table:: Insertion delay at the clock pins, run 022 (Liberty clock tree path, least to greatest, rising edge at 20 ps input transition, from ``scripts/clock_pin_delays.py``)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -161,21 +161,21 @@ SoC's clock tree builder the latency to balance the pin against.
      - Typical (ps)
      - Fast (ps)
    * - ``tr_top`` ``clk_core``
-     - 333.0 to 404.5
-     - 255.9 to 304.6
-     - 210.1 to 246.8
+     - 346.7 to 416.4
+     - 265.9 to 313.6
+     - 219.6 to 255.7
    * - ``tr_top`` ``clk_cfg``
-     - 386.5 to 397.1
-     - 287.6 to 295.0
-     - 227.8 to 233.9
+     - 393.7 to 406.2
+     - 291.9 to 301.4
+     - 231.4 to 238.9
    * - ``tr_top`` ``clk_buf``
-     - 207.4 to 217.7
-     - 159.4 to 168.2
-     - 131.3 to 139.1
+     - 206.3 to 225.7
+     - 159.0 to 174.7
+     - 130.2 to 144.6
    * - ``tr_reader`` ``clk_core``
-     - 224.9 to 257.8
-     - 170.3 to 196.7
-     - 139.0 to 161.1
+     - 229.6 to 260.5
+     - 174.0 to 198.2
+     - 140.7 to 163.3
 
 Each level also has a ``.latency`` file for every corner, which gives the
 mean latency from the clock pins to the registers behind the level's
@@ -185,7 +185,7 @@ registers its file does not see, so the top's figure is a mean over its AXI4-Lit
 registers on ``clk_cfg`` and its pass-through stages on ``clk_buf`` together.
 For a single clock of the top, the Liberty figures above apply.
 
-.. list-table:: Mean latency to the port registers, run 021 (``.latency`` files)
+.. list-table:: Mean latency to the port registers, run 022 (``.latency`` files)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -194,13 +194,13 @@ For a single clock of the top, the Liberty figures above apply.
      - Typical (ps)
      - Fast (ps)
    * - ``tr_reader_<corner>.latency``
-     - 237.8
-     - 180.5
-     - 147.8
+     - 230.0
+     - 174.0
+     - 142.2
    * - ``tr_top_<corner>.latency``
-     - 234.5
-     - 177.9
-     - 145.0
+     - 238.6
+     - 181.1
+     - 147.6
 
 Resets
 ======
@@ -344,7 +344,7 @@ partition's and 1.8% the top's. The drop of the SoC's grid above the feed
 points is outside these figures, and it must fit in what the SoC's own
 budget leaves beyond the block's 2.5%.
 
-.. list-table:: Power and drop, run 021 (workload, typical corner at 0.70 V)
+.. list-table:: Power and drop, run 022 (workload, typical corner at 0.70 V)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -352,20 +352,20 @@ budget leaves beyond the block's 2.5%.
      - ``tr_reader``, each
      - ``tr_top``, whole block
    * - power
-     - 36.6 mW
-     - 159.7 mW
+     - 37.4 mW
+     - 162.8 mW
    * - current per rail
-     - 52 mA
-     - 228 mA
+     - 53 mA
+     - 233 mA
    * - drop limit per rail
      - 0.7%
      - 1.8%
    * - VDD drop
-     - 0.30%
-     - 0.53% (3.71 mV)
-   * - VSS drop
      - 0.27%
-     - 0.45%
+     - 0.55% (3.85 mV)
+   * - VSS drop
+     - 0.24%
+     - 0.63% (4.39 mV)
 
 The power rests on 1.5 mW for every SRAM macro, so power, current and drop
 are estimates. The top counts each partition with the power of the
@@ -399,10 +399,9 @@ or write, so its contents after a scan test are undefined. The constraints hold 
 mode, so its change between shift and capture is not timed inside the block.
 ASAP7's scan flop has only an inverted output (QN), so the chains invert. The
 scan chain file gives every chain's clock, length and flops in shift order.
-Release 1.2's 40 new flops sit in chains 32 and 33, which grew from 257 and 258
-flops. The spare flops are on no chain.
+The spare flops are on no chain.
 
-.. list-table:: Scan chains, run 021
+.. list-table:: Scan chains, run 022
    :header-rows: 1
    :widths: 24 30 20 26
 
@@ -413,11 +412,11 @@ flops. The spare flops are on no chain.
    * - 8n to 8n + 7
      - chains 0 to 7 of ``u_reader<n>``
      - clk_core
-     - 671 each
+     - 754 each, 755 in chain 7
    * - 32 and 33
      - top
      - clk_core
-     - 291 and 264
+     - 277 and 278
    * - 34
      - top
      - clk_cfg
@@ -431,17 +430,16 @@ Spare cells
 ===========
 
 Both levels hold spare cells for a later change in metal alone: 24 groups in
-each partition and 66 in the top, one group on each point of a grid of about
+each partition and 68 in the top, one group on each point of a grid of about
 20 um over the standard-cell rows. A group is an SDFHx1, two NAND2x1, two
 NOR2x1, an AOI22x1, an OAI22x1, two INVx2, a BUFx4f, an AO22x1 (with an
 inverter, the multiplexer) and a TIEHIx1, all RVT, with every input tied to
 the group's TIELOx1 and every output open. Their instances are named
-``spare_<group>_<kind>_<n>``. From any point of the rows, the nearest spare of
-each kind is at most 27.7 um away along x plus y at the top and 23.7 um in a
-partition, where the scan flop's is 40.2 um (run 020; the specification,
-section Spare cells, gives each kind). The spare flops' clock pins are tied
-low, so a timer lists them as unclocked registers (24 in a partition, 66 at
-the top); the hand-off constraints leave them untimed, and the read-back
+``spare_<group>_<kind>_<n>``, and they are fixed in place. From any point of
+the rows, the nearest spare of each kind is at most 27.6 um away along x plus
+y at the top and 23.5 um in a partition (run 022; the specification, section
+Spare cells, gives each kind). The spare flops' clock pins are tied low, so a
+timer lists them as unclocked registers (24 in a partition, 68 at the top); the hand-off constraints leave them untimed, and the read-back
 accepts that only where the clock pin is constant.
 
 Views
@@ -482,7 +480,7 @@ file, and then reads every view back to check it.
        timer after the clock tree with every port delay against a named
        register clock pin, since each corner's mean clock arrival has its own
        nearest register. Read back in a fresh timer session, each gives
-       sign-off's worst setup and hold slack within 0.36 ps (run 021). In
+       sign-off's worst setup and hold slack within 0.13 ps (run 022). In
        ``shift`` the scan enable's constant stands on the pins it reaches, 1
        on the scan flops and 0 on the register clock gates' test enables, because a
        stock timer drops a clock gate's rising clock arc when its test enable
@@ -498,8 +496,19 @@ file, and then reads every view back to check it.
 Known limitations
 =================
 
-These limitations of the block are known. Figures are from run 020 unless
+These limitations of the block are known. Figures are from run 022 unless
 another run is named.
+
+Die area goal
+-------------
+
+Sign-off holds the die area to 49,700 to 50,500 um², which is 63% starting
+utilization of the netlists frozen before release 1.4. Release 1.4's netlists
+hold 33,274 um² of cells and macros flat, and the die of 272.16 x 194.4 um
+(52,908 um²) puts them at the requirement's 63% (62.89%). The top's sign-off
+therefore ends open on this one goal, listed in ``signoff/pending``, until
+the goal is set from these netlists. In the old outline the partition filled
+79% with its macros and did not route (run 022).
 
 Drop through the abstracts
 --------------------------
@@ -536,30 +545,30 @@ The SRAM clock gates open only in access cycles, so the power figures hold for
 the bench's workload. A stream that replays more, or a table that is written
 more often, draws more.
 
+Setup margin of the partition
+-----------------------------
+
+The partition's setup slack at sign-off's slow corner is +4.6 ps, on the path
+from the ``dl_ready`` pin to the link FIFO's count. Layouts of this release's
+partition that differed only in the FIFO's select logic or in the spares'
+placement status ended between -8.3 and +13.2 ps in the layout's own timing
+(run 022), so a small change to the partition can take this margin. The count
+could take ``dl_ready`` as a late select, as the FIFO's clock gates do.
+
 Hold margin of the top
 ----------------------
 
-The top's hold slack at the fast corner is +7.0 ps at sign-off, the block's
-smallest margin, on a path from a pass-through input to its first stage. It
-comes on top of the 8 ps of hold uncertainty in the constraints.
-
-Port register skew
-------------------
-
-The ``clk_core`` port registers of the top and the partitions lie up to
-26.3 ps from their mean at the slow corner (30.9 ps in release 1.1), against a
-limit of 34.5 ps. Release 1.2's change could only resize the top's last delay
-buffer at each partition's clock pin, and only to sizes that fit the free sites
-at its place, so readers 1 and 3 keep two delay buffers and stand 8 to 13 ps
-above the mean. Run 019 reached 20.9 ps by changing the buffers freely in the
-clock tree stage, which a derivative layout can do.
+The top's hold slack at the fast corner is +4.1 ps at sign-off, on a path from
+a pass-through input to its first stage (``bm_in_data[280]``), and the flat
+timing of the whole block gives +4.06 ps, the block's smallest margin. Both
+come on top of the 8 ps of hold uncertainty in the constraints.
 
 Clock slew in the partition
 ---------------------------
 
-The partition's leaf clock buffers (BUFx4f and BUFx6f) raised the clock slew at
-its registers from 26.1 to 42.4 ps at the typical corner, against sign-off's
-limit of 60 ps.
+The partition's leaf clock buffers (BUFx4f and BUFx6f) give a clock slew of
+38.7 ps at its registers at the typical corner, against sign-off's limit of
+60 ps.
 
 Mean clock arrival
 ------------------
@@ -571,19 +580,12 @@ procedure of the project's in its place.
 Buffers on scan_en
 ------------------
 
-Between the ``scan_en`` port and readers 0 and 1 stand 16 and 17 buffers and
-inverters, most of them from the timing repair. The flow's constraints time
-``scan_en`` as an input at the core period so that shift paths get hold
-repair, while sign-off holds it constant in each mode, so these cells serve no
-timed path. Release 1.2's change keeps them, as it keeps every cell of its
-start, and the hand-off check follows such strings with a loop guard.
-
-Reach of the partition's spare flops
-------------------------------------
-
-The partition's spare scan flops reach 40.2 um, against 21.4 to 23.7 um for
-its other spare kinds, because no row in its northern 20 um has room for an
-SDFHx1 beside the grid's M2.
+Between the ``scan_en`` port and readers 0 and 1 stand 14 and 15 buffers and
+inverters, and 5 before readers 2 and 3, most of them from the timing repair.
+The flow's constraints time ``scan_en`` as an input at the core period so that
+shift paths get hold repair, while sign-off holds it constant in each mode, so
+these cells serve no timed path. The hand-off check follows such strings with
+a loop guard.
 
 DRC beyond sign-off's windows
 -----------------------------
@@ -599,17 +601,18 @@ between M4 and M5 wires, where the technology LEF gives the router no rule.
 The kit's bar cuts at 216 nm M5 straps remove most of V4.M5.AUX.2, but their
 pads on the SRAMs' supply bars break M4.W.3, which sign-off judges, so no grid
 change was kept. ACTIVE.LUP.1 ran in a stepwise form that gives the deck's
-region, not as the deck writes it. The whole-die run was not repeated on
-release 1.1's layouts nor on release 1.2's top, whose sign-off DRC (the seeded
-windows) passed. On release 1.2's partition it found markers in the same 9
-rules as in run 016.
+region, not as the deck writes it. On release 1.2's partition it found
+markers in the same 9 rules as in run 016, and release 1.3's record compares
+the top's markers before and after its metal change. The whole-die run was not
+repeated on release 1.1's layouts, on release 1.2's top or on release 1.4's
+layouts, whose sign-off DRC (the seeded windows) passed.
 
 GDS time stamps
 ---------------
 
 The GDS files carry the time at which they were written, so runs are compared
-by their DEFs. The start check does that, and run 020's three release runs gave
-the same DEFs byte for byte.
+by their DEFs. Run 022's release build and the working build it was laid out
+in gave the same DEFs byte for byte.
 
 Mutants explained rather than caught
 ------------------------------------
@@ -642,20 +645,6 @@ The four-state check of the routed netlists does not judge ``scan_out``, which
 there carries the last flop of each chain, a data register that may have no
 reset. The check of the RTL still judges it.
 
-Sign-off's count of added cells
--------------------------------
-
-Sign-off's frozen check gives cells_added one cell a spare group below the
-change's own counts: 288 against 312 in the partition and 1,127 against 1,193
-at the top. The cell left out is each group's TIEHIx1. Its output is open and
-it has no input, so the netlist holds it with no connection at all (for
-example ``TIEHIx1_ASAP7_75t_R spare_00_tiehi_0 ();``), and the check does not
-count it. The instance lists in the frozen check's folder show this at both
-levels: of the cells added besides fill, all but the 24 and 66 TIEHIx1 cells
-have a connected pin. The spare scan flops are counted in cells_added, and
-in the partition they are also the 24 clock tree changes that the frozen
-table's exception allows.
-
 Scan enable at the clock gates in shift
 ---------------------------------------
 
@@ -678,17 +667,13 @@ The top's ``.latency`` file averages its AXI and pass-through port registers,
 which are on two clocks. Each clock's insertion delay is in the Liberty views
 (section Clocks).
 
-Spares over the slave
----------------------
+Layout revision
+---------------
 
-Release 1.3 made its change on 46 spares of the top, in groups 28, 36 and 56
-to 61 next to the AXI slave and the status copies. Groups 59 and 60 keep only
-their SDFHx1 and TIEHIx1 and group 58 those and its BUFx4f. Counting free spares only,
-the nearest free NAND2x1 over the slave is 65.2 um away and the other logic
-kinds 43 to 56 um, above the 30 um that the groups were placed for, so a next
-change at the slave needs longer wires or a layout from synthesis. The
-partition keeps its reach (specification, section
-Engineering change of release 1.3, Spares).
+ID bits [15:8] read 1 in release 1.4, as in release 1.3, although every mask
+of release 1.4 is new. The revision is set in the RTL, and release 1.4's RTL
+change was held to the partition's two repairs, so firmware can not tell the
+two releases apart by ID.
 
 Status in the first edge of a core reset
 ----------------------------------------
@@ -701,17 +686,3 @@ refusals and replays from before it, in ST_ALL and in ST_S bits [2:0], while
 the replay counts and CTRL_STATUS bit 0 read 0 (interface specification, section Where requests meet). The
 benches read the status in the first cycle out of a core reset and during it,
 but not at that edge.
-
-Frozen check of the unchanged partition
----------------------------------------
-
-Release 1.3's partition is release 1.2's layout, and its DEF equals run 020's
-byte for byte. Sign-off's ``[frozen]`` check, asked to keep the netlist,
-``base_layers``, pins, pin order, outline and clock tree against release
-1.2's DEF, stopped with ``error run: frozen.start is the final layout
-itself`` (release attempt at 8945a39, run 021's record), since the start and
-the final layout are the same file content. A check that can't run can't
-pass, and a pending row would leave both levels open, so the partition's
-configuration has no ``[frozen]`` table. The own check ``eco/release.sha256``
-(``make eco-tr_reader``) holds the partition's DEF equal to run 020's instead,
-which keeps every item that the table would, and fails on any changed byte.

@@ -500,11 +500,10 @@ A read samples CTRL_STATUS, ST_S, ST_ALL and FREQ_S in the clk_core cycle that
 ends at the clk_cfg edge after its address handshake, the edge that raises
 ``s_axi_rvalid``.
 
-The fields of ID are fixed for a build. The layout revision names the masks
-of a release: 0 in releases 1.0 to 1.2 and 1 from release 1.3 (the
-specification, section Status, lists each release's). A layout that the full
-flow builds from the RTL is not a release, and it reads the revision of the
-RTL it was built from. The reset value of ID that the register table gives is
+The fields of ID are fixed for a build. The layout revision is 0 in releases
+1.0 to 1.2 and 1 from release 1.3 (the specification, section Status, lists
+each release's). It is set in the RTL, and release 1.4, laid out from the RTL
+with new masks, did not raise it, so ID does not tell release 1.4 from 1.3. The reset value of ID that the register table gives is
 the one at LANES = 5.
 
 .. list-table::

@@ -1132,9 +1132,9 @@ ID (0x000) holds 0x4754 in bits [31:16], the layout revision in bits [15:8]
 and LANES in bits [7:0]. The layout revision of each release is in the table
 below. The other two fields are the same in every release, so at LANES = 5 ID
 reads 0x4754_0105 from release 1.3 on and 0x4754_0005 before. The revision
-names the masks of a release. A layout that the full flow builds from
-``rtl/`` is not a release and reads the revision of the RTL it was built
-from.
+is set in ``rtl/``. Release 1.4 is laid out from ``rtl/`` with every mask new
+and keeps revision 1, because its freeze was lifted for the partition's
+repairs alone, so ID does not tell it from release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -1153,6 +1153,9 @@ from.
      - 0
      - 0x4754_0005
    * - 1.3
+     - 1
+     - 0x4754_0105
+   * - 1.4
      - 1
      - 0x4754_0105
 
@@ -1316,7 +1319,7 @@ from the reader's north pins that they serve.
    :alt: placement density of the top
 
    Placement density of the placed top, drawn by ``flow/picture.tcl`` from run
-   016. The partitions are blocks and read as full. The north strip holds the
+   022. The partitions are blocks and read as full. The north strip holds the
    table macros and the AXI and table logic, the columns and channels the
    pass-through and its repeaters.
 
@@ -1427,27 +1430,25 @@ The reach of a kind is the largest distance, along x plus y, from any point of
 the standard-cell rows to the nearest spare of that kind. ``checks/spare_reach.py``
 measures it on each level's routed DEF (``make spares-tr_reader`` and
 ``make spares-tr_top``), and holds it to 30 um, or 45 um for the partition's
-scan flops. No row in a partition's
-northern 20 um has room for an SDFHx1, whose M2 shapes fit beside the grid's
-M2 at only two places in every 5.4 um, so the northern flops stand further
-south.
+scan flops, which stood up to 40.2 um from some rows in release 1.2
+(run 020).
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
-   * - Figure (release 1.2)
+   * - Figure (run 022)
      - Partition, each
      - Top
    * - groups, cells, area
      - 24, 312, 35.0 um²
-     - 66, 858, 96.2 um²
+     - 68, 884, 99.1 um²
    * - reach of the scan flop
-     - 40.2 um
-     - 27.3 um
+     - 23.1 um
+     - 27.6 um
    * - reach of the other kinds
-     - 21.4 to 23.7 um
-     - 25.2 to 27.7 um
+     - 21.0 to 23.5 um
+     - 26.1 to 27.5 um
 
 A stretch of row with no row above or below it, along the die's north and
 south edges and along the macros and their halos, holds only taps and fillers
@@ -1472,7 +1473,7 @@ the parameter and status registers.
    :width: 250
    :alt: routed partition with its macros and M5 supply straps
 
-   The routed partition of run 020 (release 1.2), drawn by
+   The routed partition of run 022 (release 1.4), drawn by
    ``flow/picture.tcl`` with its
    cells, the eight replay macros and the M3 and M5 supply straps, without
    signal wires, rails or fill. The pins are too small to show at this scale.
@@ -1483,7 +1484,7 @@ the parameter and status registers.
    :width: 250
    :alt: placement density of the partition
 
-   Placement density of the placed partition, run 018. The cells between the
+   Placement density of the placed partition, run 022. The cells between the
    replay columns are the input stage, write packer and unpacker.
 
 The plan put the replay columns in the southern half of a partition, to keep
@@ -1633,6 +1634,12 @@ so that no macro takes an edge in shift (section SRAM clocks).
 
 Engineering change of release 1.2
 =================================
+
+This section and the next record the two releases that were changes in metal.
+From release 1.4 both levels are laid out from synthesis on ``rtl/`` again.
+The scripts, patches and checks of the two changes stay in ``eco/`` and
+``tests/eco/``, outside the build and CI, and run in a checkout of release
+1.3's commit, f025675, whose make includes them.
 
 Release 1.2 added the replay count (section Status) to the top as an
 engineering change on release 1.1's routed layouts. This section describes
@@ -1790,9 +1797,9 @@ Engineering change of release 1.3
 
 Release 1.3 adds the layout revision in ID and the ST_ALL register (section
 Status) to the top, made in metal alone on release 1.2's routed layouts. The
-partition does not change. From this release on, ``rtl/``, the model and the
-benches hold the latest release's function, and a release's layouts are its
-base release's layouts followed by its own change:
+partition did not change. From this release on, ``rtl/``, the model and the
+benches hold the latest release's function. Release 1.3's layouts were its base
+release's layouts followed by its own change:
 
 * The base is release 1.2's layouts, built by release 1.2's own make in a
   checkout of its commit, 0b3a652, under ``build/base``. A check holds their
@@ -1878,8 +1885,8 @@ pins, so the M1 mask does not change.
    :alt: the nets that release 1.3's change made, over the north strip
 
    The 46 nets that release 1.3's change made (``eco13_``) and the 56 cells
-   that they join, drawn by ``flow/picture.tcl`` (view ``metal``, ``make
-   eco-pictures``) from the layout of run 021 with every other wire and
+   that they join, drawn by ``flow/picture.tcl`` (view ``metal``, release
+   1.3's ``make eco-pictures``) from the layout of run 021 with every other wire and
    standard cell left out: the north strip between two table macros, above
    readers 1 and 2. The vertical wires run down the channels between the
    readers to groups 36 and 28.
@@ -1954,5 +1961,14 @@ layout revision in ID and the ST_ALL register (section Status). From release
 function, so release 1.2's patches are folded into them together with release
 1.3's change. A release's layouts are built as its base release's layouts,
 from the base release's own commit by that commit's make, followed by the
-change's stages. The full flow from synthesis on ``rtl/`` keeps building as
-the derivative path. The RTL is frozen again from release 1.3's commit on.
+change's stages. The full flow from synthesis on ``rtl/`` kept building as
+the derivative path. The RTL was frozen again from release 1.3's commit on.
+
+For release 1.4 the freeze is lifted for two repairs of the partition's
+function: the first sample set after a core reset is the one at the pins in
+the first cycle out of it (section Resets), and the link FIFO holds 16 beats
+(section Link packer and FIFO), with its selects arranged so that
+``dl_ready`` reaches only its clock gates and count. The FIFO adds 672 flops
+to each partition, far more than the spares can make, so release 1.4 is laid
+out from synthesis, on an outline sized again for 63% (section Floorplan). The RTL is frozen again
+from release 1.4's commit on.
