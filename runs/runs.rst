@@ -36,12 +36,18 @@ record                 level      stage reached       WNS (ps)  TNS (ps)  hold (
 017-power-recovery     tr_reader  sign-off (power)    +15.2     0         +9.6       --        --     5,250 um2
 018-release-1.1        tr_reader  sign-off (release)  +15.2     0         +9.6       --        0      5,250 um2
 018-release-1.1        tr_top     sign-off (release)  +46.5     0         +6.9       --        0      1,216 um2
-019-clock-pin-trim      tr_top     sign-off (whole)    +38.1     0         +6.0       --        0      1,221 um2
+019-clock-pin-trim     tr_top     sign-off (whole)    +38.1     0         +6.0       --        0      1,221 um2
 020-release-1.2        tr_reader  sign-off (release)  +15.2     0         +9.6       --        0      5,285 um2
 020-release-1.2        tr_top     sign-off (release)  +38.6     0         +7.0       --        0      1,347 um2
 021-release-1.3        tr_reader  sign-off (release)  +15.2     0         +9.6       --        0      5,285 um2
 021-release-1.3        tr_top     sign-off (release)  +25.8     0         +7.0       --        0      1,347 um2
+022-release-1.4        tr_reader  detailed route      -84.1     -138.3    --         224       38     --
+022-release-1.4        tr_reader  sign-off (release)  +4.6      0         +9.3       --        0      5,793 um2
+022-release-1.4        tr_top     sign-off (release)  +54.6     0         +4.1       --        0      1,334 um2
 =====================  =========  ==================  ========  ========  =========  ========  =====  ============
+
+The first row of run 022 is the partition in the old outline, with the global
+route's slack; the router left 38 violations and the layout went no further.
 
 Runs 003 and 004 had the replay buffer stood in by its ports and macros; their
 slack is not the design's. The synthesis figures of 001 and 002 are with ideal
