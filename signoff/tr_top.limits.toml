@@ -84,12 +84,12 @@ figure = "lane_gsps"
 value = "bench_reader_gsps / bench_lanes"
 min = 1.45
 
-# Outline at 63% starting utilization of the frozen netlist, counted flat
-# (31,558 um2 of cells and macros): 62.5% to 63.5%.
+# Outline at 63% starting utilization of release 1.4's netlists, counted flat
+# (33,273.9 um2 of cells and macros, specification section Floorplan): 62.5% to 63.5%.
 [[goal]]
 figure = "die_area_um2"
-min = 49700
-max = 50500
+min = 52400
+max = 53238
 
 # Power of the whole block on the bench workload, each partition at its own
 # run's figure: at most 195.0 mW (release 1.0 drew 297 mW).
