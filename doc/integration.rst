@@ -9,7 +9,11 @@ the partition. What each port and register does is in the interface
 specification. The figures below come from run 022, the whole sign-off runs of
 release 1.4 (release 1.3's figures are in run 021's record, release 1.2's in run
 020's, release 1.1's in run 018's and release 1.0's in run 015's). Each table
-names its run, so that a later run replaces the figures in place.
+names its run, so that a later run replaces the figures in place. Release
+1.4.1 hands off release 1.4's layouts unchanged, and its sign-off runs (run
+023) built the same DEFs and gave the same figures; only sign-off's die area
+goal of the top changed, to 52,400 to 53,238 um², 62.5% to 63.5% of
+release 1.4's netlists counted flat.
 
 Release 1.4 repairs two faults of the partition's ports (interface
 specification, sections Resets and Detector link) and is laid out from
@@ -498,17 +502,6 @@ Known limitations
 
 These limitations of the block are known. Figures are from run 022 unless
 another run is named.
-
-Die area goal
--------------
-
-Sign-off holds the die area to 49,700 to 50,500 um², which is 63% starting
-utilization of the netlists frozen before release 1.4. Release 1.4's netlists
-hold 33,274 um² of cells and macros flat, and the die of 272.16 x 194.4 um
-(52,908 um²) puts them at the requirement's 63% (62.89%). The top's sign-off
-therefore ends open on this one goal, listed in ``signoff/pending``, until
-the goal is set from these netlists. In the old outline the partition filled
-79% with its macros and did not route (run 022).
 
 Drop through the abstracts
 --------------------------

@@ -1134,7 +1134,8 @@ below. The other two fields are the same in every release, so at LANES = 5 ID
 reads 0x4754_0105 from release 1.3 on and 0x4754_0005 before. The revision
 is set in ``rtl/``. Release 1.4 is laid out from ``rtl/`` with every mask new
 and keeps revision 1, because its freeze was lifted for the partition's
-repairs alone, so ID does not tell it from release 1.3.
+repairs alone, so ID does not tell it from release 1.3. Release 1.4.1 has
+release 1.4's masks.
 
 .. list-table::
    :header-rows: 1
@@ -1156,6 +1157,9 @@ repairs alone, so ID does not tell it from release 1.3.
      - 1
      - 0x4754_0105
    * - 1.4
+     - 1
+     - 0x4754_0105
+   * - 1.4.1
      - 1
      - 0x4754_0105
 
