@@ -44,6 +44,8 @@ record                 level      stage reached       WNS (ps)  TNS (ps)  hold (
 022-release-1.4        tr_reader  detailed route      -84.1     -138.3    --         224       38     --
 022-release-1.4        tr_reader  sign-off (release)  +4.6      0         +9.3       --        0      5,793 um2
 022-release-1.4        tr_top     sign-off (release)  +54.6     0         +4.1       --        0      1,334 um2
+023-release-1.4.1      tr_reader  sign-off (release)  +4.6      0         +9.3       --        0      5,793 um2
+023-release-1.4.1      tr_top     sign-off (release)  +54.6     0         +4.1       --        0      1,334 um2
 =====================  =========  ==================  ========  ========  =========  ========  =====  ============
 
 The first row of run 022 is the partition in the old outline, with the global
